@@ -1,0 +1,555 @@
+=====================================
+Turmeric-IDR specification
+=====================================
+
+Turmeric-IDR recovers the bit grid of eight tape read tracks after the read
+channel has dropped or repeated bits. The read channel hands us detected bits
+with soft values and marks where each resync field starts. We cut every track's
+stream into segments at those marks, decode each segment with one trellis whose
+state is the drift of the received stream against the grid, and send the
+realigned bytes with erasure flags to the C1 decoder. The block decodes one
+segment at a time, one trellis step per core cycle, and the controller carries
+four copies of it.
+
+This document is the specification. The reference model (``model/``) and the
+testbench are written from it, and every number that verification needs is
+given here once. Port timing and the register ring are in
+``doc/interface.rst``.
+
+Sizes
+=====
+
+``DRIFT_MAX`` (W) is the only sizing parameter. It is set to 7 in
+``rtl/idr_pkg.sv``; the cell count that decided this is in `Size and the
+choice of W`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - at W = 7
+   * - drift range
+     - -W to +W
+     - -7 to +7
+   * - trellis states S
+     - 2(2W + 1)
+     - 30
+   * - received positions read in one step
+     - 2W + 1
+     - 15
+   * - candidates per state
+     - 6
+     - 6
+   * - decision bits per step
+     - 3S
+     - 90
+   * - drift field
+     - signed, 5 bits
+     - 5 bits
+   * - path metric
+     - 9 bits, modulo 512
+     - 9 bits
+
+Throughput does not depend on W.
+
+Soft values and segments
+========================
+
+Soft values
+-----------
+
+Every received bit comes with a 4-bit soft value in sign and magnitude form.
+Bit 3 is the hard decision ``h`` and bits 2:0 are the confidence ``c``. The
+cost of a received bit under the hypothesis that the transmitted bit was ``x``
+is 0 when ``h == x`` and ``c`` otherwise, so a mismatch costs 0 to 7.
+
+A stored confidence of 0 is reserved for dropouts. The input buffer raises an
+ordinary confidence of 0 to 1 in front of its port register, so in A0 no stored
+value has confidence 0. Change A (see `Late changes`_) writes a dropout beat
+with confidence 0 behind that logic. Without this rule a single ordinary
+zero-confidence bit would erase its byte whatever the weak-bit threshold is.
+
+A bit is *weak* when its stored confidence is at or below ``WEAK_CONF`` and
+*zero* when its stored confidence is 0.
+
+Beats
+-----
+
+A beat is one ``rc_valid`` cycle. It carries eight received bits of one track
+(``rc_track``), the first in time in ``rc_soft[3:0]`` and the last in
+``rc_soft[31:28]``. When ``rc_mark`` is set, a resync field starts at bit
+``rc_mark_pos`` of the beat: the bits before it close the current segment of
+that track and the bits from it on open the next one. Bits of a track that
+arrive before its first mark after a core reset belong to no segment and are
+discarded. Beats of one track may come back to back; the read channel sends at
+most 16 back-to-back beats of one track (one beat per cycle), and on average at
+most one beat every 9 cycles over all tracks (800 Mb/s against 900 MHz).
+
+Segments
+--------
+
+A segment runs from the first bit of its opening resync field to the bit before
+the next resync field. Its nominal length L is ``64 x SEG_BLOCKS`` grid bits
+(960 by default). The first ``64 x SYNC_BLOCKS`` grid bits (64 by default) are
+the resync field and header. They are known bits, given by the known-bit table,
+and are not sent to C1. The received length R is the number of bits that the
+track delivered between the two marks. The end drift is ``e = R - L``.
+
+A segment is *in window* when ``L - W <= R <= L + W``. Only such segments are
+decoded. A segment out of window is sent as erasures, and the number of segments
+that it stands for is ``n = round(R / L)`` (halves round up), which may be 0,
+1 or more. A missed mark therefore costs two erased segments and keeps the
+segment tags of the track right.
+
+Every segment that C1 receives carries a segment tag, a per-track 8-bit count of
+the segments sent for that track since the core reset, erased ones included.
+
+Trellis
+=======
+
+Step k (0 to L-1) decides transmitted grid bit ``t[k]``. The received bits of
+the segment are ``r[0]`` to ``r[R-1]``. State ``(d, x)`` at step k means that
+``t[k] = x`` and that after step k the decoder has consumed ``k + 1 + d``
+received bits, so d is the drift. Before step 0 the consumed count is 0, so the
+opening resync pins the start to drift 0. After the last step the consumed
+count must be R, which pins the end drift to ``e = R - L``.
+
+Branches
+--------
+
+State ``(d, x)`` at step k has six candidates. Their index is the decision that
+is stored for the state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - branch
+     - from state at step k-1
+     - received bits scored
+     - branch metric
+   * - 0, 1
+     - normal
+     - ``(d, b)``, b = index - 0
+     - ``r[k+d]`` against x
+     - ``cost(r[k+d], x)``
+   * - 2, 3
+     - deletion
+     - ``(d+1, b)``, b = index - 2
+     - none
+     - ``DEL_PENALTY``
+   * - 4, 5
+     - insertion
+     - ``(d-1, b)``, b = index - 4
+     - ``r[k+d-1]`` against b, ``r[k+d]`` against x
+     - ``min(15, cost(r[k+d-1], b) + cost(r[k+d], x) + INS_PENALTY)``
+
+A deletion means that ``t[k]`` was dropped by the channel. An insertion means
+that the previous bit was received twice, so the first of the two bits repeats
+b. A candidate whose source drift lies outside -W to +W does not exist.
+
+So step k reads received positions ``k - W`` to ``k + W``. We register 30
+normal metrics (15 drifts by x), 56 insertion metrics (the 14 drifts that have an
+insertion source, by b and x) and one deletion penalty. The plan counted 60
+insertion metrics and a window of 17 positions; the four insertion metrics of
+drift -W and the positions ``k - W - 1`` and ``k + W + 1`` have no branch that
+uses them, so they are not built.
+
+Add, compare and select
+-----------------------
+
+A candidate is valid when its source state is valid. The new metric of a state
+is the smallest of ``metric(source) + branch metric`` over its valid
+candidates, computed modulo 512. Candidate a is better than candidate b when
+``(a - b) mod 512 >= 256``. On a tie the lower index wins. A state with no
+valid candidate becomes invalid, with decision 0.
+
+The modulo compare is exact because the metrics of valid states never spread by
+256 or more: any state is reached from any other within 2W = 14 steps and a
+branch metric is at most 15, so the spread stays at or below 14 x 15 = 210.
+
+Before step 0 the states ``(0, 0)`` and ``(0, 1)`` are valid with metric 0 and
+every other state is invalid.
+
+Known bits
+----------
+
+The known-bit table has 16 fields. Field f has an enable, a start position
+``KNOWN_START`` on the grid (0 to 1023), a length ``KNOWN_LEN + 1`` (1 to 32)
+and a 32-bit value whose bit i is the known value of grid bit ``start + i``. At
+step k the known bit is taken from the lowest-numbered enabled field that
+contains k. If there is one and its value is v, every state ``(d, 1 - v)`` is
+invalid after step k, whatever its candidates. This is the reduced-search idea
+of *Coverage Enhancement of PBCH using Reduced Search Viterbi for MTC in
+LTE-Advanced Networks*, section III.
+
+Since both values of x exist for every drift, at least one state stays valid in
+every step. A step that leaves no state valid cannot happen; the ACS still
+checks for it and, if it ever saw one, would send the segment as erasures
+(status bit ``NO_PATH``).
+
+End of segment
+--------------
+
+After step L-1 the traceback starts from ``(e, 0)`` when that state is valid and
+its metric is not worse than that of ``(e, 1)``, else from ``(e, 1)``. If
+neither is valid, the segment is sent as erasures and ``NO_PATH`` is set.
+
+Received positions outside 0 to R-1
+-----------------------------------
+
+Step k may read positions below 0 (the previous segment's tail) or at R and
+above (the next segment, which may not have arrived). A valid state whose
+consumed count exceeds R can never reach the pinned end, and every candidate of
+a state that can reach it also can. So these positions only feed states that
+the traceback never visits, and the decoded output does not depend on them. The
+hardware reads whatever the buffer holds there and the model may take any
+value.
+
+Traceback and bytes
+-------------------
+
+The traceback follows the decisions from the end state back to step 0 and
+yields, for every step k, the bit ``x[k]``, the drift ``d[k]`` and the branch
+type. For steps with a normal or insertion branch the step's *own received bit*
+is ``r[k + d[k]]``; a deletion step has none. A step *changes drift* when its
+branch is a deletion or an insertion.
+
+Grid bit k belongs to byte ``j = k / 8`` and is its bit ``7 - (k mod 8)``: the
+first bit of a byte in grid order is its most significant bit. For every byte
+we keep:
+
+- a drift-change flag: some step of the byte changes drift;
+- a weak count: how many steps of the byte have a weak own received bit (0 to 8);
+- a zero flag: some step of the byte has a zero own received bit.
+
+Byte j is an erasure when the drift-change flag of byte j-1, j or j+1 is set
+(bytes outside the segment count as clear), when its weak count is greater than
+``WEAK_COUNT``, or when its zero flag is set.
+
+The bytes ``8 x SYNC_BLOCKS`` to ``8 x SEG_BLOCKS - 1`` go to C1 in grid order,
+eight to a beat. Byte lane i (``c1_data[8i+7:8i]``, ``c1_erase[i]``) of beat b
+holds byte ``8 x SYNC_BLOCKS + 8b + i``. A segment sent as erasures has every
+data byte 0 and every erasure flag set.
+
+Slip counts
+-----------
+
+Each track has a 16-bit slip counter that counts the drift-changing steps of its
+decoded segments, saturating at 65535. Each track also has a 16-bit count of the
+segments sent as erasures, saturating alike.
+
+Input buffer (u_ibuf)
+=====================
+
+Write side
+----------
+
+``rc_*`` is registered at the port. The confidence clamp sits in front of that
+register. A beat is written into its track's SRAM (``fakeram7_256x32``) as one
+word, one cycle after the port register, at the track's write pointer, which
+then advances by one word and wraps at 256. A write has priority over a decoder
+read of the same SRAM.
+
+Each track keeps the bit address (word and 3-bit offset) where its open segment
+starts, and a received-bit count R of 14 bits that saturates at 16383. At a
+mark, R is completed with ``rc_mark_pos`` bits, the segment is closed and the
+new one opens at the mark's bit address with ``R = 8 - rc_mark_pos``.
+
+Closing a segment pushes a descriptor into the 16-entry descriptor queue, in
+completion order over all tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - track
+     - 3
+     - track number
+   * - word, offset
+     - 8 + 3
+     - bit address of the first bit
+   * - length
+     - 14
+     - received length R, saturated at 16383
+   * - out of window
+     - 1
+     - R outside L - W to L + W
+   * - saturated
+     - 1
+     - R reached 16383
+   * - lost
+     - 4
+     - erased segments to send ahead of this one
+
+Overrun and lost segments
+-------------------------
+
+A segment is held in the SRAM from its push until the decoder releases it. Each
+track counts its held segments and keeps the start word of the oldest. A write
+of a beat into that word, while the track holds a segment, would destroy data
+that was not read. The beat is then dropped, the open segment is marked overrun,
+and writing stays stopped until the next mark of that track that finds room.
+
+When a closing segment is overrun, or the queue is full, no descriptor is
+pushed. The track's lost count goes up by one instead (saturating at 15, which
+sets ``LOST_SATURATED``), and the next descriptor of the track carries it, so
+that many erased segments reach C1 before it. A lost count waits for the next
+mark of its track. A segment that is lost while also out of window counts as one
+segment; we accept this because it needs a full queue and a missed mark at
+once.
+
+The release of a segment gives the word of its end address, which is the start
+of the next segment. After an overrun the next held segment may start later, so
+the protection is then one segment early, which can only stop a writer early.
+
+Read side
+---------
+
+The BMU asks for one word at a time (track and word). The request is granted in
+the same cycle unless that SRAM is written in the cycle, and the word returns
+exactly two cycles after the grant.
+
+Branch metric unit (u_bmu)
+==========================
+
+The BMU pops a descriptor, then reads the segment's words from the bit address
+``start - W`` on through a four-word prefetch FIFO, so it keeps reading ahead
+while write conflicts take read cycles. A window register holds the 15 soft
+values of positions ``k - W`` to ``k + W`` and shifts by one position per step.
+From it the BMU registers, for every step, the 30 normal metrics, the 56
+insertion metrics, the deletion penalty, the known bit (valid and value), the
+weak and zero flags of the 15 positions, and the first-step and last-step marks
+with the end drift. The known-bit lookup runs ahead of the window.
+
+A segment out of window, or one with a lost count, creates a job for the
+survivor unit without a forward pass. The BMU releases every segment in the
+input buffer once it has read the last word that the segment needs (or at once
+when it is not decoded).
+
+The BMU fetches the next descriptor and its first words during the last steps of
+the current segment, so consecutive segments are at most 9 cycles apart. Step
+throughput with a segment always waiting is therefore at least
+``960 / (960 + 9) = 990.7`` steps per 1,000 cycles at L = 960.
+
+ACS array (u_acs)
+=================
+
+One slice per state, in drift order, so that every metric goes to its own and
+neighboring drifts only. In one cycle: the metric register, six 9-bit modulo
+adds, 15 pairwise modulo compares of the six sums, the select, and the metric
+register again. The 15 compares run in parallel, so the loop holds one adder, one
+comparator and a 6:1 one-hot select. The slice writes its 3-bit decision and
+valid bit into the decision register. On a first step the sources are the start
+values above instead of the metric register.
+
+The decision register (90 bits), the 30 flag bits and the step marks are
+registered again east of the pass-through corridor before packing. After the
+last step the ACS picks the end state and hands it to the survivor unit.
+
+The metric register is clock gated while no step is valid.
+
+Survivor memory and traceback (u_surv)
+======================================
+
+Word format
+-----------
+
+Two steps fill one ``fakeram7_256x256`` word. The flags are stored per drift,
+which fits at W = 7 (240 of 256 bits) and not at W = 8 (272), so W = 8 would
+need the other layout that the plan describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 89:0
+     - decisions of the even step, state ``(d, x)`` at ``3 x (2(d + W) + x)``
+   * - 179:90
+     - decisions of the odd step
+   * - 209:180
+     - weak flags of the even step's 15 positions, then its 15 zero flags
+   * - 239:210
+     - the same for the odd step
+   * - 255:240
+     - 0
+
+Step pair p of a segment (steps 2p and 2p + 1) goes to word ``p mod 256`` of the
+pair's first SRAM when ``p < 256`` and of its second otherwise. SRAMs 0 and 1
+form pair 0, SRAMs 2 and 3 pair 1. The packing register collects the even step
+and writes both steps in the odd step's cycle; it is clock gated.
+
+Jobs and busy flags
+-------------------
+
+Every descriptor that the BMU takes becomes a job, queued in order for the
+traceback: a decoded segment (with its pair and end state) or a segment to send
+as erasures. A forward pass starts only on a free pair, and a pair is free again
+when its traceback has read it. The traceback of a job starts when the job is at
+the head, its forward pass has ended and the realigner's byte buffer is free.
+
+Traceback
+---------
+
+The traceback reads one word per cycle, newest first, from pair word ``L/2 - 1``
+down to 0, and registers it. The state is held one-hot. In one cycle two chained
+steps each select the 3-bit decision of the current state and compute the
+previous state. Each cycle hands the realigner two bits with their step index,
+their drift-change marks and their weak and zero flags (taken from the own
+received bit's drift, cleared on a deletion).
+
+Realigner (u_realign)
+=====================
+
+The realigner takes jobs in order. For a decoded segment it writes each traced
+bit straight into a 128-byte buffer at its byte and bit position, which reverses
+the order without a LIFO. The first write of a traceback to a byte sets its
+flags, later ones add to them. When the traceback ends, bytes leave as described
+in `Traceback and bytes`_, eight per beat, through a two-entry skid buffer, so
+``c1_ready`` is only registered.
+
+For a job with a lost count m the realigner first sends m erased segments. For
+an out-of-window job it sends ``n = round(R / L)`` erased segments, counting R
+down by L per segment. Every segment sent advances the track's tag and every
+erased one its erased-segment count. ``c1_last`` marks the last beat of each
+segment. The byte buffer is free again when the last beat of a decoded segment
+has left.
+
+Register ring node (u_ring)
+===========================
+
+The node sits on ``ring_clk`` and serves frames addressed to it by hop count
+(``doc/interface.rst``). A register access crosses to ``clk`` by a four-phase
+request and acknowledge with held address and data. The core side drives a
+pipelined register bus: a request cycle with address, write flag and write data,
+and read data from every unit one cycle later (zero from units not addressed).
+The ID, configuration and status registers live in u_ring's core side, the
+known-bit table in u_bmu, the counters in u_realign.
+
+Pass-through stages
+===================
+
+``u_pass_north`` and ``u_pass_south`` each hold a 289-bit register on ``clk``
+with no reset and no enable. ``pt_out`` is ``pt_in`` two cycles later.
+
+Clocks and resets
+=================
+
+``clk`` (900 MHz) runs every unit but the serial part of the ring node, which
+runs on ``ring_clk`` (50 MHz, asynchronous). Each reset is an active-low
+asynchronous input that passes through a two-flop synchronizer in its own
+domain. Behind it every register with a reset uses a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest pulse
+     - what it does alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - clears every core register but the pass-through, the SRAM contents and
+       the known-bit values; empties the queue, jobs and byte buffer; sets the
+       configuration to its defaults and clears status and counters. ``c1_valid``
+       is low and ``rc_valid`` is ignored from the third ``clk`` edge after
+       ``rst_n`` falls until two edges after it rises. Ring frames addressed to
+       the block are answered with status "core in reset".
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - returns the frame engine and the ring side of the handshake to idle and
+       holds ``ring_out`` low from the third ``ring_clk`` edge after it falls.
+       The core side sees the request fall and returns to idle; decoding goes on.
+
+A ``clk`` cycle in which the synchronized core reset is asserted is "in reset";
+the first cycle after it is the first in which a beat on ``rc_*`` is taken. The
+known-bit values have no reset, so software loads the table after power-up.
+
+Scan and clock gating
+=====================
+
+Every flop but the first stage of each synchronizer is a scan flop. There are 16
+chains (``scan_in[15:0]``, ``scan_out[15:0]``): chains 0 to 14 hold the core
+flops, chain 15 the ``ring_clk`` flops. Chains are stitched by location after
+global placement and no chain ends on a synchronizer's first stage. In RTL the
+scan outputs are tied low. In ``scan_shift`` both clocks run at 100 MHz with
+``scan_en`` at 1.
+
+Clock gates are ICG cells behind the ``idr_clock_gate`` wrapper, with the test
+enable on ``scan_en``. They gate the input staging of each track, each known-bit
+field, each row of eight bytes of the byte buffer, the survivor packing register
+and the ACS metric register.
+
+Late changes
+============
+
+A1 is a metal-only respin that uses spare cells only, at most 30 gates per
+change. A0 prepares for both.
+
+Change A: the read channel's ``rc_dropout`` is a pin in A0 with no function. In
+A1 a beat with ``rc_dropout`` set is written with confidence 0 in all eight
+soft values, by 24 gates between the confidence clamp and the port register.
+Its bits then cost nothing and its bytes are erased by the zero flag. A0 keeps
+``rc_dropout`` buffered at the port, and the read-channel input paths keep at
+least 60 ps of setup slack.
+
+Change B: a sticky status bit ``EDGE`` (bit 8 of ``STATUS``), set when a traced
+drift reaches -W or +W and cleared by writing 1 to it. In A0 the bit is reserved
+and reads 0. The traceback's one-hot state register holds the drift, so about
+19 cells of spares suffice, and the status read path keeps 60 ps of slack.
+
+Spare cells are about 2% of the instances, a mix of gates and scan flops, in
+groups on a grid of at most 25 um (Manhattan distance from every instance to the
+nearest group), denser at the input port register. Spare flops hang only on
+ungated ``clk`` leaves and join the scan chains.
+
+Floorplan
+=========
+
+The outline is about 4:3, wide east to west along the data flow. The SRAM
+columns set the height: four ``fakeram7_256x32`` (42 um each) or two
+``fakeram7_256x256`` (84 um each) stack to 168 um, and with halos and edge rows
+the core is at least 178 um high. The width comes from 50% utilization with the
+scan-inserted cell area, counting cells and macros over the core area. Macro
+area is 8 x 351.1 + 4 x 2793 = 13,981 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range, share of width
+     - contents
+   * - west 17%
+     - input buffer: two columns of four 256x32 SRAMs facing a 20 um channel
+   * - next 29%
+     - BMU (west) and ACS (east) placement regions
+   * - next 8%
+     - pass-through corridor: stage one at the north edge, stage two at the south
+   * - next 40%
+     - survivor memory: two columns of two 256x256 SRAMs facing a 22 um channel
+   * - east 6%
+     - realigner and C1 port registers
+
+SRAM pins are on the macro's west edge (M4), so the west column of each pair is
+placed MY and the east column R0. Read-channel pins are on the west edge, C1
+pins on the east edge, pass-through pins spread over about 30 um of the north
+and south edges over the corridor, and ring, clock, reset and scan pins on the
+south edge west of the pass-through band, with ``clk`` near the ACS.
+
+Power
+=====
+
+M1 and M2 carry the rails, M8 and M9 a mesh, and each SRAM gets M5 straps over
+its M4 supply pins tied into the mesh. Signals use M1 to M7. The static drop
+limit of 3% per rail is for the whole drop, with each ``fakeram7_256x256`` at
+2.0 mW and each ``fakeram7_256x32`` at 0.5 mW. The grid is fed at bump positions
+on M9 on a 50 um pitch.
+
+Size and the choice of W
+========================
+
+W = 7 is the planned value. The first synthesis count and the choice it led to
+are recorded in ``runs/``; this section is updated with them.
