@@ -5,3 +5,79 @@ design = "design.json"
 synth = "build/turmeric_idr/synth/turmeric_idr.v"
 def = "build/turmeric_idr/final/turmeric_idr.def"
 gds = "build/turmeric_idr/final/turmeric_idr.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# SRAMs of the kit
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# Clock domain crossings in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "active-low asynchronous resets from outside pins, each into a two-flop synchronizer in its own clock domain (u_core_reset_sync, u_ring_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_frame.request$*"]
+to = ["u_ring.u_request_sync.sync_first*"]
+modes = ["func"]
+reason = "four-phase request from the ring frame engine into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.acknowledge$*"]
+to = ["u_ring.u_acknowledge_sync.sync_first*"]
+modes = ["func"]
+reason = "four-phase acknowledge from the core register side into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.sync_second*"]
+to = ["u_ring.u_core_reset_sync.sync_first*"]
+modes = ["func"]
+reason = "the synchronized core reset, into ring_clk, so that the frame engine refuses accesses while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_frame.request_write*", "u_ring.u_frame.request_address*", "u_ring.u_frame.request_data*"]
+modes = ["func"]
+reason = "address, data and write flag, loaded with the request and held until the acknowledge returns; the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.response_refused*", "u_ring.u_registers.response_data*"]
+modes = ["func"]
+reason = "response, loaded with the acknowledge and held until the request falls; the ring side loads it only on the synchronized acknowledge"
+
+# Clock domain crossings in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "u_ring.u_frame.request$*", "u_ring.u_registers.acknowledge$*", "u_core_reset_sync.sync_second*", "u_ring.u_frame.request_write*", "u_ring.u_frame.request_address*", "u_ring.u_frame.request_data*", "u_ring.u_registers.response_refused*", "u_ring.u_registers.response_data*"]
+modes = ["scan_shift"]
+reason = "with scan_en at 1 every scan flop loads its SI pin, so no value that crosses between the clocks is used while shifting; the chains keep core and ring_clk flops apart"
+
+# Scan is added by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# A0 pins without function
+[[allow]]
+what = "unread_input"
+names = ["rc_dropout"]
+reason = "the read channel's dropout pin has no function in A0; change A of A1 gates the confidence bits with it"
