@@ -1,0 +1,31 @@
+# Detailed placement and placed timing
+
+source [file dirname [info script]]/load.tcl
+load_stage scan_stitch
+
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Slew, load and fanout repair
+# scan_en is held at 0 by case analysis in this mode, so -case_ports is needed
+# for its buffer tree.
+repair_design -case_ports
+join_regions
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place
+write_verilog $build_dir/place/$design.v
+
+# Placed timing at the slow corner
+estimate_parasitics -placement
+set reports $build_dir/place
+report_worst_slack -max
+report_tns
+report_design_area
+report_worst_slack -max > $reports/timing.rpt
+report_tns >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
+report_design_area > $reports/area.rpt

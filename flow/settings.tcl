@@ -1,0 +1,72 @@
+# Turmeric-IDR layout settings, by stage
+
+set design turmeric_idr
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$design.sdc"}]
+set thread_count 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram7_256x32.lef $platform_dir/lef/fakeram7_256x256.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram7_256x32.lib $platform_dir/lib/NLDM/fakeram7_256x256.lib
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_low_cell TIELOx1_ASAP7_75t_R
+
+# Floorplan
+set target_utilization 0.50
+set min_core_height 178.0
+set min_edge_rows 3.0
+set die_margin 2.16
+set input_sram fakeram7_256x32
+set survivor_sram fakeram7_256x256
+set input_channel 20.0
+set survivor_channel 22.0
+set macro_halo 1.08
+set corridor_width 18.0
+set east_strip 14.0
+set pass_band 30.0
+set pass_region_height 10.8
+set signal_layers M2-M7
+
+# Power grid
+set rail_width 0.018
+set riser_width 0.544
+set mesh_width 1.6
+set mesh_pitch 12.5
+set mesh_offset 3.125
+set bump_pitch 50.0
+set sram_strap_width 0.216
+set sram_strap_pitch 2.4
+set sram_grid_halo 0.54
+
+# Taps
+set tap_distance 25
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF*}
+set place_density 0.62
+
+# Scan
+set scan_chains 16
+set ring_chain 15
+
+# Spares
+set spare_pitch 20.0
+set spare_share 0.02

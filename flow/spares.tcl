@@ -1,0 +1,131 @@
+# Spare cell groups for metal-only changes
+
+source [file dirname [info script]]/load.tcl
+load_stage global_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Group contents
+# ASAP7 has no mux cell, so AO22 with an inverter on the select stands in.
+set recipe {
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+}
+set recipe_size 0
+foreach {master count} $recipe {
+  incr recipe_size $count
+}
+
+# Group sites
+# Sites lie on a diamond lattice: rows spare_pitch apart, sites twice that
+# apart in a row and shifted by half in every other row, so no point of the
+# core is more than spare_pitch from a site by Manhattan distance.
+# A site that falls on an SRAM column moves sideways to the nearest row.
+proc legal_x {x y} {
+  global block
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set left [expr {[$box xMin] - 2000}]
+      set right [expr {[$box xMax] + 2000}]
+      set core [$block getCoreArea]
+      if {$left < [$core xMin]} {
+        return $right
+      }
+      if {$right > [$core xMax] || $x - $left < $right - $x} {
+        return $left
+      }
+      return $right
+    }
+  }
+  return $x
+}
+set pitch [expr {round($spare_pitch * $dbu)}]
+set sites {}
+set row 0
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  set shift [expr {$row % 2 ? $pitch : 0}]
+  for {set x [expr {[$core xMin] + $pitch / 2 + $shift}]} {$x < [$core xMax]} {incr x [expr {2 * $pitch}]} {
+    lappend sites [list [legal_x $x $y] $y]
+  }
+  incr row
+}
+
+# Extra groups at the read-channel port register
+# Change A lands between the confidence clamp and the port register, so the
+# input-buffer channel gets a group every half pitch along its length.
+set port_register_x [expr {[$core xMin] + round(($input_channel / 2 + [[[ord::get_db] findMaster $input_sram] getWidth] / double($dbu)) * $dbu)}]
+for {set y [expr {[$core yMin] + $pitch / 4}]} {$y < [$core yMax]} {incr y [expr {$pitch / 2}]} {
+  lappend sites [list $port_register_x $y]
+}
+
+# Group size from the instance share
+set instance_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    incr instance_count
+  }
+}
+set scale [expr {$spare_share * $instance_count / double([llength $sites] * $recipe_size)}]
+
+# Spare cells
+# Gate inputs and flop data go to the group's tie cell. Flops hang on clk
+# itself, ahead of every clock gate, and get their SI when the chains are
+# stitched.
+set spare_count 0
+set group 0
+foreach site $sites {
+  lassign $site x y
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_low_cell] "spare_${group}_tie"]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set tie_net [odb::dbNet_create $block "spare_${group}_low"]
+  [$tie findITerm L] connect $tie_net
+  set index 0
+  foreach {master count} $recipe {
+    for {set copy 0} {$copy < max(1, round($count * $scale))} {incr copy} {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "spare_${group}_$index"]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        switch [$mterm getName] {
+          CLK {$iterm connect $clock_net}
+          SE {$iterm connect $scan_enable}
+          SI {}
+          default {$iterm connect $tie_net}
+        }
+      }
+      $inst setLocation [expr {$x + ($index % 4) * 1500}] [expr {$y + ($index / 4) * 270}]
+      $inst setPlacementStatus PLACED
+      incr index
+      incr spare_count
+    }
+  }
+  incr group
+}
+global_connect
+join_regions
+puts [format "spares: %d groups, %d cells (%.2f%% of %d instances), recipe scaled by %.2f" \
+  $group $spare_count [expr {100.0 * $spare_count / $instance_count}] $instance_count $scale]
+
+# Spare gates keep their cells through every repair; spare flops stay free,
+# since a fixed flop stops the clock tree builder.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+save_stage spares
