@@ -27,5 +27,6 @@ report_tns
 report_design_area
 report_worst_slack -max > $reports/timing.rpt
 report_tns >> $reports/timing.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format end >> $reports/timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
 report_design_area > $reports/area.rpt

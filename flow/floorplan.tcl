@@ -14,7 +14,6 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
-set module_area [dict create u_bmu 0.0 u_acs 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -28,11 +27,73 @@ foreach inst [$block getInsts] {
     set twin_master [[ord::get_db] findMaster $twin]
     set growth [expr {double([$twin_master getWidth] - [$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set scan_growth [expr {$scan_growth + $growth}]
-    set area [expr {$area + $growth}]
   }
-  if {[regexp {^(u_bmu|u_acs)[./]} [$inst getName] -> unit]} {
-    dict set module_area $unit [expr {[dict get $module_area $unit] + $area}]
+}
+
+# Unit membership
+# Synthesis keeps unit names on registers and clock gates only, so a
+# combinational cell of the BMU or ACS joins the unit whose registers its
+# output feeds, and is left to the placer when it feeds more than one unit.
+# The pass-through stages keep only their registers, so the buffers between
+# them can spread along the corridor.
+set units {u_bmu u_acs u_pass_north u_pass_south}
+set owner [dict create]
+set work {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_[a-z_]+)[./]} [$inst getName] -> unit] && $unit in $units
+      && [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+    dict set owner [$inst getName] $unit
+    if {$unit in {u_bmu u_acs}} {
+      lappend work [list $inst $unit]
+    }
   }
+}
+while {[llength $work]} {
+  lassign [lindex $work end] inst unit
+  set work [lrange $work 0 end-1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set driver [$source getInst]
+      if {![$source isOutputSignal] || [[$driver getMaster] isBlock]
+          || [regexp {^(DFF|SDF|ICG)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set name [$driver getName]
+      if {![dict exists $owner $name]} {
+        dict set owner $name $unit
+        lappend work [list $driver $unit]
+      } elseif {[dict get $owner $name] ni [list $unit shared]} {
+        dict set owner $name shared
+        lappend work [list $driver shared]
+      }
+    }
+  }
+}
+set members [dict create]
+set unit_area [dict create]
+foreach unit $units {
+  dict set members $unit {}
+  dict set unit_area $unit 0.0
+}
+dict for {name unit} $owner {
+  if {$unit eq "shared"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set twin [scan_twin $inst]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  dict lappend members $unit $inst
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+foreach unit $units {
+  puts [format "floorplan: %s %d cells, %.1f um2 with scan" $unit [llength [dict get $members $unit]] [dict get $unit_area $unit]]
 }
 
 # Core height from the SRAM stacks
@@ -135,30 +196,26 @@ foreach column [list [lrange $input_macros 0 3] [lrange $input_macros 4 7] \
 
 # Unit regions
 # BMU and ACS split the middle in proportion to their scan-inserted area.
-proc unit_region {name unit x1 y1 x2 y2 type} {
+proc unit_region {name cells x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  $region setRegionType $type
+  $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^${unit}\[./\]" [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
+  foreach inst $cells {
+    $group addInst $inst
   }
-  puts [format "floorplan: region %s %.2f %.2f %.2f %.2f, %d instances" $name $x1 $y1 $x2 $y2 $count]
+  puts [format "floorplan: region %s %.2f %.2f %.2f %.2f, %d instances" $name $x1 $y1 $x2 $y2 [llength $cells]]
 }
 set core_top [expr {$core_y + $core_height}]
-set bmu_share [expr {[dict get $module_area u_bmu] / ([dict get $module_area u_bmu] + [dict get $module_area u_acs])}]
+set bmu_share [expr {[dict get $unit_area u_bmu] / ([dict get $unit_area u_bmu] + [dict get $unit_area u_acs])}]
 set middle_split [snap_up [expr {$middle_left + $bmu_share * ($middle_right - $middle_left)}] $site_width]
-unit_region bmu u_bmu $middle_left $core_y $middle_split $core_top INCLUSIVE
-unit_region acs u_acs $middle_split $core_y $middle_right $core_top INCLUSIVE
-unit_region pass_north u_pass_north $corridor_left [expr {$core_top - $pass_region_height}] $corridor_right $core_top INCLUSIVE
-unit_region pass_south u_pass_south $corridor_left $core_y $corridor_right [expr {$core_y + $pass_region_height}] INCLUSIVE
+unit_region bmu [dict get $members u_bmu] $middle_left $core_y $middle_split $core_top
+unit_region acs [dict get $members u_acs] $middle_split $core_y $middle_right $core_top
+unit_region pass_north [dict get $members u_pass_north] $corridor_left [expr {$core_top - $pass_region_height}] $corridor_right $core_top
+unit_region pass_south [dict get $members u_pass_south] $corridor_left $core_y $corridor_right [expr {$core_y + $pass_region_height}]
 
 # Pins
 # Each pass-through bit enters and leaves at the same x, alternating M5 and M7,

@@ -29,26 +29,25 @@ foreach {master count} $recipe {
 # Group sites
 # Sites lie on a diamond lattice: rows spare_pitch apart, sites twice that
 # apart in a row and shifted by half in every other row, so no point of the
-# core is more than spare_pitch from a site by Manhattan distance.
-# A site that falls on an SRAM column moves sideways to the nearest row.
-proc legal_x {x y} {
+# core is more than spare_pitch from a site by Manhattan distance. A site that
+# falls on an SRAM column gives way to one on each side of the column, so the
+# edge rows above and below the column stay covered.
+proc free_x {x y} {
   global block
+  set core [$block getCoreArea]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      set left [expr {[$box xMin] - 2000}]
-      set right [expr {[$box xMax] + 2000}]
-      set core [$block getCoreArea]
-      if {$left < [$core xMin]} {
-        return $right
+      set sides {}
+      foreach side [list [expr {[$box xMin] - 2000}] [expr {[$box xMax] + 2000}]] {
+        if {$side > [$core xMin] && $side < [$core xMax]} {
+          lappend sides $side
+        }
       }
-      if {$right > [$core xMax] || $x - $left < $right - $x} {
-        return $left
-      }
-      return $right
+      return $sides
     }
   }
-  return $x
+  return [list $x]
 }
 set pitch [expr {round($spare_pitch * $dbu)}]
 set sites {}
@@ -56,7 +55,9 @@ set row 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   set shift [expr {$row % 2 ? $pitch : 0}]
   for {set x [expr {[$core xMin] + $pitch / 2 + $shift}]} {$x < [$core xMax]} {incr x [expr {2 * $pitch}]} {
-    lappend sites [list [legal_x $x $y] $y]
+    foreach free [free_x $x $y] {
+      lappend sites [list $free $y]
+    }
   }
   incr row
 }
