@@ -32,7 +32,7 @@ set tie_low_cell TIELOx1_ASAP7_75t_R
 # Floorplan
 set target_utilization 0.50
 set min_core_height 178.0
-set min_edge_rows 3.0
+set min_edge_rows 2.16
 set die_margin 2.16
 set input_sram fakeram7_256x32
 set survivor_sram fakeram7_256x256
