@@ -58,10 +58,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 file mkdir $build_dir/pdn
-set bump_file [open $build_dir/pdn/bumps.txt w]
+set bump_file [open $build_dir/pdn/power_sources.toml w]
 set step [expr {round($bump_pitch * $dbu)}]
 foreach net {VDD VSS} shift [list [expr {$step / 4}] [expr {$step * 3 / 4}]] {
   set centers [strap_centers $net M9]
+  set points {}
   for {set x [expr {[$core_box xMin] + $shift}]} {$x < [$core_box xMax]} {incr x $step} {
     set nearest [lindex $centers 0]
     foreach center $centers {
@@ -70,9 +71,10 @@ foreach net {VDD VSS} shift [list [expr {$step / 4}] [expr {$step * 3 / 4}]] {
       }
     }
     for {set y [expr {[$core_box yMin] + $shift}]} {$y < [$core_box yMax]} {incr y $step} {
-      puts $bump_file [format "%s M9 %.3f %.3f" $net [expr {double($nearest) / $dbu}] [expr {double($y) / $dbu}]]
+      lappend points [format {["M9", %.3f, %.3f]} [expr {double($nearest) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }
+  puts $bump_file "sources.$net = \[[join $points {, }]\]"
 }
 close $bump_file
 
