@@ -1,12 +1,9 @@
 # Port drivers and loads
 
-# Inputs come from a neighbouring block's output buffer. BUFx4 is a middle
-# drive strength of the kit, well inside the x8 that a port driver may have.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-
-# Both clocks arrive from the controller's clock tree, so they get the
-# strongest driver that a port may have.
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+# Every input, the clocks too, comes from a neighbouring block's output
+# buffer. BUFx4 is a middle drive strength of the kit, well inside the x8
+# that a port driver may have.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Every output drives about 30 um of wire to the neighbour (0.17 fF/um on the
 # signal layers) and one buffer input of about 0.5 fF: 6 fF in all.

@@ -15,6 +15,63 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# Port environment, as constraints/environment.sdc sets it
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# Scan ports
+# The specification gives them no budget, so each gets half the period of its
+# chain's clock, in both modes.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 5.0]
+
+# Functional ports in scan shift keep their functional budgets
+[[timing.port]]
+name = "rc_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "c1_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "ring_in"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "ring_out"
+modes = ["scan_shift"]
+output_ns = [0.0, 8.0]
+
 # SRAMs of the kit
 [[macro]]
 name = "fakeram7_256x32"
