@@ -1,0 +1,41 @@
+# Tool commands for the top Makefile: synthesis with gatesyn, layout with
+# laypnr, simulation with poppy and equivalence with eqcheck
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr -no_init -no_splash -threads 8 -exit
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Versions, which every content stamp holds
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; poppy --version; eqcheck --version)
+
+# Synthesis: $(call synthesize,OUT_DIR)
+synthesize = gatesyn tools/synth.tcl $(1) > $(1)/synth.log 2>&1
+
+# Liberty that the netlists use: slow corner, RVT, LVT and the SRAM views
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,RVT LVT,\
+  $(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_256x256.lib
+
+# Equivalence reference: the RTL as word-level cells, without scan_out
+# $(call equivalence_reference,OUT_FILE)
+equivalence_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) \
+  --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_SOURCES)
+
+# Equivalence job from tools/eqcheck.yaml.in, run in its own real folder
+# The layout's repair may also take SLVT cells, so their views are read too.
+# $(call equivalence_job,JOB_DIR)
+EQUIV_LIBS := $(SYNTH_LIBS) \
+  $(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIBERTY := [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+equivalence_job = sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+  tools/eqcheck.yaml.in > $(1)/job.yaml
+equivalence_check = cd $(1) && eqcheck --config job.yaml > run.log 2>&1
