@@ -291,6 +291,7 @@ foreach name $c1_pins {
   incr index
 }
 
+# Every port placed
 set unplaced {}
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]

@@ -30,6 +30,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_low_cell TIELOx1_ASAP7_75t_R
 
 # Floorplan
+# Edge rows and the die margin are multiples of 2.16 um, so SRAM origins stay
+# on both the row grid and the M4 tracks of their pins. The east strip keeps
+# rows east of the survivor memory wide enough for taps.
 set target_utilization 0.50
 set min_core_height 178.0
 set min_edge_rows 2.16
@@ -43,6 +46,9 @@ set corridor_width 18.0
 set east_strip 14.0
 set pass_band 30.0
 set pass_region_height 10.8
+
+# Signal layers
+# M1 is left to the cell pins, and M8 and M9 to the power mesh.
 set signal_layers M2-M7
 
 # Power grid
@@ -60,7 +66,11 @@ set sram_grid_halo 0.54
 set tap_distance 25
 
 # Placement
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF*}
+# Repair keeps to the cells that synthesis may use, scan twins and SLVT
+# added. A density of 0.62 keeps the ACS slices and the BMU window compact
+# while leaving over a third of their area to the repair buffers and the
+# clock tree that follow.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 set place_density 0.62
 
 # Scan
@@ -68,5 +78,6 @@ set scan_chains 16
 set ring_chain 15
 
 # Spares
+# A lattice pitch of 20 um leaves 5 um of the 25 um reach to legalization.
 set spare_pitch 20.0
 set spare_share 0.02

@@ -45,9 +45,9 @@ floorplan-check-bad: $(FLOW_DEF)
 
 # Pictures for the documents, from the placed DEF
 layout-pictures: $(FLOW_DEF)
-	PICTURE_DEF=$(FLOW_DEF) PICTURE_LAYERS= PICTURE_WIDTH=1600 PICTURE_PNG=doc/layout/placed.png \
+	PICTURE_DEF=$(FLOW_DEF) PICTURE_LAYERS= PICTURE_WIDTH=2000 PICTURE_PNG=doc/layout/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-	PICTURE_DEF=$(FLOW_DEF) PICTURE_LAYERS= PICTURE_WIDTH=400 PICTURE_PNG=doc/layout/placed_small.png \
+	PICTURE_DEF=$(FLOW_DEF) PICTURE_LAYERS= PICTURE_WIDTH=1100 PICTURE_PNG=doc/layout/placed_small.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl >> $(BUILD)/place/picture.log 2>&1
 	PICTURE_DEF=$(BUILD)/pdn/$(DESIGN).def PICTURE_LAYERS=M5,M7,M8,M9 PICTURE_WIDTH=1600 PICTURE_PNG=doc/layout/power_grid.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl >> $(BUILD)/place/picture.log 2>&1
