@@ -30,3 +30,9 @@ report_tns >> $reports/timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format end >> $reports/timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
 report_design_area > $reports/area.rpt
+
+# Late-change margins
+# Change A lands on the read-channel input paths and change B on the status
+# read, and both need 60 ps of setup slack there.
+report_checks -path_delay max -from [get_ports {rc_*}] -format end >> $reports/timing.rpt
+report_checks -path_delay max -from [get_cells u_ring.u_registers.status*] -format end >> $reports/timing.rpt

@@ -116,6 +116,26 @@ foreach site $sites {
   }
   incr group
 }
+
+# Change A tap
+# rc_dropout has no load in A0. A buffer beside the port register takes it in,
+# so the metal-only change finds the signal there.
+set dropout_port [$block findBTerm rc_dropout]
+set dropout_net [$dropout_port getNet]
+if {$dropout_net eq "NULL"} {
+  set dropout_net [odb::dbNet_create $block rc_dropout]
+  $dropout_port connect $dropout_net
+}
+set dropout_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] dropout_buffer]
+[$dropout_buffer findITerm A] connect $dropout_net
+set buffered_net [odb::dbNet_create $block rc_dropout_buffered]
+[$dropout_buffer findITerm Y] connect $buffered_net
+set pin_box [[lindex [$dropout_port getBPins] 0] getBBox]
+$dropout_buffer setLocation $port_register_x [$pin_box yMin]
+$dropout_buffer setPlacementStatus PLACED
+$dropout_buffer setDoNotTouch 1
+$buffered_net setDoNotTouch 1
+
 global_connect
 join_regions
 puts [format "spares: %d groups, %d cells (%.2f%% of %d instances), recipe scaled by %.2f" \
