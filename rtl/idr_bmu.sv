@@ -535,8 +535,9 @@ module idr_bmu
   end
 
   // FIFO bounds
-  assert property (@(posedge clk) disable iff (reset) 3'(fifo_pop) <= fifo_count);
-  assert property (@(posedge clk) disable iff (reset) (fifo_kept + 3'(rd_data_valid)) <= 3'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) prime |-> (words_left == '0));
+  // Checks start once the synchronized reset is known, a few cycles after power-up.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) 3'(fifo_pop) <= fifo_count);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (fifo_kept + 3'(rd_data_valid)) <= 3'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) prime |-> (words_left == '0));
 
 endmodule

@@ -47,7 +47,9 @@ module idr_descriptor_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) push |-> !full);
-  assert property (@(posedge clk) disable iff (reset) pop |-> valid);
+  // Queue bounds
+  // Checks start once the synchronized reset is known, a few cycles after power-up.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> !full);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> valid);
 
 endmodule

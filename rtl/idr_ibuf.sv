@@ -203,8 +203,9 @@ module idr_ibuf
       .read_data  (sram_read_data[t])
     );
 
-    // No beat may overwrite the start word of a held segment.
-    assert property (@(posedge clk) disable iff (reset)
+    // No beat may overwrite the start word of a held segment. The check starts
+    // once the synchronized reset is known, a few cycles after power-up.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (stage_write[t] && (track_held[t] != '0)) |-> (stage_address != track_oldest[t]));
   end
 

@@ -151,7 +151,8 @@ module idr_track_writer
   end
 
   // A release always matches a held segment, and holds stay below the counter range.
-  assert property (@(posedge clk) disable iff (reset) release_segment |-> (held_count != '0));
-  assert property (@(posedge clk) disable iff (reset) push |-> (held_count != '1));
+  // Checks start once the synchronized reset is known, a few cycles after power-up.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) release_segment |-> (held_count != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (held_count != '1));
 
 endmodule
