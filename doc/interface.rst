@@ -328,6 +328,13 @@ not listed read 0 and ignore writes.
      - none
      - value, bit i for grid bit start + i
 
+``STATUS`` bits are set by these events: ``OUT_OF_WINDOW`` and
+``LENGTH_SATURATED`` by every closing segment that is out of window or reached
+16383 bits, pushed or lost; ``OVERRUN`` by every dropped beat; ``QUEUE_FULL``
+by every segment not pushed because the queue was full; ``NO_PATH`` by every
+segment sent as erasures because no end state was valid; ``LOST_SATURATED`` by
+every loss that leaves a track's lost count at 15.
+
 ``CONFIG`` defaults: ``SEG_BLOCKS`` 15 (L = 960), ``SYNC_BLOCKS`` 1 (64 bits),
 ``WEAK_CONF`` 2, ``WEAK_COUNT`` 3, ``INS_PENALTY`` 6, ``DEL_PENALTY`` 6.
 ``SEG_BLOCKS`` must lie between 4 and 15 and be greater than ``SYNC_BLOCKS``.

@@ -82,7 +82,7 @@ A beat is one ``rc_valid`` cycle. It carries eight received bits of one track
 ``rc_mark_pos`` of the beat: the bits before it close the current segment of
 that track and the bits from it on open the next one. Bits of a track that
 arrive before its first mark after a core reset belong to no segment and are
-discarded. Beats of one track may come back to back; the read channel sends at
+discarded; the track's first write is the beat that holds the mark. Beats of one track may come back to back; the read channel sends at
 most 16 back-to-back beats of one track (one beat per cycle), and on average at
 most one beat every 9 cycles over all tracks (800 Mb/s against 900 MHz).
 
@@ -233,6 +233,19 @@ eight to a beat. Byte lane i (``c1_data[8i+7:8i]``, ``c1_erase[i]``) of beat b
 holds byte ``8 x SYNC_BLOCKS + 8b + i``. A segment sent as erasures has every
 data byte 0 and every erasure flag set.
 
+Limits of the trellis
+---------------------
+
+The normal branch lets x follow the received bit, so inside random data every
+alignment reproduces the received bits at no cost. A slip is then placed by the
+penalties, the repeated bit of an insertion and the known bits, and on a tie it
+moves to the earliest step that is allowed. The bytes between the channel's
+slip and the decoded slip come out shifted, and they are erased only where they
+neighbor the decoded drift change. The reference model and the RTL agree here
+bit for bit, so the testbench does not see it as a mismatch. C1 corrects what
+remains, and known fields spread over the segment (the header, or fixed fields
+of the format) pin slips closer.
+
 Slip counts
 -----------
 
@@ -317,16 +330,20 @@ Branch metric unit (u_bmu)
 ==========================
 
 The BMU pops a descriptor, then reads the segment's words from the bit address
-``start - W`` on through a four-word prefetch FIFO, so it keeps reading ahead
-while write conflicts take read cycles. A window register holds the 15 soft
+``start - W`` on through a six-word prefetch FIFO, so it keeps reading ahead
+while write conflicts take read cycles. Four words were planned first, but a
+16-beat burst on the track being read, landing at a segment switch, then cost
+up to 7 cycles and missed steps; six words cover it. A window register holds the 15 soft
 values of positions ``k - W`` to ``k + W`` and shifts by one position per step.
 From it the BMU registers, for every step, the 30 normal metrics, the 56
 insertion metrics, the deletion penalty, the known bit (valid and value), the
 weak and zero flags of the 15 positions, and the first-step and last-step marks
 with the end drift. The known-bit lookup runs ahead of the window.
 
-A segment out of window, or one with a lost count, creates a job for the
-survivor unit without a forward pass. The BMU releases every segment in the
+A segment out of window (or with a saturated length) creates a job for the
+survivor unit without a forward pass. A segment in window is decoded, and its
+lost count travels with its job so that the realigner sends the lost segments
+first. The BMU releases every segment in the
 input buffer once it has read the last word that the segment needs (or at once
 when it is not decoded).
 
@@ -350,7 +367,11 @@ The decision register (90 bits), the 30 flag bits and the step marks are
 registered again east of the pass-through corridor before packing. After the
 last step the ACS picks the end state and hands it to the survivor unit.
 
-The metric register is clock gated while no step is valid.
+The metric, valid and decision registers are clock gated while no step is
+valid. The decision of an invalid state (one that was pruned or had no valid
+candidate) is whatever the compare gives; the traceback never reads it. A step
+that leaves no state valid leaves every later state invalid too, so it shows up
+at the end as no valid end state.
 
 Survivor memory and traceback (u_surv)
 ======================================
@@ -388,7 +409,9 @@ Jobs and busy flags
 
 Every descriptor that the BMU takes becomes a job, queued in order for the
 traceback: a decoded segment (with its pair and end state) or a segment to send
-as erasures. A forward pass starts only on a free pair, and a pair is free again
+as erasures. The job queue has four entries: at most two decoded jobs can wait,
+one per pair, and the other two let erase jobs pass while both pairs are busy.
+The survivor unit learns L by counting the segment's steps. A forward pass starts only on a free pair, and a pair is free again
 when its traceback has read it. The traceback of a job starts when the job is at
 the head, its forward pass has ended and the realigner's byte buffer is free.
 
