@@ -1,0 +1,107 @@
+# Turmeric-IDR build
+
+DESIGN := turmeric_idr
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+
+RTL_SOURCES := rtl/idr_pkg.sv $(filter-out rtl/idr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# Inputs of the layout scripts
+export BUILD_DIR := $(BUILD)
+export NETLIST
+export SDC_FILE := constraints/func.sdc
+
+include tools/tools.mk
+-include flow/stages.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck early bench place-check ci ci-steps FORCE
+
+all: synth $(FLOW_TARGETS) eqcheck early
+
+# Content stamps
+# A stamp holds the SHA-256 of the tool versions and of the names and contents
+# of its inputs, and is rewritten only when that sum changes. Each stage
+# depends on its stamp, so it reruns on new content, never on a new date.
+content_stamp = mkdir -p $(@D) && \
+  { echo "$(TOOL_VERSIONS)"; for file in $(1); do echo "$$file"; cat "$$file"; done; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(STAMPS)/synth.sha: FORCE
+	@$(call content_stamp,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_LIBS))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# Equivalence of the flow's last netlist with the RTL
+# The checker refuses paths through links, so it runs in the real build folder.
+# Scan is compared in functional mode: scan_en held at 0 and scan_out taken off
+# both sides. Before the layout has run, the synthesized netlist is checked.
+EQUIV_NETLIST = $(or $(FLOW_NETLIST),$(NETLIST))
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+
+$(STAMPS)/eqcheck.sha: $(EQUIV_NETLIST) $(NETLIST) FORCE
+	@$(call content_stamp,$(EQUIV_NETLIST) $(RTL_SOURCES) tools/eqcheck.yaml.in tools/remove_port.tcl $(EQUIV_LIBS))
+
+$(BUILD)/eqcheck.passed: $(STAMPS)/eqcheck.sha
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equivalence_reference,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1
+	tclsh tools/remove_port.tcl $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call equivalence_job,$(EQUIV_DIR))
+	$(call equivalence_check,$(EQUIV_DIR)) || { tail -3 $(EQUIV_DIR)/run.log; exit 1; }
+	{ echo $(EQUIV_NETLIST); tail -1 $(EQUIV_DIR)/run.log; } > $@
+	cat $@
+
+eqcheck: $(BUILD)/eqcheck.passed
+
+# Sign-off checks
+# --early judges the constraints on the placed DEF once the layout exists,
+# else on the synthesized netlist.
+EARLY_INPUT = $(or $(FLOW_DEF),$(NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Placement checks
+# The placed design must have no unconstrained endpoint, no constraint that
+# matches nothing, every macro placed legally and every supply pin connected.
+place-check: $(FLOW_DEF)
+	mkdir -p $(BUILD)/place_check
+	$(LAYOUT_TOOL) -log $(BUILD)/place_check/run.log .ci/place_checks.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/place_check/run.log; exit 1; }
+	grep "^place_checks:" $(BUILD)/place_check/run.log
+
+# Continuous integration
+CI_STEPS := bench $(FLOW_CI_TARGETS) place-check eqcheck early $(FLOW_CHECK_TARGETS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
