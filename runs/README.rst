@@ -1,0 +1,55 @@
+====
+Runs
+====
+
+Every run that decided something, failed ones included, has a row in
+``runs.csv`` and a short record beside it, named after the row. A figure
+elsewhere in the documents names the row that it comes from.
+
+The table
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``run``
+     - name of the row, and of its record (``NAME.rst``) where the run has one
+   * - ``commit``
+     - the commit whose files the run was made from
+   * - ``stage``
+     - last stage reached: synthesis, floorplan, place, cts, route, final
+   * - ``drift_max``
+     - ``DRIFT_MAX`` of the run
+   * - ``instances``
+     - all instances of the netlist, the twelve SRAMs included
+   * - ``logic_cells``
+     - instances other than buffers, tie cells and SRAMs, as the sign-off
+       command counts them (its figure ``logic_cells``)
+   * - ``registers``
+     - flip-flops
+   * - ``cell_area_um2``, ``macro_area_um2``
+     - standard-cell and SRAM area from Liberty
+   * - ``wns_ps``, ``tns_ps``
+     - worst and total negative setup slack of ``clk`` at the slow corner,
+       from the stage's own timing; the record says which estimate it is
+   * - ``hold_ps``
+     - worst hold slack, once a stage times hold
+   * - ``overflow``, ``drc``
+     - global-routing overflow and router DRC count, once routed
+   * - ``result``
+     - what the run showed, in a few words
+
+An empty field was not measured by that run.
+
+Making a row
+============
+
+A synthesis row comes from ``make synth`` on a clean checkout of its
+commit. Cells, registers and area are read from
+``build/turmeric_idr/synth/cells.txt`` and ``results.txt``; ``logic_cells``
+from ``signoff run signoff/turmeric_idr.toml --only size``. The setup slack
+of a synthesis row is the synthesis tool's estimate of the laid-out design
+(wires, clock tree and port buffers), since the plain report of the netlist
+leaves high-fanout nets unbuffered.
