@@ -10,6 +10,9 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
+# Kit, where the machine does not say
+export FLOW_HOME ?= /opt/orfs/flow
+
 # Inputs of the layout scripts
 export BUILD_DIR := $(BUILD)
 export NETLIST
