@@ -1,0 +1,31 @@
+===============
+Layout pictures
+===============
+
+The pictures in this folder are generated. ``make layout-pictures`` draws
+them from the layout's DEF files with ``flow/picture.tcl``, in an open-tool
+session because the layout tool draws none. After a layout change they are
+drawn again and committed with that change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - drawn from
+     - shows
+   * - ``placed.png``
+     - ``build/turmeric_idr/place/turmeric_idr.def``
+     - SRAMs, cells, unit regions and pins after detailed placement
+   * - ``placed_small.png``
+     - the same DEF
+     - the same at 1100 pixels, for the README (narrower pictures leave the
+       cells out)
+   * - ``power_grid.png``
+     - ``build/turmeric_idr/pdn/turmeric_idr.def``
+     - M5 straps over the SRAMs and the M8/M9 mesh
+
+The present pictures come from the flow run on the netlist that synthesis
+made of the RTL at commit 3766349 (33,569 cells). That run gave a die of
+220.482 x 182.520 um, a core of 216.162 x 178.200 um at 50.0% utilization
+before placement, and a worst setup slack of +9.3 ps at the slow corner after
+detailed placement, with parasitics estimated from the placement.
