@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M8 and M9 mesh, M5 straps over the SRAMs
+# Power grid: M1 and M2 rails, M7 risers, M8 and M9 mesh, M5 straps over the SRAMs
 
 source [file dirname [info script]]/load.tcl
 load_stage taps
@@ -9,13 +9,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M7 straps under the M9 straps take the rails up to the mesh: a stack from M2
-# straight to M9 is cut off wherever an M8 strap of the other net lies above.
-# V6 cuts need a wider pitch than the default array.
+# M7 risers take the rails up to the mesh, because a stack from M2 straight to
+# M9 is cut off wherever an M8 strap of the other net lies above. V6 cuts need
+# a wider pitch than the default array.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $riser_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M7 -width $riser_width -pitch $riser_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}

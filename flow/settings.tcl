@@ -52,11 +52,15 @@ set pass_region_height 10.8
 set signal_layers M2-M7
 
 # Power grid
+# Most of the static drop builds up along the M2 rails and in the via stacks
+# that lift them, so the M7 risers stand every 6.25 um. M8 and M9 carry no
+# signals and take straps of the widest size that M8 allows.
 set rail_width 0.018
-set riser_width 0.544
-set mesh_width 1.6
-set mesh_pitch 12.5
-set mesh_offset 3.125
+set riser_width 0.288
+set riser_pitch 6.25
+set mesh_width 2.0
+set mesh_pitch 8.0
+set mesh_offset 2.0
 set bump_pitch 50.0
 set sram_strap_width 0.216
 set sram_strap_pitch 2.4
