@@ -11,10 +11,12 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Group contents
 # ASAP7 has no mux cell, so AO22 with an inverter on the select stands in.
+# AND2 serves change A, which masks each confidence bit with rc_dropout.
 set recipe {
-  NAND2x1_ASAP7_75t_R 2
-  NOR2x1_ASAP7_75t_R 2
-  INVx1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 1
   AOI21x1_ASAP7_75t_R 1
   AOI22x1_ASAP7_75t_R 1
   AO22x1_ASAP7_75t_R 1
