@@ -9,10 +9,6 @@ module turmeric_idr_tb;
   localparam bit [31:0] ID_VALUE = 32'h5449_0000 + DRIFT_MAX;
   localparam bit [31:0] CONFIG_DEFAULT = 32'h0066_321F;
   localparam bit [31:0] CONFIG_FIELDS = 32'h00FF_F73F;
-  localparam bit [31:0] STATUS_FIELDS = 32'h0000_003F;
-  localparam int STATUS_OVERRUN = 1;
-  localparam int STATUS_QUEUE_FULL = 2;
-  localparam int STATUS_LOST_SATURATED = 4;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Known-bit patterns of the resync field and the fixed header bits
@@ -104,8 +100,9 @@ module turmeric_idr_tb;
   longint last_beat_cycle = -10;
   int same_track_run = 0;
   longint first_beat_cycle = -1;
-  int default_drift_limit = 2;
+  int first_beat_track = -1;
   int beats_sent = 0;
+  int drift_span = WINDOW;
   bit trace = 0;
 
   // Segments closed and not yet seen complete at C1
@@ -235,7 +232,7 @@ module turmeric_idr_tb;
   endfunction
 
   function automatic segment_plan_t default_plan(int track);
-    segment_plan_t plan = plan_normal(random.range(-default_drift_limit, default_drift_limit));
+    segment_plan_t plan = plan_normal(random.range(-drift_span, drift_span));
     if (random.chance(120))
       plan.zero_run = random.range(80, 64 * model.seg_blocks - 16);
     return plan;
@@ -315,8 +312,10 @@ module turmeric_idr_tb;
     rc_soft = values;
     rc_mark = has_mark;
     rc_mark_pos = has_mark ? position : random.below(8);
-    if (first_beat_cycle < 0)
+    if (first_beat_cycle < 0) begin
       first_beat_cycle = cycle;
+      first_beat_track = track;
+    end
     beats_sent++;
 
     // The model takes the beat as the port register does
@@ -326,11 +325,11 @@ module turmeric_idr_tb;
       marks_sent[track]++;
       note_mark(track, position, record_index, size_before);
     end
-    else if (open_record[track] >= 0) begin
-      open_bits[track] += 8;
-    end
-    else if (model.expected.size() != size_before) begin
-      bench_error("model: a segment closed without a mark");
+    else begin
+      if (open_record[track] >= 0)
+        open_bits[track] += 8;
+      if (model.expected.size() != size_before)
+        bench_error("model: a segment closed without a mark");
     end
     take_expected();
 
@@ -390,8 +389,7 @@ module turmeric_idr_tb;
         result = model.expected[size_before];
         offset_seen[open_offset[track]] = 1;
         decoded_drift[track].push_back(closed.end_drift);
-        if (!closed.raw && !opened.raw && opened.first_bit >= 0)
-          ending_seen[closed.last_bit][opened.first_bit] = 1;
+        ending_seen[result.data[$][0]][opened.received[0][3]] = 1;
         if (closed.zero_alignment >= 0)
           zero_seen[closed.zero_alignment] = 1;
 
@@ -465,6 +463,8 @@ module turmeric_idr_tb;
   endfunction
 
   function automatic void take_beat();
+    if ($isunknown({c1_track, c1_segment, c1_last}))
+      bench_error($sformatf("%s: unknown C1 track, tag or last at cycle %0d", test, cycle));
     if (!segment_open) begin
       segment_open = 1;
       segment_beat = 0;
@@ -890,11 +890,12 @@ module turmeric_idr_tb;
       "resets": run_resets();
       "registers": run_registers();
       "known": run_known();
+      "mix": run_mix();
       default: bench_error($sformatf("unknown test %s", test));
     endcase
 
-    bench_note($sformatf("%0d beats in, %0d segments out (%0d decoded, %0d erased, %0d lost), %0d cycles",
-                         beats_sent, completed_total, decoded_total, erased_total, lost_total, cycle));
+    bench_note($sformatf("%0d beats in, %0d segments out (%0d decoded, %0d erased, %0d lost), %0d erased bytes, %0d cycles",
+                         beats_sent, completed_total, decoded_total, erased_total, lost_total, erased_bytes, cycle));
     $display("FIGURE cycles %0d", cycle);
     if (error_count > 0) begin
       $display("BENCH FAIL %0d mismatches, first: %s", error_count, first_error);
@@ -916,6 +917,7 @@ module turmeric_idr_tb;
 
     watchdog_cycles = 120000;
     idle_noise = 0;
+    drift_span = 3;
     power_up();
     load_table_default();
     ring_wait();
@@ -984,7 +986,7 @@ module turmeric_idr_tb;
     for (int t = 0; t < TRACKS; t++) begin
       if (plans[t].size() == 0)
         for (int i = 0; i < 3; i++)
-          plans[t].push_back(plan_normal(random.range(-3, 3)));
+          plans[t].push_back(plan_normal(random.range(-WINDOW, WINDOW)));
       limit_to_plans(t);
       start_track(t, t == 0 ? 40 : 80, t == 0 ? 8 : t, t);
     end
@@ -994,7 +996,7 @@ module turmeric_idr_tb;
 
     // Track 2 alone, in bursts of 16 back-to-back beats at the average rate
     for (int i = 0; i < 4; i++)
-      plans[2].push_back(plan_normal(random.range(-3, 3)));
+      plans[2].push_back(plan_normal(random.range(-WINDOW, WINDOW)));
     limit_to_plans(2);
     set_track(2, 9, 16);
     wait_tracks_done(40000);
@@ -1096,14 +1098,12 @@ module turmeric_idr_tb;
     ring_wait();
   endtask
 
-  // c1_ready low for 20 us with every track running. Tracks 0 and 1 run fast
-  // enough to overrun their buffers, tracks 2 to 7 send short out-of-window
-  // segments that fill the descriptor queue.
+  // c1_ready low for 20 us and then for 30 us with every track running. Four
+  // tracks run fast enough to overrun their buffers, and the other four send
+  // short out-of-window segments that fill the descriptor queue. The two
+  // stalls swap the roles, so that every track overruns.
   task automatic run_stall();
-    int stall_cycles = int'(20000.0 / period_ns) + 1;
-    bit [31:0] value;
-
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     lossy = 1;
     overrun_guard = 0;
     power_up();
@@ -1114,15 +1114,36 @@ module turmeric_idr_tb;
       start_track(t, 72, random.below(16), 9 * t);
     traffic_enable = 1;
     wait_until_completed(4, 40000);
+    stall_phase(0, 20.0);
+    wait_until_completed(completed_total + 8, 40000);
+    stall_phase(4, 30.0);
+    stop_traffic();
+    wait_output(40000);
+
+    bench_note($sformatf("stall: %0d segments lost", lost_total));
+    for (int t = 0; t < TRACKS; t++)
+      if (lost_track[t] == 0)
+        bench_error($sformatf("stall: track %0d lost no segment", t));
+    check_counters();
+    check_status(1, 1);
+  endtask
+
+  task automatic stall_phase(input int fast_first, input real microseconds);
+    int stall_cycles = int'(1000.0 * microseconds / period_ns) + 1;
+    bit [31:0] value;
+    bit fast;
 
     stall_from = cycle + 1;
     stall_until = stall_from + stall_cycles;
     for (int t = 0; t < TRACKS; t++) begin
-      auto_plans[t] = t < 2;
-      if (t >= 2)
+      fast = (t - fast_first + TRACKS) % TRACKS < 4;
+      plans[t].delete();
+      auto_plans[t] = fast;
+      mark_limit[t] = -1;
+      if (!fast)
         for (int i = 0; i < 6; i++)
           plans[t].push_back(plan_raw(random.range(480, 560)));
-      set_track(t, 72, 1, 9 * t);
+      set_track(t, fast ? 54 : 108, 1, 7 * t);
     end
     tick(stall_cycles - 2500);
     reg_read(ADDRESS_QUEUE, value);
@@ -1134,19 +1155,16 @@ module turmeric_idr_tb;
 
     // Every track closes three more segments after the stall
     for (int t = 0; t < TRACKS; t++) begin
+      plans[t].delete();
       auto_plans[t] = 1;
-      mark_limit[t] = marks_sent[t] + plans_with_marks(t) + 3;
+      mark_limit[t] = marks_sent[t] + 3;
       set_track(t, 72, 1, 9 * t);
     end
     wait_tracks_done(60000);
-    stop_traffic();
-    wait_output(40000);
-
-    bench_note($sformatf("stall: %0d segments lost", lost_total));
-    if (lost_total == 0)
-      bench_error("stall: no segment was lost");
-    check_counters();
-    check_status(1, 1);
+    for (int t = 0; t < TRACKS; t++) begin
+      mark_limit[t] = -1;
+      set_track(t, 72, 1, 9 * t);
+    end
   endtask
 
   // A 2,000-cycle C1 stall in mid-traffic at L = 960, then short segments
@@ -1216,7 +1234,7 @@ module turmeric_idr_tb;
         int bytes = 8 * model.seg_blocks;
         int first_data = 8 * model.sync_blocks;
         for (int i = 0; i < 2; i++) begin
-          segment_plan_t plan = plan_normal(random.range(-2, 2));
+          segment_plan_t plan = plan_normal(random.range(-WINDOW, WINDOW));
           if (phase == 0 && i == 0)
             plan.zero_run = 8 * (first_data + 4 + t) + t;
           else if (phase == 0) begin
@@ -1284,9 +1302,9 @@ module turmeric_idr_tb;
     tick(2600 - 3);
     core_reset_rise();
     tick(2);
-    if (first_beat_cycle != reset_rise + 2 || rc_track != 3)
-      bench_error($sformatf("resets: the first beat went at cycle %0d, the reset ended at %0d", first_beat_cycle,
-                            reset_rise));
+    if (first_beat_cycle != reset_rise + 2 || first_beat_track != 3)
+      bench_error($sformatf("resets: the first beat went to track %0d at cycle %0d, and rst_n rose at %0d",
+                            first_beat_track, first_beat_cycle, reset_rise));
     ring_wait();
     reg_expect(ADDRESS_CONFIG, CONFIG_DEFAULT);
     reg_expect(ADDRESS_KNOWN, 0, 32'h0000_8000);
@@ -1393,7 +1411,7 @@ module turmeric_idr_tb;
     ring_wait();
     ready_permille = 900;
     for (int t = 0; t < TRACKS; t++) begin
-      plans[t].push_back(plan_normal(t % 3 - 1, 1));
+      plans[t].push_back(plan_normal(t % 2 == 0 ? -2 : 3, 1));
       plans[t].push_back(t % 2 == 0 ? plan_normal(WINDOW + 2 + t) : plan_normal(1, 2));
       limit_to_plans(t);
       start_track(t, 72, random.below(16), 9 * t);
@@ -1405,6 +1423,10 @@ module turmeric_idr_tb;
     for (int t = 0; t < TRACKS; t++)
       if (model.slips[t] == 0 || (t % 2 == 0 && model.erased[t] == 0))
         bench_error($sformatf("registers: track %0d has no slips or no erased segment to count", t));
+
+    // Reads leave counters and status as they are
+    check_counters();
+    check_status();
     check_counters();
     check_status();
 
@@ -1495,7 +1517,7 @@ module turmeric_idr_tb;
     record.check_bytes = 1;
     for (int t = 0; t < TRACKS; t++) begin
       for (int i = 0; i < 2; i++)
-        plans[t].push_back(plan_normal(random.range(-3, 3)));
+        plans[t].push_back(plan_normal(random.range(-WINDOW, WINDOW)));
       limit_to_plans(t);
       if (t == 0)
         mark_limit[t]++;
@@ -1513,6 +1535,61 @@ module turmeric_idr_tb;
       bench_error("known: the decisive segment was not decoded");
     check_counters();
     check_status();
+  endtask
+
+  // Random configurations and known-bit tables, end drifts over the whole
+  // window, noisy soft values, high penalties, and bursts of beats while
+  // segments are decoded
+  task automatic run_mix();
+    bit [31:0] value;
+    int length;
+    int start;
+
+    watchdog_cycles = 200000;
+    power_up();
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase > 0)
+        core_reset(5, 0);
+
+      value = 0;
+      value[3:0] = 4'(random.range(phase == 0 ? 8 : 4, 15));
+      value[5:4] = 2'(random.range(1, value[3:0] - 1 < 3 ? value[3:0] - 1 : 3));
+      value[10:8] = 3'(random.below(8));
+      value[15:12] = 4'(random.below(10));
+      value[19:16] = 4'(random.range(phase == 0 ? 8 : 0, 15));
+      value[23:20] = 4'(random.range(phase == 0 ? 8 : 0, 15));
+      configure(value);
+      length = 64 * model.seg_blocks;
+      for (int f = 0; f < 16; f++) begin
+        start = f < 2 ? 32 * f : random.below(length + 32);
+        known_field(f, f < 2 || random.chance(750), start, random.below(32), random.word());
+      end
+      update_templates();
+      ring_wait();
+      bench_note($sformatf("mix: CONFIG %08h", value));
+
+      ready_permille = random.range(700, 950);
+      for (int t = 0; t < TRACKS; t++) begin
+        channel[t].confidence_weight = '{2, 8, 8, 10, 12, 15, 15, 30};
+        channel[t].error_permille = '{450, 350, 200, 100, 60, 40, 25, 15};
+        channel[t].pair_limit = 6;
+        for (int i = 0; i < 3; i++)
+          plans[t].push_back(plan_normal(random.range(-WINDOW, WINDOW)));
+        marks_sent[t] = 0;
+        limit_to_plans(t);
+        start_track(t, 72, random.below(16), 9 * t);
+        track_burst[t] = random.range(1, 16);
+      end
+      traffic_enable = 1;
+      wait_until_completed(completed_total + 6, 60000);
+      stall_from = cycle + 1;
+      stall_until = stall_from + random.range(300, 1500);
+      wait_tracks_done(100000);
+      stop_traffic();
+      wait_output(40000);
+      check_counters();
+      check_status();
+    end
   endtask
 
 endmodule
