@@ -70,7 +70,9 @@
       "+test=weak",
       "+test=resets",
       "+test=registers",
-      "+test=known"
+      "+test=known",
+      "+test=mix",
+      "+test=mix +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
