@@ -379,24 +379,32 @@ Survivor memory and traceback (u_surv)
 Word format
 -----------
 
-Two steps fill one ``fakeram7_256x256`` word. The flags are stored per drift,
-which fits at W = 7 (240 of 256 bits) and not at W = 8 (272), so W = 8 would
-need the other layout that the plan describes.
+Two steps fill one ``fakeram7_256x256`` word. Storing the weak and zero flags
+of every drift for both steps would take 4(2W + 1) bits, which fits at W = 7
+(240 of 256 bits) but not at W = 8 (272). So each step stores the flags of one
+received position only, the oldest in its window (``k - W``), and the word of
+the segment's last pair also holds the flags of every drift of step L-1. The
+traceback reads newest first, so by the time it reaches step k it has read the
+flags of every position from ``k - W`` to ``k + W``; it keeps them in a history
+register of 2W + 2 positions.
 
 .. list-table::
    :header-rows: 1
 
-   * - bits
+   * - bits (W = 8)
      - contents
-   * - 89:0
+   * - 0 to 3S - 1 (101:0)
      - decisions of the even step, state ``(d, x)`` at ``3 x (2(d + W) + x)``
-   * - 179:90
+   * - 3S to 6S - 1 (203:102)
      - decisions of the odd step
-   * - 209:180
-     - weak flags of the even step's 15 positions, then its 15 zero flags
-   * - 239:210
+   * - 6S, 6S + 1 (204, 205)
+     - weak and zero flags of position ``k - W`` of the even step
+   * - 6S + 2, 6S + 3 (206, 207)
      - the same for the odd step
-   * - 255:240
+   * - 6S + 4 to 6S + 3 + 2(2W + 1) (241:208)
+     - last pair only: weak flags of positions ``L - 1 + d`` for d = -W to +W,
+       then their zero flags
+   * - the rest
      - 0
 
 Step pair p of a segment (steps 2p and 2p + 1) goes to word ``p mod 256`` of the
