@@ -79,7 +79,9 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x256"
 
-# Clock domain crossings in functional mode
+# Clock domain crossings
+# Scan shift is not searched for crossings, since it only shifts the chains,
+# which keep core and ring_clk flops apart.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -118,13 +120,6 @@ scheme = "qualified"
 from = ["u_ring.u_registers.response_refused*", "u_ring.u_registers.response_data*"]
 modes = ["func"]
 reason = "response, loaded with the acknowledge and held until the request falls; the ring side loads it only on the synchronized acknowledge"
-
-# Clock domain crossings in scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n", "u_ring.u_frame.request$*", "u_ring.u_registers.acknowledge$*", "u_core_reset_sync.sync_second*", "u_ring.u_frame.request_write*", "u_ring.u_frame.request_address*", "u_ring.u_frame.request_data*", "u_ring.u_registers.response_refused*", "u_ring.u_registers.response_data*"]
-modes = ["scan_shift"]
-reason = "with scan_en at 1 every scan flop loads its SI pin, so no value that crosses between the clocks is used while shifting; the chains keep core and ring_clk flops apart"
 
 # Scan is added by the layout
 [[inserted]]
