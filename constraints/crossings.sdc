@@ -50,8 +50,9 @@ set_false_path -hold -from [get_clocks clk] -to $core_state_first
 # Held request fields
 set request_fields [get_cells {u_ring.u_frame.request_write* u_ring.u_frame.request_address* u_ring.u_frame.request_data*}]
 # Address, data and write flag are loaded with the request and held until the
-# acknowledge returns. The core side loads them two clk edges after the
-# synchronized request rises at the earliest, so one clk period is ample.
+# acknowledge returns. The core side loads them no earlier than two clk
+# periods after the request reaches its synchronizer, so a bound of one
+# period leaves a period of margin.
 set_max_delay $crossing_bound -ignore_clock_latency -from $request_fields -to [get_clocks clk]
 # No hold relation exists between the two clocks.
 set_false_path -hold -from $request_fields -to [get_clocks clk]
