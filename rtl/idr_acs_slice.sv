@@ -20,6 +20,7 @@ module idr_acs_slice
   logic [5:0][METRIC_BITS-1:0] source;
   logic [5:0][METRIC_BITS-1:0] branch;
   logic [5:0][METRIC_BITS-1:0] sum;
+  logic [5:0][METRIC_BITS-1:0] valid_sum;
   logic [5:0][5:0]             lower_wins;
   logic [5:0]                  winner;
   logic [METRIC_BITS-1:0]      selected;
@@ -89,7 +90,14 @@ module idr_acs_slice
   end
 
   // The pairwise results form a total order only while valid metrics spread
-  // by less than half the modulo range.
-  assert property (@(posedge clk) $onehot(winner));
+  // by less than half the modulo range. Metrics and valid bits have no reset,
+  // so the check starts once the valid candidates' sums are known.
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      valid_sum[c] = sum[c] & {METRIC_BITS{source_valid[c]}};
+    end
+  end
+
+  assert property (@(posedge clk) !$isunknown({source_valid, valid_sum}) |-> $onehot(winner));
 
 endmodule
