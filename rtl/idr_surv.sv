@@ -3,6 +3,9 @@
 // in an in-order queue until the realigner takes it. A decoded job is traced
 // from its end state newest word first, two chained steps per cycle on a
 // registered SRAM word, and its pair is free again once the last word is read.
+// Each step stores the weak and zero flags of its oldest window position only,
+// and the segment's last word adds those of every position of step L-1, so the
+// traceback rebuilds each step's window in a history register as it reads.
 module idr_surv
   import idr_pkg::*;
 (
@@ -47,8 +50,15 @@ module idr_surv
 );
 
   localparam int WORD_INDEX_BITS = STEP_BITS - 1;
-  localparam int PACKED_BITS = 2 * (DECISION_BITS + FLAG_BITS);
   localparam int BANKS = 4;
+
+  // Word format
+  localparam int STEP_FLAGS = 2 * DECISION_BITS;
+  localparam int LAST_FLAGS = STEP_FLAGS + 4;
+  localparam int PACKED_BITS = LAST_FLAGS + FLAG_BITS;
+
+  // Positions k - W to k + 1 + W of the pair in the traceback
+  localparam int HISTORY = POSITIONS + 1;
 
   // At most two decoded jobs wait in the queue, one per pair. The other two
   // entries let erase jobs pass the BMU while both pairs are in use.
@@ -82,7 +92,9 @@ module idr_surv
   logic                          ended_pair;
   logic                          pack_clk;
   logic [DECISION_BITS-1:0]      pack_bits;
-  logic [FLAG_BITS-1:0]          pack_flags;
+  logic [1:0]                    pack_oldest;
+  logic [1:0]                    stage_oldest;
+  logic [FLAG_BITS-1:0]          last_flags;
   logic                          write_enable;
   logic [1:0]                    write_bank;
   logic [SURVIVOR_WORD-1:0]      write_data;
@@ -111,17 +123,22 @@ module idr_surv
   logic                          trace_pair;
   logic                          trace_start;
   logic                          trace_issuing;
+  logic                          read_first;
   logic [WORD_INDEX_BITS-1:0]    read_word;
   logic [1:0]                    read_bank;
   logic [BANKS-1:0][SURVIVOR_WORD-1:0] bank_data;
+  logic [SURVIVOR_WORD-1:0]      fetch_data;
   logic                          fetch_valid;
+  logic                          fetch_first;
   logic                          fetch_last;
   logic [WORD_INDEX_BITS-1:0]    fetch_word;
   logic [1:0]                    fetch_bank;
   logic                          word_valid;
   logic                          word_last;
   logic [WORD_INDEX_BITS-1:0]    word_index;
-  logic [PACKED_BITS-1:0]        word;
+  logic [2*DECISION_BITS-1:0]    word;
+  logic [HISTORY-1:0]            history_weak;
+  logic [HISTORY-1:0]            history_zero;
   logic [STATES-1:0]             start_state;
   logic [STATES-1:0]             trace_state;
   logic [STATES-1:0]             middle_state;
@@ -188,15 +205,19 @@ module idr_surv
     .gated_clk   (pack_clk)
   );
 
+  // Flags of position k - W, weak in bit 0 and zero in bit 1
+  assign stage_oldest = {stage_flags[POSITIONS], stage_flags[0]};
+
   always_ff @(posedge pack_clk) begin
     pack_bits <= stage_bits;
-    pack_flags <= stage_flags;
+    pack_oldest <= stage_oldest;
   end
 
   // Word write
   assign write_enable = stage_valid && fill_odd;
   assign write_bank = {fill_pair, fill_word[WORD_INDEX_BITS-1]};
-  assign write_data = {(SURVIVOR_WORD - PACKED_BITS)'(0), stage_flags, pack_flags, stage_bits, pack_bits};
+  assign last_flags = stage_last ? stage_flags : '0;
+  assign write_data = {(SURVIVOR_WORD - PACKED_BITS)'(0), last_flags, stage_oldest, pack_oldest, stage_bits, pack_bits};
 
   // Survivor SRAMs
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -215,7 +236,8 @@ module idr_surv
       .read_data  (bank_data[b])
     );
 
-    assert property (@(posedge clk) disable iff (reset) !(bank_write && bank_read));
+    // Checks start once the synchronized reset is known, a few cycles after power-up.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bank_write && bank_read));
   end
 
   // End of the forward pass
@@ -342,6 +364,10 @@ module idr_surv
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_first <= trace_start;
+  end
+
   // Read data
   // The macro's read data is good only in the cycle after the read, so it is
   // captured then, whatever the next cycle does with the SRAM.
@@ -355,13 +381,37 @@ module idr_surv
     end
   end
 
+  assign fetch_data = bank_data[fetch_bank];
+
   always_ff @(posedge clk) begin
+    fetch_first <= read_first;
     fetch_last <= read_word == '0;
     fetch_word <= read_word;
     fetch_bank <= read_bank;
     word_last <= fetch_last;
     word_index <= fetch_word;
-    word <= bank_data[fetch_bank][PACKED_BITS-1:0];
+    word <= fetch_data[0 +: 2*DECISION_BITS];
+  end
+
+  // Flag history
+  // Position k - W + i of the even step k sits at index i. Each word brings
+  // its two oldest positions and the rest shift up by two, except that the
+  // first word of a traceback fills them from the last step's flags. Reads of
+  // one traceback are back to back, so the shift needs no enable.
+  always_ff @(posedge clk) begin
+    history_weak[0] <= fetch_data[STEP_FLAGS];
+    history_zero[0] <= fetch_data[STEP_FLAGS+1];
+    history_weak[1] <= fetch_data[STEP_FLAGS+2];
+    history_zero[1] <= fetch_data[STEP_FLAGS+3];
+    for (int i = 2; i < HISTORY; i++) begin
+      if (fetch_first) begin
+        history_weak[i] <= fetch_data[LAST_FLAGS+i-1];
+        history_zero[i] <= fetch_data[LAST_FLAGS+POSITIONS+i-1];
+      end else begin
+        history_weak[i] <= history_weak[i-2];
+        history_zero[i] <= history_zero[i-2];
+      end
+    end
   end
 
   // Start state
@@ -375,7 +425,7 @@ module idr_surv
   idr_traceback_step u_odd_step (
     .state     (trace_state),
     .decisions (word[DECISION_BITS +: DECISION_BITS]),
-    .flags     (word[2*DECISION_BITS + FLAG_BITS +: FLAG_BITS]),
+    .flags     ({history_zero[1 +: POSITIONS], history_weak[1 +: POSITIONS]}),
     .previous  (middle_state),
     .bit_value (odd_bit),
     .slip      (odd_slip),
@@ -386,7 +436,7 @@ module idr_surv
   idr_traceback_step u_even_step (
     .state     (middle_state),
     .decisions (word[0 +: DECISION_BITS]),
-    .flags     (word[2*DECISION_BITS +: FLAG_BITS]),
+    .flags     ({history_zero[0 +: POSITIONS], history_weak[0 +: POSITIONS]}),
     .previous  (next_state),
     .bit_value (even_bit),
     .slip      (even_slip),
@@ -429,9 +479,11 @@ module idr_surv
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) stage_valid |-> pair_busy[fill_pair] && !pair_done[fill_pair]);
-  assert property (@(posedge clk) disable iff (reset) stage_valid && stage_last |-> fill_odd);
-  assert property (@(posedge clk) disable iff (reset) trace_start |-> pair_found[trace_pair] && pair_done[trace_pair]);
-  assert property (@(posedge clk) disable iff (reset) word_valid && !trace_start |-> $onehot(trace_state));
+  // Checks start once the synchronized reset is known, a few cycles after power-up.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid |-> pair_busy[fill_pair] && !pair_done[fill_pair]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid && stage_last |-> fill_odd);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) trace_start |-> pair_found[trace_pair] && pair_done[trace_pair]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) word_valid && !trace_start |-> $onehot(trace_state));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fetch_valid && !fetch_last |=> fetch_valid && !fetch_first);
 
 endmodule
