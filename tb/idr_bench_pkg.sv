@@ -116,13 +116,8 @@ package idr_bench_pkg;
   // What the channel made of one segment
   typedef struct {
     int length;
-    int received_length;
     int end_drift;
-    bit raw;
     bit mark;
-    int start_offset;
-    int first_bit;
-    int last_bit;
     int zero_alignment;
     int clamp_byte;
     bit check_bytes;      // the decoded bytes must equal the grid bytes
@@ -245,18 +240,14 @@ package idr_bench_pkg;
       bit value;
 
       record.length = length;
-      record.raw = plan.raw_length > 0;
       record.mark = !plan.missing_mark;
       record.clamp_byte = plan.clamp_byte;
       record.check_bytes = 0;
       record.zero_alignment = -1;
-      record.first_bit = -1;
-      record.last_bit = -1;
 
-      if (record.raw) begin
+      if (plan.raw_length > 0) begin
         for (int i = 0; i < plan.raw_length; i++)
           record.received.push_back(noisy(random.below(2), plan.quiet));
-        record.received_length = plan.raw_length;
         record.end_drift = plan.raw_length - length;
         return record;
       end
@@ -273,8 +264,6 @@ package idr_bench_pkg;
           value = random.below(2);
         record.transmitted.push_back(value);
       end
-      record.first_bit = record.transmitted[0];
-      record.last_bit = record.transmitted[length - 1];
 
       // Channel events and received bits
       kind = new[length];
@@ -309,14 +298,12 @@ package idr_bench_pkg;
           record.received[first + i][2:0] = 3'd0;
       end
 
-      record.received_length = record.received.size();
-      record.end_drift = record.received_length - length;
+      record.end_drift = record.received.size() - length;
       return record;
     endfunction
 
     // Queue a segment's bits behind the pending ones
     function void commit(segment_record_t record);
-      record.start_offset = int'(emitted % 8);
       records.push_back(record);
       foreach (record.received[i]) begin
         stream.push_back(record.received[i]);

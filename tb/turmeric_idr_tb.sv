@@ -739,9 +739,10 @@ module turmeric_idr_tb;
     first_beat_cycle = -1;
   endtask
 
-  task automatic core_reset(input int cycles, input bit junk);
+  // rst_n is low for the given number of rising edges of clk
+  task automatic core_reset(input int edges, input bit junk);
     core_reset_fall(junk);
-    tick(cycles - 3);
+    tick(edges - 2);
     core_reset_rise();
   endtask
 
@@ -1081,6 +1082,20 @@ module turmeric_idr_tb;
     stop_traffic();
     wait_output(30000);
 
+    // Tags wrap after 256 segments of one track
+    for (int i = 0; i < 262; i++)
+      plans[5].push_back(plan_raw(random.range(480, 520)));
+    limit_to_plans(5);
+    overrun_guard = 1;
+    channel[5].add_preamble(1);
+    set_track(5, 1, 16);
+    traffic_enable = 1;
+    wait_tracks_done(40000);
+    stop_traffic();
+    wait_output(30000);
+    if (model.erased[5] < 262)
+      bench_error("window: track 5 did not pass 256 segments");
+
     if (!model.status_length_saturated)
       bench_error("window: the model saw no saturated length");
     if (out_of_window_closed < 10)
@@ -1215,7 +1230,7 @@ module turmeric_idr_tb;
   // bit has confidence 0, and other thresholds and penalties. rc_dropout
   // toggles throughout and must change nothing.
   task automatic run_weak();
-    bit [31:0] configs[3] = '{CONFIG_DEFAULT, 32'h0093_002C, 32'h00F0_8735};
+    bit [31:0] configs[3] = '{CONFIG_DEFAULT, 32'h0093_242C, 32'h00F0_8735};
 
     watchdog_cycles = 150000;
     ready_permille = 850;
@@ -1299,7 +1314,7 @@ module turmeric_idr_tb;
     for (int t = 0; t < TRACKS; t++)
       if (t != 3)
         start_track(t, 72, random.below(16), 2610 + 9 * t);
-    tick(2600 - 3);
+    tick(2600);
     core_reset_rise();
     tick(2);
     if (first_beat_cycle != reset_rise + 2 || first_beat_track != 3)
@@ -1549,11 +1564,11 @@ module turmeric_idr_tb;
     power_up();
     for (int phase = 0; phase < 2; phase++) begin
       if (phase > 0)
-        core_reset(5, 0);
+        core_reset(4, 0);
 
       value = 0;
       value[3:0] = 4'(random.range(phase == 0 ? 8 : 4, 15));
-      value[5:4] = 2'(random.range(1, value[3:0] - 1 < 3 ? value[3:0] - 1 : 3));
+      value[5:4] = 2'(random.below(4));
       value[10:8] = 3'(random.below(8));
       value[15:12] = 4'(random.below(10));
       value[19:16] = 4'(random.range(phase == 0 ? 8 : 0, 15));
