@@ -6,6 +6,9 @@ LAYOUT_TOOL := laypnr -no_init -no_splash -threads 8 -exit
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# Own options of laypnr in the stages after placement
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Versions, which every content stamp holds
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; poppy --version; eqcheck --version)
 
