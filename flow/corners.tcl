@@ -1,0 +1,175 @@
+# Corner loading and reports shared by the stages after placement
+
+source [file dirname [info script]]/load.tcl
+
+# Liberty by corner
+# The SRAMs have a typical view only, which every corner reads; the
+# constraints widen its delays and checks.
+proc corner_libs {corner} {
+  global slow_libs
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  return [lmap lib $slow_libs {string map [list _SS_ _${tag}_] $lib}]
+}
+
+proc load_corners {stage corners {tree_built 1}} {
+  global tech_lef cell_lefs macro_lefs build_dir design sdc_file platform_dir
+  define_corners {*}$corners
+  read_lef -tech $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef -library $lef
+  }
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build_dir/$stage/$design.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Tool hooks
+# A hook file of the layout tool (LAYOUT_HOOKS) may add its own options to a
+# command. Without one the stages run on plain commands.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc tool_options {command} {
+  if {[llength [info commands ::hook::options]]} {
+    return [::hook::options $command]
+  }
+  return {}
+}
+
+# Threshold voltage shares
+proc report_vt_share {} {
+  set counts {R 0 L 0 SL 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  puts [format "vt_share: %d cells, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% (limit 32%%)" $total \
+    [expr {100.0 * [dict get $counts R] / $total}] [expr {100.0 * [dict get $counts L] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# Timing summary of a stage
+proc report_stage {stage corners} {
+  global build_dir
+  set reports $build_dir/$stage
+  foreach corner $corners {
+    puts [format "%s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $stage $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_design_area
+  report_vt_share
+  report_clock_skew
+  report_clock_latency
+  report_worst_slack -max > $reports/timing.rpt
+  report_worst_slack -min >> $reports/timing.rpt
+  report_tns >> $reports/timing.rpt
+  report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format end >> $reports/timing.rpt
+  report_checks -path_delay min -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format end >> $reports/timing.rpt
+  report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
+  report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
+  report_clock_skew >> $reports/timing.rpt
+  report_clock_latency >> $reports/timing.rpt
+  report_design_area > $reports/area.rpt
+}
+
+# Regions lifted for the tree builder and the repairs
+# Both keep every new cell out of the unit regions, because no new cell
+# belongs to one: leaf buffers of the BMU and ACS then stood 35 um from their
+# registers. The regions are taken off while these steps run and put back
+# before detailed placement. A new cell that stands inside a region joins it
+# while the region's rows stay under region_fill, and is pushed out of it
+# otherwise: the pass-through regions hold only registers, and their input
+# hold buffers would overfill them.
+set region_fill 0.85
+
+proc lift_regions {} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend members [$inst getName]
+      }
+    }
+    lappend saved [list [$region getName] [$region getRegionType] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  return $saved
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+proc restore_regions {saved} {
+  global region_fill
+  set block [ord::get_db_block]
+  set joined 0
+  set pushed 0
+  foreach entry $saved {
+    lassign $entry name type box members
+    lassign $box x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    $region setRegionType $type
+    set group [odb::dbGroup_create $region $name]
+    set used 0.0
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+        set used [expr {$used + [cell_area $inst]}]
+      }
+    }
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        if {[$inst isFixed]} {
+          set used [expr {$used + [cell_area $inst]}]
+        } else {
+          lappend candidates $inst
+        }
+      }
+    }
+    set limit [expr {$region_fill * double($x2 - $x1) * ($y2 - $y1)}]
+    foreach inst $candidates {
+      set area [cell_area $inst]
+      if {$used + $area <= $limit} {
+        $group addInst $inst
+        set used [expr {$used + $area}]
+        incr joined
+      } else {
+        incr pushed
+      }
+    }
+  }
+  puts "restore_regions: $joined cells joined a region, $pushed pushed out of a full one"
+}
