@@ -1,0 +1,20 @@
+# Filler cells in every gap of the rows, ahead of detailed routing
+
+source [file dirname [info script]]/corners.tcl
+load_corners grt {slow fast}
+
+# Decap cells fill the wide gaps and plain fillers the rest, each of every
+# threshold voltage so that a gap takes the implant of its neighbours. They
+# go in before detailed routing, which then keeps clear of the decaps' M1.
+# Half the core is free, so one-site fillers alone came to 579,000 instances.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+save_stage fill
