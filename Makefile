@@ -22,7 +22,7 @@ include tools/tools.mk
 -include flow/stages.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck early bench place-check ci ci-steps FORCE
+.PHONY: all synth eqcheck early bench signoff place-check ci ci-steps FORCE
 
 all: synth $(FLOW_TARGETS) eqcheck early
 
@@ -79,6 +79,12 @@ early: $(EARLY_INPUT)
 
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Whole sign-off: every stage to the GDS and the hand-off views, the
+# project's own checks, then every check of the sign-off command. Its report
+# lands in build/signoff/$(DESIGN)/; misses stand in signoff/pending.
+signoff: all floorplan-check floorplan-check-bad place-check
+	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff.log; exit $$status
 
 # Placement checks
 # The placed design must have no unconstrained endpoint, no constraint that

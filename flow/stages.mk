@@ -1,4 +1,4 @@
-# Layout stages from the floorplan to detailed placement
+# Layout stages from the floorplan to the final database
 # Each stage reads the previous stage's checkpoint and writes its own, with a
 # DEF beside it, in $(BUILD)/STAGE/.
 
@@ -28,10 +28,62 @@ $(eval $(call layout_stage,place,detail_place,$(call stage_checkpoint,scan_stitc
 
 $(FLOW_DEF) $(FLOW_NETLIST): $(call stage_checkpoint,place)
 
+# Clock tree to the final database
+FLOW_LATE := flow/corners.tcl $(LAYOUT_HOOKS)
+$(eval $(call layout_stage,cts,clock_tree,$(call stage_checkpoint,place) $(FLOW_LATE)))
+$(eval $(call layout_stage,grt,global_route,$(call stage_checkpoint,cts) $(FLOW_LATE)))
+$(eval $(call layout_stage,fill,fill,$(call stage_checkpoint,grt) $(FLOW_LATE)))
+$(eval $(call layout_stage,route,detail_route,$(call stage_checkpoint,fill) $(FLOW_LATE)))
+$(eval $(call layout_stage,final,final,$(call stage_checkpoint,route) $(FLOW_LATE)))
+
+FINAL_DIR := $(BUILD)/final
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).sdc: $(call stage_checkpoint,final)
+
+# GDS: the final DEF with the kit's cell layouts, in an open-tool session
+PYTHON_EXE ?= python3
+$(FINAL_GDS): $(FINAL_DIR)/$(DESIGN).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -1 $(FINAL_DIR)/gds.log
+
+# Hand-off views
+# Each Liberty model is written in a session of its own corner.
+VIEWS_DIR := $(BUILD)/views
+VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_CORNER_SS := slow
+VIEW_CORNER_TT := typical
+VIEW_CORNER_FF := fast
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(call stage_checkpoint,final) flow/views.tcl $(FLOW_LATE)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$(VIEW_CORNER_$*) $(LAYOUT_TOOL) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# The slow corner's session writes the LEF abstract too
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib
+	test -f $@
+
+$(VIEWS_DIR)/$(DESIGN).%: $(FINAL_DIR)/$(DESIGN).%
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds lef v spef sdc) $(VIEW_LIBS)
+
 .PHONY: floorplan global_place place floorplan-check floorplan-check-bad layout-pictures
 floorplan: $(call stage_checkpoint,pdn)
 global_place: $(call stage_checkpoint,global_place)
 place: $(FLOW_DEF)
+
+.PHONY: cts grt route final gds views power-sources route-pictures
+cts: $(call stage_checkpoint,cts)
+grt: $(call stage_checkpoint,grt)
+route: $(call stage_checkpoint,route)
+final: $(call stage_checkpoint,final)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
+
+# Bump sites of the power grid into the sign-off configuration
+power-sources: $(call stage_checkpoint,pdn)
+	tclsh flow/power_sources.tcl $(BUILD)/pdn/power_sources.toml signoff/$(DESIGN).toml
 
 # Floorplan and scan check on the placed design
 floorplan-check: $(FLOW_DEF)
@@ -52,6 +104,11 @@ layout-pictures: $(FLOW_DEF)
 	PICTURE_DEF=$(BUILD)/pdn/$(DESIGN).def PICTURE_LAYERS=M5,M7,M8,M9 PICTURE_WIDTH=1600 PICTURE_PNG=doc/layout/power_grid.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl >> $(BUILD)/place/picture.log 2>&1
 
-FLOW_TARGETS := place
+# Pictures of the routed design
+route-pictures: $(FINAL_DIR)/$(DESIGN).def
+	PICTURE_DEF=$< PICTURE_LAYERS=M2,M3,M4,M5,M6,M7 PICTURE_WIDTH=1100 PICTURE_PNG=doc/layout/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+FLOW_TARGETS := place gds views
 FLOW_CI_TARGETS := place
 FLOW_CHECK_TARGETS := floorplan-check floorplan-check-bad

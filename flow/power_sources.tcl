@@ -1,0 +1,31 @@
+# Copies the power grid's bump sites into the sign-off configuration:
+#   tclsh flow/power_sources.tcl POWER_SOURCES_TOML SIGNOFF_TOML
+# The configuration's last block, from its marker line on, is rewritten.
+
+lassign $argv sources_file config_file
+set marker "# Bump sites of the power grid"
+
+set handle [open $sources_file]
+set sources [string trim [read $handle]]
+close $handle
+if {![regexp {sources\.VDD = \[.+\]} $sources] || ![regexp {sources\.VSS = \[.+\]} $sources]} {
+  error "$sources_file has no sources for VDD and VSS"
+}
+
+set handle [open $config_file]
+set config [read $handle]
+close $handle
+set at [string first $marker $config]
+if {$at < 0} {
+  set config "[string trimright $config]\n\n"
+} else {
+  set config [string range $config 0 $at-1]
+}
+
+append config "$marker, written by 'make power-sources' from\n"
+append config "# build/turmeric_idr/pdn/power_sources.toml (flow/pdn.tcl)\n"
+append config "\[power\]\n$sources\n"
+set handle [open $config_file w]
+puts -nonewline $handle $config
+close $handle
+puts "power_sources: [regexp -all {\"M9\"} $sources] feed points written to $config_file"
