@@ -1,6 +1,6 @@
-===========================
+============================
 Synthesis at W = 7 and W = 8
-===========================
+============================
 
 At commit 9b17d8c the survivor word stores only the weak and zero flags of
 each step's oldest window position, with the full flags of the last step,
@@ -42,8 +42,8 @@ and counted with ``signoff run ... --only size``.
      - 4,979.5
      - +2
 
-The new word saves 240 instances at W = 7, mostly flops of the survivor
-packing register. W = 8 adds 2,052 instances, in line with the 2,200 a step
+Between the two commits the count at W = 7 fell by 240 instances, 54 of
+them flops. W = 8 adds 2,052 instances, in line with the 2,200 a step
 seen from W = 5 to 7. W = 8 is the value nearest the planned 48,000
 instances, and is still 26% under it. The latest estimated path at W = 8 runs
 from ``u_bmu.step_delete[0]`` into the ACS metric register of state 31.
