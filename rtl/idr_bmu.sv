@@ -2,10 +2,11 @@
 //
 // A descriptor is held while its job goes to the survivor unit; the reader then
 // fetches the segment's words from start - W on into a six-word FIFO and runs
-// up to one segment ahead of the window. The window holds the 15 soft values of
-// step k and shifts one position per step, and the next segment is primed in one
-// cycle from the head of the FIFO, so its first step can follow the last step of
-// the current one. Each step registers the branch metrics, flags and known bit.
+// up to one segment ahead of the window. The window holds the 2W + 1 soft values
+// of step k and shifts one position per step, and the next segment is primed in
+// one cycle from the head of the FIFO, so its first step can follow the last
+// step of the current one. Each step registers the branch metrics, flags and
+// known bit.
 module idr_bmu
   import idr_pkg::*;
 (
@@ -308,11 +309,16 @@ module idr_bmu
   logic [3:0]                 new_position;
   logic [95:0]                prime_span;
   logic [2:0]                 prime_index;
+  logic [4:0]                 after_window;
 
   always_comb begin
     fire = segment_active && window_full;
     shift = segment_active && word_valid && !(window_full && window_last);
-    prime_words = (next_first_pos == '0) ? 2'd2 : 2'd3;
+    // The position after the window lies in the fourth word of the span only
+    // at W = 8 with a segment starting at offset 7. The word register then
+    // starts empty and a refill brings that word, which costs one step cycle.
+    after_window = 5'(next_first_pos) + 5'(POSITIONS);
+    prime_words = (after_window[4:3] == 2'd3) ? 2'd3 : after_window[4:3] + 2'd1;
     prime = next_valid && (!segment_active || (fire && window_last))
             && (fifo_count >= 3'(prime_words));
     refill = (words_left != '0) && (fifo_count != '0)
@@ -324,7 +330,7 @@ module idr_bmu
     end
     new_position = word_data[4*word_index +: 4];
     prime_span = {fifo_word[2], fifo_word[1], fifo_word[0]};
-    prime_index = next_first_pos + 3'd7;
+    prime_index = after_window[2:0];
   end
 
   // Segment hand-over from the reader
@@ -401,7 +407,7 @@ module idr_bmu
       word_valid <= 1'b0;
       words_left <= '0;
     end else if (prime) begin
-      word_valid <= 1'b1;
+      word_valid <= after_window[4:3] != 2'd3;
       words_left <= next_word_count - WORD_COUNT_BITS'(prime_words);
     end else if (refill) begin
       word_valid <= 1'b1;
@@ -413,7 +419,7 @@ module idr_bmu
 
   always_ff @(posedge clk) begin
     if (prime) begin
-      word_data <= (next_first_pos == '0) ? fifo_word[1] : fifo_word[2];
+      word_data <= fifo_word[3'(after_window[4:3])];
       word_index <= prime_index;
     end else if (refill) begin
       word_data <= fifo_word[0];
