@@ -2,7 +2,7 @@
 package idr_pkg;
 
   // Sizing parameter
-  localparam int DRIFT_MAX = 7;
+  localparam int DRIFT_MAX = 8;
 
   // Trellis
   localparam int POSITIONS = 2 * DRIFT_MAX + 1;
