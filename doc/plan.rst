@@ -19,8 +19,8 @@ given here once. Port timing and the register ring are in
 Sizes
 =====
 
-``DRIFT_MAX`` (W) is the only sizing parameter. It is set to 7 in
-``rtl/idr_pkg.sv``; the cell count that decided this is in `Size and the
+``DRIFT_MAX`` (W) is the only sizing parameter. It is set to 8 in
+``rtl/idr_pkg.sv``; the cell counts that decided this are in `Size and the
 choice of W`_.
 
 .. list-table::
@@ -28,22 +28,22 @@ choice of W`_.
 
    * - quantity
      - formula
-     - at W = 7
+     - at W = 8
    * - drift range
      - -W to +W
-     - -7 to +7
+     - -8 to +8
    * - trellis states S
      - 2(2W + 1)
-     - 30
+     - 34
    * - received positions read in one step
      - 2W + 1
-     - 15
+     - 17
    * - candidates per state
      - 6
      - 6
    * - decision bits per step
      - 3S
-     - 90
+     - 102
    * - drift field
      - signed, 5 bits
      - 5 bits
@@ -149,12 +149,12 @@ A deletion means that ``t[k]`` was dropped by the channel. An insertion means
 that the previous bit was received twice, so the first of the two bits repeats
 b. A candidate whose source drift lies outside -W to +W does not exist.
 
-So step k reads received positions ``k - W`` to ``k + W``. We register 30
-normal metrics (15 drifts by x), 56 insertion metrics (the 14 drifts that have an
-insertion source, by b and x) and one deletion penalty. The plan counted 60
-insertion metrics and a window of 17 positions; the four insertion metrics of
-drift -W and the positions ``k - W - 1`` and ``k + W + 1`` have no branch that
-uses them, so they are not built.
+So step k reads received positions ``k - W`` to ``k + W``. We register 2(2W + 1)
+normal metrics (34 at W = 8), 8W insertion metrics (64, for the 2W drifts that
+have an insertion source, by b and x) and one deletion penalty. The first plan
+counted 4(2W + 1) insertion metrics and a window of 2W + 3 positions; the four
+insertion metrics of drift -W and the positions ``k - W - 1`` and ``k + W + 1``
+have no branch that uses them, so they are not built.
 
 Add, compare and select
 -----------------------
@@ -166,8 +166,9 @@ candidates, computed modulo 512. Candidate a is better than candidate b when
 valid candidate becomes invalid, with decision 0.
 
 The modulo compare is exact because the metrics of valid states never spread by
-256 or more: any state is reached from any other within 2W = 14 steps and a
-branch metric is at most 15, so the spread stays at or below 14 x 15 = 210.
+256 or more: any state is reached from any other within 2W = 16 steps and a
+branch metric is at most 15, so the spread stays at or below 16 x 15 = 240.
+W = 8 is therefore the largest drift window that a 9-bit metric serves.
 
 Before step 0 the states ``(0, 0)`` and ``(0, 1)`` are valid with metric 0 and
 every other state is invalid.
@@ -333,11 +334,11 @@ The BMU pops a descriptor, then reads the segment's words from the bit address
 ``start - W`` on through a six-word prefetch FIFO, so it keeps reading ahead
 while write conflicts take read cycles. Four words were planned first, but a
 16-beat burst on the track being read, landing at a segment switch, then cost
-up to 7 cycles and missed steps; six words cover it. A window register holds the 15 soft
+up to 7 cycles and missed steps; six words cover it. A window register holds the 2W + 1 soft
 values of positions ``k - W`` to ``k + W`` and shifts by one position per step.
-From it the BMU registers, for every step, the 30 normal metrics, the 56
-insertion metrics, the deletion penalty, the known bit (valid and value), the
-weak and zero flags of the 15 positions, and the first-step and last-step marks
+From it the BMU registers, for every step, the normal metrics, the insertion
+metrics, the deletion penalty, the known bit (valid and value), the weak and
+zero flags of the 2W + 1 positions, and the first-step and last-step marks
 with the end drift. The known-bit lookup runs ahead of the window.
 
 A segment out of window (or with a saturated length) creates a job for the
@@ -348,7 +349,10 @@ input buffer once it has read the last word that the segment needs (or at once
 when it is not decoded).
 
 The BMU fetches the next descriptor and its first words during the last steps of
-the current segment, so consecutive segments are at most 9 cycles apart. Step
+the current segment, so consecutive segments are at most 9 cycles apart. In
+the workload run they follow each other with no idle cycle, except that at
+W = 8 a segment that starts at bit offset 7 needs a fourth word for its first
+window and starts one cycle later. Step
 throughput with a segment always waiting is therefore at least
 ``960 / (960 + 9) = 990.7`` steps per 1,000 cycles at L = 960.
 
@@ -363,7 +367,7 @@ comparator and a 6:1 one-hot select. The slice writes its 3-bit decision and
 valid bit into the decision register. On a first step the sources are the start
 values above instead of the metric register.
 
-The decision register (90 bits), the 30 flag bits and the step marks are
+The decision register (3S bits), the 2(2W + 1) flag bits and the step marks are
 registered again east of the pass-through corridor before packing. After the
 last step the ACS picks the end state and hands it to the survivor unit.
 
@@ -582,5 +586,32 @@ on M9 on a 50 um pitch.
 Size and the choice of W
 ========================
 
-W = 7 is the planned value. The first synthesis count and the choice it led to
-are recorded in ``runs/``; this section is updated with them.
+The requirements plan about 48,000 instances and allow W from 5 to 8 after trial
+synthesis. The first synthesis of the complete RTL and trials at the other
+values gave these counts (``runs/runs.csv``, rows ``first_synthesis*`` and
+``synthesis_w8*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - states
+     - instances after synthesis
+   * - 5
+     - 22
+     - 29,136
+   * - 6
+     - 26
+     - 31,336
+   * - 7
+     - 30
+     - 33,569 (33,329 with the survivor word of this specification)
+   * - 8
+     - 34
+     - 35,381
+
+Each step of W adds about 2,200 instances, most of them in the ACS. W = 8 comes
+nearest the estimate, so it is the value set. The planned size is corrected to
+about 35,400 instances after synthesis; the layout adds scan, the clock tree,
+repair buffers, spare cells and taps on top of that. Nothing was padded to
+reach 48,000.
