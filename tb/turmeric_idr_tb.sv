@@ -981,9 +981,9 @@ module turmeric_idr_tb;
       plan.first_bit = i & 1;
       plans[1].push_back(plan);
     end
-    plans[3].push_back(plan_normal(7, 0));
-    plans[3].push_back(plan_normal(-7, 0));
-    plans[3].push_back(plan_normal(7, 1));
+    plans[3].push_back(plan_normal(WINDOW, 0));
+    plans[3].push_back(plan_normal(-WINDOW, 0));
+    plans[3].push_back(plan_normal(WINDOW, 1));
     for (int t = 0; t < TRACKS; t++) begin
       if (plans[t].size() == 0)
         for (int i = 0; i < 3; i++)
