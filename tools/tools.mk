@@ -42,3 +42,9 @@ EQUIV_LIBERTY := [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),
 equivalence_job = sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
   tools/eqcheck.yaml.in > $(1)/job.yaml
 equivalence_check = cd $(1) && eqcheck --config job.yaml > run.log 2>&1
+
+# Four-state simulation of a file list that also holds the plusargs
+# Netlists run from X with the kit's cell models, their specify blocks off.
+# $(call simulate_four_state,FILE_LIST,TOP,LOG)
+SIM_FOUR_STATE := poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
+simulate_four_state = $(SIM_FOUR_STATE) -f $(1) --top $(2) > $(3) 2>&1
