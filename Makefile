@@ -114,3 +114,5 @@ ci:
 	test $$failed -eq 0
 
 FORCE:
+
+include scripts/checks.mk
