@@ -12,7 +12,7 @@ CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INV
   OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(CELL_MODEL_DIR)/empty.v
 SRAM_MODELS := tests/xcheck/sram_models.sv
 
-.PHONY: scan-flush scan-flush-bad
+.PHONY: scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad
 
 # Scan flush
 # Every chain shifts an alternating and a random pattern with scan_en high and
@@ -34,3 +34,39 @@ scan-flush: $(SCAN_NETLIST) $(CHAIN_REPORT)
 
 scan-flush-bad: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	tests/checks/scan_flush_bad.sh $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS_DIR)/scan_bad
+
+# Four-state run after the shortest resets
+# Both resets are applied from power-up, and then again with the ring reset
+# first and the core reset once the ring side is out of reset.
+XCHECK_SOURCES ?= $(RTL_SOURCES)
+XCHECK_NETLIST ?= $(NETLIST)
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+XCHECK_ORDERS := together:0 ring_first:200
+
+# $(call xcheck_run,DIR,DESIGN_FILES)
+define xcheck_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	@status=0; \
+	for entry in $(XCHECK_ORDERS); do \
+	  order=$${entry%%:*}; \
+	  printf '%s\n' $(abspath $(2) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv) > $(1)/$$order.f; \
+	  echo "+core_reset_at_ns=$${entry#*:}" >> $(1)/$$order.f; \
+	  timeout 900 $(call simulate_four_state,$(1)/$$order.f,xcheck_tb,$(1)/$$order.log); \
+	  run=$$?; \
+	  echo "xcheck: $$order"; grep "^xcheck:" $(1)/$$order.log || tail -5 $(1)/$$order.log; \
+	  if [ $$run -ne 0 ] || ! grep -q "^xcheck: PASS" $(1)/$$order.log; then status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+xcheck: $(XCHECK_SOURCES)
+	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(XCHECK_SOURCES))
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	mkdir -p $(XCHECK_DIR)
+	tclsh scripts/sim_netlist.tcl $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist.v
+	$(call xcheck_run,$(XCHECK_DIR)/netlist,$(XCHECK_DIR)/netlist.v)
+
+xcheck-bad:
+	tests/checks/xcheck_bad.sh $(CHECKS_DIR)/xcheck_bad $(RTL_SOURCES)
