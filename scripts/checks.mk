@@ -1,10 +1,13 @@
 # Project checks beside the sign-off command
 
 CHECKS_DIR := build/checks
-FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 CHAIN_REPORT := $(BUILD)/scan_stitch/chains.txt
 
-$(FINAL_NETLIST): $(BUILD)/final/$(DESIGN).odb
+# The final stage writes its netlist and DEF beside its database. A check
+# given another input depends on that file instead.
+FINAL_CHECKPOINT := $(BUILD)/final/$(DESIGN).odb
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 
 # Kit cell models, read in place, and the SRAM models
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -12,15 +15,16 @@ CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INV
   OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(CELL_MODEL_DIR)/empty.v
 SRAM_MODELS := tests/xcheck/sram_models.sv
 
-.PHONY: scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad
+.PHONY: checks scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad targets-check targets-check-bad
 
 # Scan flush
 # Every chain shifts an alternating and a random pattern with scan_en high and
 # both clocks running, against the delay and polarity of the stitching report.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_INPUT ?= $(FINAL_CHECKPOINT)
 SCAN_DIR ?= $(CHECKS_DIR)/scan
 
-scan-flush: $(SCAN_NETLIST) $(CHAIN_REPORT)
+scan-flush: $(SCAN_INPUT) $(CHAIN_REPORT)
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
 	tclsh scripts/sim_netlist.tcl $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
@@ -32,7 +36,7 @@ scan-flush: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	  status=$$?; grep "^scan_flush:" $(SCAN_DIR)/sim.log; \
 	  test $$status -eq 0 && grep -q "^scan_flush: PASS" $(SCAN_DIR)/sim.log
 
-scan-flush-bad: $(SCAN_NETLIST) $(CHAIN_REPORT)
+scan-flush-bad: $(SCAN_INPUT) $(CHAIN_REPORT)
 	tests/checks/scan_flush_bad.sh $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS_DIR)/scan_bad
 
 # Four-state run after the shortest resets
@@ -70,3 +74,33 @@ xcheck-netlist: $(XCHECK_NETLIST)
 
 xcheck-bad:
 	tests/checks/xcheck_bad.sh $(CHECKS_DIR)/xcheck_bad $(RTL_SOURCES)
+
+# Layout targets on the final DEF
+# Outline and utilization at the start stay as the floorplan made them and
+# are judged by floorplan-check.
+TARGETS_DEF ?= $(FINAL_DEF)
+TARGETS_INPUT ?= $(FINAL_CHECKPOINT)
+
+targets-check: $(TARGETS_INPUT)
+	mkdir -p $(CHECKS_DIR)/targets
+	TARGETS_DEF=$(TARGETS_DEF) $(LAYOUT_TOOL) -log $(CHECKS_DIR)/targets/run.log scripts/check_targets.tcl > /dev/null 2>&1; \
+	  status=$$?; grep "^check_targets:" $(CHECKS_DIR)/targets/run.log; exit $$status
+
+targets-check-bad: $(TARGETS_INPUT)
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/targets_bad.sh $(TARGETS_DEF) $(CHECKS_DIR)/targets_bad
+
+# Every check and every bad input, each run to its end
+CHECK_STEPS := scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad targets-check targets-check-bad
+
+checks:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -17,7 +17,7 @@ for entry in "broken:FAIL chain 3:" "swapped:FAIL chain 5:" "no_shift:FAIL chain
   if cmp -s "$netlist" "$work/$case.v"; then
     echo "scan_flush_bad: $case: the fault was not put in"
     failed=1
-  elif ${MAKE:-make} --no-print-directory scan-flush SCAN_NETLIST="$work/$case.v" SCAN_DIR="$work/$case" \
+  elif ${MAKE:-make} --no-print-directory scan-flush SCAN_NETLIST="$work/$case.v" SCAN_INPUT="$work/$case.v" SCAN_DIR="$work/$case" \
       > "$work/$case.log" 2>&1; then
     echo "scan_flush_bad: $case: the scan flush passed a bad netlist"
     failed=1
