@@ -2,6 +2,10 @@
 
 source [file dirname [info script]]/load.tcl
 
+# Clock trunks keep to M4 and above, whose resistance is half of M2's,
+# because the root net crosses the die.
+set clock_trunk_layers M4-M7
+
 # Liberty by corner
 # The SRAMs have a typical view only, which every corner reads; the
 # constraints widen its delays and checks.

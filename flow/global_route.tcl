@@ -11,7 +11,7 @@ set_dont_use $dont_use_cells
 # SRAM columns, whose obstructions reach M4, M6 is the only horizontal layer,
 # and every net between the input-buffer channel and the BMU crosses the
 # east input column there.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 file mkdir $build_dir/grt
@@ -24,7 +24,7 @@ report_stage grt {slow fast}
 global_route -start_incremental
 set regions [lift_regions]
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

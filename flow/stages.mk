@@ -36,14 +36,15 @@ $(eval $(call layout_stage,fill,fill,$(call stage_checkpoint,grt) $(FLOW_LATE)))
 $(eval $(call layout_stage,route,detail_route,$(call stage_checkpoint,fill) $(FLOW_LATE)))
 $(eval $(call layout_stage,final,final,$(call stage_checkpoint,route) $(FLOW_LATE)))
 
+# The final stage also writes the DEF, netlist, SPEF and SDC beside its
+# database.
 FINAL_DIR := $(BUILD)/final
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).sdc: $(call stage_checkpoint,final)
 
 # GDS: the final DEF with the kit's cell layouts, in an open-tool session
 PYTHON_EXE ?= python3
-$(FINAL_GDS): $(FINAL_DIR)/$(DESIGN).def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
+$(FINAL_GDS): $(call stage_checkpoint,final) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/$(DESIGN).def $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -1 $(FINAL_DIR)/gds.log
 
 # Hand-off views
@@ -62,9 +63,13 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(call stage_checkpoint,final) flow/views.tcl $(FL
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib
 	test -f $@
 
-$(VIEWS_DIR)/$(DESIGN).%: $(FINAL_DIR)/$(DESIGN).%
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN).,v spef sdc): $(call stage_checkpoint,final)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(notdir $@) $@
 
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds lef v spef sdc) $(VIEW_LIBS)
 
@@ -105,8 +110,8 @@ layout-pictures: $(FLOW_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl >> $(BUILD)/place/picture.log 2>&1
 
 # Pictures of the routed design
-route-pictures: $(FINAL_DIR)/$(DESIGN).def
-	PICTURE_DEF=$< PICTURE_LAYERS=M2,M3,M4,M5,M6,M7 PICTURE_WIDTH=1100 PICTURE_PNG=doc/layout/routed.png \
+route-pictures: $(call stage_checkpoint,final)
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_LAYERS=M2,M3,M4,M5,M6,M7 PICTURE_WIDTH=1100 PICTURE_PNG=doc/layout/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 FLOW_TARGETS := place gds views
