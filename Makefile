@@ -81,10 +81,22 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Whole sign-off: every stage to the GDS and the hand-off views, the
-# project's own checks, then every check of the sign-off command. Its report
-# lands in build/signoff/$(DESIGN)/; misses stand in signoff/pending.
-signoff: all floorplan-check floorplan-check-bad place-check
-	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff.log; exit $$status
+# project's own checks, then every check of the sign-off command, alone on
+# the machine. Each step runs to its end whatever the others gave. The
+# command's report lands in build/signoff/$(DESIGN)/, and its misses stand
+# in signoff/pending.
+SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check checks
+
+signoff: all
+	@status=0; \
+	for step in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	echo "== signoff run"; \
+	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff.log; \
+	exit $$status
 
 # Placement checks
 # The placed design must have no unconstrained endpoint, no constraint that
