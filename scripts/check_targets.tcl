@@ -111,6 +111,7 @@ dict for {group members} $groups {
 }
 set farthest 0
 set farthest_name ""
+set beyond {}
 foreach inst $logic {
   if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} {
     continue
@@ -127,10 +128,18 @@ foreach inst $logic {
     set farthest $nearest
     set farthest_name [$inst getName]
   }
+  if {$nearest / double($dbu) > $spare_reach} {
+    lappend beyond [list [$inst getName] [expr {$nearest / double($dbu)}] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
 }
 note [format "farthest instance from a spare group: %s at %.2f um" $farthest_name [expr {$farthest / double($dbu)}]]
-if {$farthest / double($dbu) > $spare_reach} {
-  fail spares [format "%s is %.2f um from the nearest spare group" $farthest_name [expr {$farthest / double($dbu)}]]
+foreach entry [lrange [lsort -real -decreasing -index 1 $beyond] 0 9] {
+  fail spares [format "%s at (%.1f, %.1f) um is %.2f um from the nearest spare group" \
+    [lindex $entry 0] [lindex $entry 2] [lindex $entry 3] [lindex $entry 1]]
+}
+if {[llength $beyond] > 0} {
+  note "[llength $beyond] instances lie more than $spare_reach um from a spare group"
 }
 
 # Spare flops on the clock tree and the chains
