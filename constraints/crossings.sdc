@@ -25,6 +25,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold relation exists between an asynchronous input and ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
 
+# The same pin also enters clk, where it keeps ring requests out while the
+# ring side is in reset.
+set ring_state_first [get_pins u_ring.u_ring_state_sync.sync_first*/D]
+# ring_rst_n only reaches the first stage of this synchronizer in clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_state_first
+# No hold relation exists between an asynchronous input and clk.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_state_first
+
 # Ring request into the core
 set request_first [get_pins u_ring.u_request_sync.sync_first*/D]
 # The four-phase request enters clk through a two-flop synchronizer.

@@ -445,7 +445,8 @@ bit straight into a 128-byte buffer at its byte and bit position, which reverses
 the order without a LIFO. The first write of a traceback to a byte sets its
 flags, later ones add to them. When the traceback ends, bytes leave as described
 in `Traceback and bytes`_, eight per beat, through a two-entry skid buffer, so
-``c1_ready`` is only registered.
+``c1_ready`` reaches only the skid buffer's registers and none of the
+realigner's logic.
 
 For a job with a lost count m the realigner first sends m erased segments. For
 an out-of-window job it sends ``n = round(R / L)`` erased segments, counting R
@@ -463,7 +464,10 @@ request and acknowledge with held address and data. The core side drives a
 pipelined register bus: a request cycle with address, write flag and write data,
 and read data from every unit one cycle later (zero from units not addressed).
 The ID, configuration and status registers live in u_ring's core side, the
-known-bit table in u_bmu, the counters in u_realign.
+known-bit table in u_bmu, the counters in u_realign. The core side takes no
+request while ``ring_rst_n``, synchronized into ``clk``, is low: until the ring
+side has been reset, its request flop holds a power-up value, and a core that
+leaves reset first would otherwise take it for an access.
 
 Pass-through stages
 ===================

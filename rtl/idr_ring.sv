@@ -9,6 +9,7 @@ module idr_ring
   input  logic        reset,
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        ring_reset_n_pin,
   input  logic        scan_en,
 
   // Serial ring
@@ -46,6 +47,8 @@ module idr_ring
   logic [7:0]  request_address;
   logic [31:0] request_data;
   logic        request_core;
+  logic        ring_running_core;
+  logic        request_taken;
 
   logic        acknowledge;
   logic        response_refused;
@@ -88,10 +91,20 @@ module idr_ring
     .q   (request_core)
   );
 
+  // Until the ring side has been reset its request flop holds a power-up
+  // value, so the core takes no request while the ring reset pin is low.
+  idr_sync u_ring_state_sync (
+    .clk (clk),
+    .d   (ring_reset_n_pin),
+    .q   (ring_running_core)
+  );
+
+  assign request_taken = request_core && ring_running_core;
+
   idr_ring_registers u_registers (
     .clk                    (clk),
     .reset                  (reset),
-    .request                (request_core),
+    .request                (request_taken),
     .request_write          (request_write),
     .request_address        (request_address),
     .request_data           (request_data),

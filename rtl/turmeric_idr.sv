@@ -353,6 +353,7 @@ module turmeric_idr
     .reset                  (reset),
     .ring_clk               (ring_clk),
     .ring_reset             (ring_reset),
+    .ring_reset_n_pin       (ring_rst_n),
     .scan_en                (scan_en),
     .ring_in                (ring_in),
     .ring_out               (ring_out),

@@ -86,7 +86,7 @@ name = "fakeram7_256x256"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "active-low asynchronous resets from outside pins, each into a two-flop synchronizer in its own clock domain (u_core_reset_sync, u_ring_reset_sync)"
+reason = "active-low asynchronous resets from outside pins, each into a two-flop synchronizer in its own clock domain (u_core_reset_sync, u_ring_reset_sync); ring_rst_n also into a synchronizer in clk (u_ring.u_ring_state_sync) that keeps ring requests out of the core while the ring side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
