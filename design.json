@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=known",
       "+test=mix",
-      "+test=mix +seed=2"
+      "+test=mix +seed=2",
+      "+test=metric"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,6 +87,8 @@ package idr_bench_pkg;
     int event_high;
     int low_start;        // low-confidence stretch, steps low_start to low_end
     int low_end;
+    int known_errors;     // confident wrong bits at steps that the known-bit table covers
+    int last_confidence;  // >= 0: confidence of the last step's own bit
   } segment_plan_t;
 
   function automatic segment_plan_t plan_normal(int end_drift = 0, int pairs = -1);
@@ -104,6 +106,8 @@ package idr_bench_pkg;
     plan.event_high = -1;
     plan.low_start = -1;
     plan.low_end = -1;
+    plan.known_errors = 0;
+    plan.last_confidence = -1;
     return plan;
   endfunction
 
@@ -297,6 +301,15 @@ package idr_bench_pkg;
         for (int i = 0; i < 8 && first + i < record.received.size(); i++)
           record.received[first + i][2:0] = 3'd0;
       end
+
+      // Wrong bits that the table makes the trellis pay for
+      for (int i = 0; i < plan.known_errors; i++) begin
+        int step = random.below(length);
+        if (template_bit[step] >= 0 && record.own[step] >= 0)
+          record.received[record.own[step]][3] = !template_bit[step][0];
+      end
+      if (plan.last_confidence >= 0 && record.own[length - 1] >= 0)
+        record.received[record.own[length - 1]][2:0] = 3'(plan.last_confidence);
 
       record.end_drift = record.received.size() - length;
       return record;

@@ -28,7 +28,6 @@ module idr_ring_host (
   frame_t flight[$];
   bit [31:0] result_data[int];
   int next_id = 0;
-  int lost = 0;
 
   // Ring clock count, advanced at every falling edge
   longint cycle = 0;
@@ -188,7 +187,6 @@ module idr_ring_host (
     transmit_index = -1;
     ring_in = 0;
     receive_index = -1;
-    lost = lost + flight.size();
     flight.delete();
     ignore_until = fall + 2;
     quiet_from = fall + 3;

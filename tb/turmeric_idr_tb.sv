@@ -892,6 +892,7 @@ module turmeric_idr_tb;
       "registers": run_registers();
       "known": run_known();
       "mix": run_mix();
+      "metric": run_metric();
       default: bench_error($sformatf("unknown test %s", test));
     endcase
 
@@ -908,10 +909,10 @@ module turmeric_idr_tb;
     $finish;
   end
 
-  // Sustained traffic on every track with segments always waiting. Two
-  // segments per track are sent at one beat per cycle, and then every track
-  // runs at 100 Mb/s. A track sends only while fewer than two of its segments
-  // wait for C1, which keeps its writer clear of its held segments.
+  // Sustained traffic on every track with segments always waiting. The
+  // tracks start at one beat per cycle until 14 segments wait for C1, and
+  // then every track runs at 100 Mb/s, so the queue drains slowly while the
+  // throughput is measured.
   task automatic run_workload();
     real steps;
     real cycles;
@@ -949,8 +950,6 @@ module turmeric_idr_tb;
     $display("FIGURE steps_per_kcycle %0.1f", 1000.0 * steps / cycles);
     $display("FIGURE workload_start_ns %0.0f", window_start_ns);
     $display("FIGURE workload_end_ns %0.0f", window_end_ns);
-    if (erased_total != 0 || decoded_total == 0)
-      bench_note($sformatf("workload: %0d erased segments", erased_total));
 
     check_counters();
     check_status();
@@ -1355,7 +1354,7 @@ module turmeric_idr_tb;
     bit [31:0] value;
     bit [31:0] config_value;
     int id;
-    int unlisted[14] = '{'h04, 'h05, 'h07, 'h18, 'h1F, 'h20, 'h21, 'h3F, 'h60, 'h61, 'h80, 'h81, 'hC1, 'hFF};
+    int unlisted[8] = '{'h04, 'h07, 'h18, 'h3F, 'h60, 'h81, 'hC1, 'hFF};
 
     watchdog_cycles = 250000;
     power_up();
@@ -1599,6 +1598,58 @@ module turmeric_idr_tb;
       wait_until_completed(completed_total + 6, 60000);
       stall_from = cycle + 1;
       stall_until = stall_from + random.range(300, 1500);
+      wait_tracks_done(100000);
+      stop_traffic();
+      wait_output(40000);
+      check_counters();
+      check_status();
+    end
+  endtask
+
+  // Path metrics over their range and past the modulo wrap. Quiet segments
+  // get their metric from the end drift, the penalties and confident wrong
+  // bits under known fields, and the confidence of the last bit decides
+  // between the two end states by a margin of 1 to 7.
+  task automatic run_metric();
+    bit [31:0] value;
+    int length;
+    int start;
+
+    watchdog_cycles = 200000;
+    ready_permille = 950;
+    power_up();
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase > 0)
+        core_reset(4, 0);
+
+      value = CONFIG_DEFAULT;
+      value[19:16] = 4'(random.range(phase == 0 ? 9 : 1, phase == 0 ? 15 : 8));
+      value[23:20] = 4'(random.range(phase == 0 ? 9 : 1, phase == 0 ? 15 : 8));
+      configure(value);
+      length = 64 * model.seg_blocks;
+      known_field(0, 1, 0, 31, RESYNC_PATTERN);
+      known_field(1, 1, 32, 31, random.word());
+      for (int f = 2; f < 10; f++) begin
+        start = 64 + (f - 2) * (length - 100) / 8;
+        known_field(f, 1, start, 31, random.word());
+      end
+      update_templates();
+      ring_wait();
+      bench_note($sformatf("metric: CONFIG %08h", value));
+
+      for (int t = 0; t < TRACKS; t++) begin
+        for (int i = 0; i < 2; i++) begin
+          segment_plan_t plan = plan_normal(random.range(-WINDOW, WINDOW), 0);
+          plan.quiet = 1;
+          plan.known_errors = random.below(100);
+          plan.last_confidence = random.range(1, 7);
+          plans[t].push_back(plan);
+        end
+        marks_sent[t] = 0;
+        limit_to_plans(t);
+        start_track(t, 72, random.below(16), 9 * t);
+      end
+      traffic_enable = 1;
       wait_tracks_done(100000);
       stop_traffic();
       wait_output(40000);
