@@ -302,11 +302,14 @@ package idr_bench_pkg;
           record.received[first + i][2:0] = 3'd0;
       end
 
-      // Wrong bits that the table makes the trellis pay for
-      for (int i = 0; i < plan.known_errors; i++) begin
+      // Wrong bits that the table makes the trellis pay for, at distinct steps
+      for (int i = 0, tries = 0; i < plan.known_errors && tries < 100 * length; tries++) begin
         int step = random.below(length);
-        if (template_bit[step] >= 0 && record.own[step] >= 0)
+        if (template_bit[step] >= 0 && record.own[step] >= 0
+            && record.received[record.own[step]][3] == template_bit[step][0]) begin
           record.received[record.own[step]][3] = !template_bit[step][0];
+          i++;
+        end
       end
       if (plan.last_confidence >= 0 && record.own[length - 1] >= 0)
         record.received[record.own[length - 1]][2:0] = 3'(plan.last_confidence);

@@ -1229,7 +1229,7 @@ module turmeric_idr_tb;
   // bit has confidence 0, and other thresholds and penalties. rc_dropout
   // toggles throughout and must change nothing.
   task automatic run_weak();
-    bit [31:0] configs[3] = '{CONFIG_DEFAULT, 32'h0093_242C, 32'h00F0_8735};
+    bit [31:0] configs[3] = '{CONFIG_DEFAULT, 32'h0093_241C, 32'h00F0_8735};
 
     watchdog_cycles = 150000;
     ready_permille = 850;
@@ -1607,13 +1607,19 @@ module turmeric_idr_tb;
   endtask
 
   // Path metrics over their range and past the modulo wrap. Quiet segments
-  // get their metric from the end drift, the penalties and confident wrong
-  // bits under known fields, and the confidence of the last bit decides
-  // between the two end states by a margin of 1 to 7.
+  // take their metric from the end drift, the penalty and confident wrong
+  // bits under known fields (7 each), and the confidence of the last bit
+  // decides between the two end states by 1 to 7. Short segments cover
+  // every end drift three times, two of them with the metric of (e, 0) in
+  // the upper half of each 128 and a last bit of 1.
   task automatic run_metric();
     bit [31:0] value;
     int length;
     int start;
+    int drift;
+    int penalty;
+    int errors;
+    int index;
 
     watchdog_cycles = 200000;
     ready_permille = 950;
@@ -1623,6 +1629,7 @@ module turmeric_idr_tb;
         core_reset(4, 0);
 
       value = CONFIG_DEFAULT;
+      value[3:0] = phase == 0 ? 4'd4 : 4'd15;
       value[19:16] = 4'(random.range(phase == 0 ? 9 : 1, phase == 0 ? 15 : 8));
       value[23:20] = 4'(random.range(phase == 0 ? 9 : 1, phase == 0 ? 15 : 8));
       configure(value);
@@ -1637,17 +1644,30 @@ module turmeric_idr_tb;
       ring_wait();
       bench_note($sformatf("metric: CONFIG %08h", value));
 
-      for (int t = 0; t < TRACKS; t++) begin
-        for (int i = 0; i < 2; i++) begin
-          segment_plan_t plan = plan_normal(random.range(-WINDOW, WINDOW), 0);
+      index = 0;
+      for (int d = -WINDOW; d <= WINDOW; d++) begin
+        for (int i = 0; i < (phase == 0 ? 3 : 1); i++) begin
+          segment_plan_t plan = plan_normal(d, 0);
           plan.quiet = 1;
-          plan.known_errors = random.below(100);
+          plan.event_high = length - 3;
           plan.last_confidence = random.range(1, 7);
-          plans[t].push_back(plan);
+          penalty = d > 0 ? model.ins_penalty : model.del_penalty;
+          errors = random.below(phase == 0 ? 40 : 100);
+          if (i < 2) begin
+            plan.last_bit = 1;
+            while ((((d < 0 ? -d : d) * penalty + 7 * errors + plan.last_confidence) & 64) == 0)
+              errors++;
+          end
+          plan.known_errors = errors;
+          plans[index % TRACKS].push_back(plan);
+          index++;
         end
+      end
+
+      for (int t = 0; t < TRACKS; t++) begin
         marks_sent[t] = 0;
         limit_to_plans(t);
-        start_track(t, 72, random.below(16), 9 * t);
+        start_track(t, phase == 0 ? 40 : 72, random.below(16), 9 * t);
       end
       traffic_enable = 1;
       wait_tracks_done(100000);
