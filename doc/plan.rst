@@ -441,8 +441,10 @@ Realigner (u_realign)
 =====================
 
 The realigner takes jobs in order. For a decoded segment it writes each traced
-bit straight into a 128-byte buffer at its byte and bit position, which reverses
-the order without a LIFO. The first write of a traceback to a byte sets its
+bit straight into a byte buffer at its byte and bit position, which reverses
+the order without a LIFO. The buffer has 15 rows of eight bytes, enough for the
+longest segment (``SEG_BLOCKS`` = 15, 960 grid bits); the plan's 128 bytes
+would have left a row that no segment reaches. The first write of a traceback to a byte sets its
 flags, later ones add to them. When the traceback ends, bytes leave as described
 in `Traceback and bytes`_, eight per beat, through a two-entry skid buffer, so
 ``c1_ready`` reaches only the skid buffer's registers and none of the

@@ -1,12 +1,12 @@
 // Realigner byte buffer
-// Sixteen rows of eight bytes, each row on its own gated clock, hold the data byte, the
+// Fifteen rows of eight bytes, each row on its own gated clock, hold the data byte, the
 // drift-change flag and the weak-or-zero flag of every byte of a segment. One row is
 // selected for reading, and the erasure flag of each byte is formed from its own flags
 // and the drift-change flags of its neighbors, including those in the adjacent rows.
 module idr_byte_buffer
   import idr_pkg::*;
 #(
-  parameter int ROWS = 16,
+  parameter int ROWS = 15,
   parameter int LANES = 8
 ) (
   input  logic                    clk,

@@ -54,7 +54,7 @@ module idr_realign
   output logic                   event_no_path
 );
 
-  localparam int ROWS = 16;
+  localparam int ROWS = 15;
   localparam int LANES = 8;
   localparam int ROW_BITS = 4;
   localparam int BYTE_INDEX_BITS = 7;
