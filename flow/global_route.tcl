@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 file mkdir $build_dir/grt
-global_route -congestion_report_file $build_dir/grt/congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/grt/congestion.rpt -congestion_iterations 100 -verbose
 
 estimate_parasitics -global_routing
 report_stage grt {slow fast}

@@ -111,7 +111,7 @@ layout-pictures: $(FLOW_DEF)
 
 # Pictures of the routed design
 route-pictures: $(call stage_checkpoint,final)
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_LAYERS=M2,M3,M4,M5,M6,M7 PICTURE_WIDTH=1100 PICTURE_PNG=doc/layout/routed.png \
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_LAYERS=M3,M4,M5,M6,M7 PICTURE_WIDTH=800 PICTURE_PNG=doc/layout/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 FLOW_TARGETS := place gds views
