@@ -1,0 +1,161 @@
+=========================
+Design review
+=========================
+
+The plan was reviewed against the requirements before design work started, and
+again later for the soft-value, queue and missed-mark cases (R15 to R17). Each
+finding below was shown with a concrete failing case. The table keeps the case,
+its severity, what the specification does about it, and the bench run or flow
+check that shows the fix. Bench runs are named by their plusargs
+(``signoff run signoff/turmeric_idr.toml --only bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 959-bit segment moves the next segment's start to bit 7 of a beat. With
+       only a start word in the descriptor, the decoder reads seven bits early
+       and every later segment of the track shows a false drift of +7.
+     - high
+     - The descriptor holds a bit address (word and 3-bit offset). A segment of
+       up to 960 + W bits spans at most 122 words, two take 244 of 256.
+     - bench ``test=edges``: end drifts of -1, +1 and +7 in consecutive
+       segments of one track, every start offset 0 to 7
+   * - R2
+     - Traceback pinned to the last resync bit instead of the last data bit
+       sends byte 119 wrong and unflagged in about half the segments.
+     - high
+     - A segment ends on its last data bit. The closing mark pins only the drift,
+       and traceback starts from the better of ``(e, 0)`` and ``(e, 1)``.
+     - bench ``test=edges``: all four pairs of last data bit and next first bit
+   * - R3
+     - A 960-step segment followed by a 200-step one overwrites survivor words
+       of the first before its traceback reads them. A C1 stall of about 460
+       cycles does the same to a single byte buffer.
+     - high
+     - Busy flag per survivor pair and on the byte buffer. The forward pass and
+       the traceback wait on them.
+     - bench ``test=pressure``: ``c1_ready`` low for 2,000 cycles at L = 960,
+       then back-to-back 256-step segments under another stall. L is set per
+       configuration, so a short segment after a long one is a change of
+       ``SEG_BLOCKS`` between segments
+   * - R4
+     - An end drift of +25 stored in a 5-bit field reads as -7 and is decoded
+       as in window.
+     - high
+     - The received count is 14 bits wide and saturating. The window test runs on
+       the full count at the mark and is stored as a descriptor flag.
+     - bench ``test=window``: end drifts W, W+1, -(W+1), +25, -25, a
+       17,000-bit saturated segment and a missing mark
+   * - R5
+     - ``c1_ready`` low for 20 us lets a track's writer wrap onto its waiting
+       segment, and stale data leaves with no flag.
+     - high
+     - Per-track overrun detection against the oldest held segment. The overrun
+       segment reaches C1 as erasures (R16) and is counted. The longest stall
+       that loses nothing is in the integration notes.
+     - bench ``test=stall``: 20 us and 30 us stalls, overrun segments erased
+       and counted, later segments exact
+   * - R6
+     - Up to 100 switching cycles per segment give 906 steps per 1,000 cycles
+       against a goal of 990.
+     - medium
+     - At most 9 switching cycles, with the next descriptor and first words
+       fetched during the last steps.
+     - bench ``test=workload``: ``FIGURE steps_per_kcycle``
+   * - R7
+     - A dropout beat that puts one bit in byte m-1 and seven in byte m does
+       not reach the weak-count threshold in byte m-1, and a metal-only respin
+       could not add the missing state.
+     - medium
+     - The survivor word carries a zero flag per position and the realigner
+       erases any byte that holds a zero-confidence bit. Change A writes
+       dropout beats with confidence 0. With R15, only dropouts are stored with
+       confidence 0.
+     - bench ``test=weak``: zero-confidence input at every byte alignment is
+       raised to 1 and erases nothing by itself, ``rc_dropout`` toggling has no
+       effect in A0. The A1 bench repeats the case with ``rc_dropout``
+   * - R8
+     - A spare flop on a gated leaf misses a dropout beat of another track
+       while that leaf is stopped, and the frozen tree cannot be mended in A1.
+     - medium
+     - Spare flops hang only on ungated ``clk`` leaves. Change A needs no flop.
+     - ``make targets-check`` on the final layout: every spare flop's clock
+       net is an ungated ``clk`` net
+   * - R9
+     - The plan assumed one beat every two cycles per track, which the
+       requirements do not give. A dropped beat costs 8 bits, more than W.
+     - medium
+     - Back-to-back beats of one track are accepted. The prefetch FIFO covers
+       the longest single-track burst, 16 beats.
+     - bench ``test=edges``: 16-beat bursts on the track being decoded
+   * - R10
+     - An outline height taken from area alone (173 um) is less than the 168 um
+       SRAM stacks plus halos and edge rows.
+     - high
+     - Height from the stacks, at least 178 um. Width from the 50% area.
+     - ``make floorplan-check``: outline and SRAM stacks with halos; sign-off
+       ``placement``: taps beside the stacks
+   * - R11
+     - A 35 um spare grid leaves an instance 35 um by route from its nearest
+       group, and two grid points fall on SRAMs.
+     - medium
+     - Grid of at most 25 um, measured Manhattan from each instance.
+     - ``make floorplan-check`` (placed) and ``make targets-check`` (final):
+       largest instance-to-group distance
+   * - R12
+     - Mirroring every SRAM column turns the east columns' pins away from their
+       channels, so 1,046 survivor nets cross a 33 um macro.
+     - medium
+     - West column of each pair MY, east column R0.
+     - ``make floorplan-check``: orientation of every SRAM
+   * - R13
+     - The clock pin and root at the middle of the south edge fall inside the
+       289-pin pass-through band.
+     - low
+     - ``clk`` and the tree root west of the band near the ACS. The pin script
+       keeps the band clear.
+     - ``make floorplan-check``: pin sides and the clear band
+   * - R14
+     - SRAM hold was quoted as 50 ps. The 10% derate of the typical-only views
+       makes it about 55 ps.
+     - low
+     - Corrected. The channels keep room for hold buffers.
+     - sign-off ``slack``: hold at FF, SRAM pins included
+   * - R15
+     - Confidence 0 is both an ordinary read-channel value and the dropout code.
+       At ``WEAK_COUNT`` 3 a byte with seven confident bits and one correct bit
+       of confidence 0 is erased by the zero flag. At 1% of such bits, 7.7% of
+       bytes are erased on a clean track.
+     - high
+     - Stored confidence 0 is reserved for dropouts. The input buffer raises an
+       ordinary confidence of 0 to 1 in front of the port register, and Change A
+       sits behind that logic.
+     - bench ``test=weak``: seven confident bits and one correct bit of
+       confidence 0 at ``WEAK_COUNT`` 3 give no erasure
+   * - R16
+     - With all tracks stalled, each track holds two segments and the 16-entry
+       queue is full. Later segments, overrun ones included, would push a 17th
+       descriptor, and the plan gave no outcome: a lost push drops a segment
+       without erasures, an overwrite loses a good one.
+     - high
+     - A segment that is overrun or meets a full queue pushes nothing and raises
+       its track's lost count. The track's next descriptor carries the count, and
+       that many erased segments are sent ahead of it.
+     - bench ``test=stall``: all eight tracks overrun and the queue full, every
+       segment reaches C1 with consecutive tags
+   * - R17
+     - A missed mark gives R = 1920 and one erased segment, so every later tag
+       of the track is one low and C1 combines the wrong segments. Two missed
+       marks saturate an 11-bit count.
+     - high
+     - The received count is 14 bits (saturating at 16383, with a status bit).
+       An out-of-window segment stands for ``round(R / L)`` erased segments, and
+       each advances the track's tag.
+     - bench ``test=window``: a missed mark, tags after it
