@@ -42,9 +42,10 @@ check that shows the fix. Bench runs are named by their plusargs
      - Busy flag per survivor pair and on the byte buffer. The forward pass and
        the traceback wait on them.
      - bench ``test=pressure``: ``c1_ready`` low for 2,000 cycles at L = 960,
-       then back-to-back 256-step segments under another stall. L is set per
-       configuration, so a short segment after a long one is a change of
-       ``SEG_BLOCKS`` between segments
+       then back-to-back 256-step segments under another stall. Every decoded
+       segment has the L steps that ``CONFIG`` sets, so a short segment can
+       follow a long one only across a change of ``SEG_BLOCKS``, which the
+       run makes after a core reset
    * - R4
      - An end drift of +25 stored in a 5-bit field reads as -7 and is decoded
        as in window.
