@@ -22,7 +22,7 @@ include tools/tools.mk
 -include flow/stages.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck early bench mutants signoff place-check ci ci-steps FORCE
+.PHONY: all synth eqcheck early bench coverage mutants signoff place-check ci ci-steps FORCE
 
 all: synth $(FLOW_TARGETS) eqcheck early
 
@@ -80,6 +80,9 @@ early: $(EARLY_INPUT)
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage --out $(BUILD)/signoff/coverage
+
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
@@ -110,7 +113,7 @@ place-check: $(FLOW_DEF)
 	grep "^place_checks:" $(BUILD)/place_check/run.log
 
 # Continuous integration
-CI_STEPS := bench mutants $(FLOW_CI_TARGETS) place-check eqcheck early $(FLOW_CHECK_TARGETS)
+CI_STEPS := bench coverage mutants $(FLOW_CI_TARGETS) place-check eqcheck early $(FLOW_CHECK_TARGETS)
 
 ci-steps:
 	@echo $(CI_STEPS)
