@@ -41,7 +41,13 @@ The table
    * - ``result``
      - what the run showed, in a few words
 
-An empty field was not measured by that run.
+An empty field was not measured by that run. In a layout row, ``instances``
+counts the final DEF's components without fill, decap and tap cells,
+``registers`` its flip-flops with the spare ones, the areas come from the
+LEF outlines, ``overflow`` is the tracks over the global router's adjusted
+capacity, and the slacks are those of the last stage reached (placement
+estimates before routing, extracted parasitics after), with hold at the
+fast corner.
 
 Making a row
 ============

@@ -6,3 +6,7 @@ first_synthesis_w8,3766349,synthesis,8,,,,,,,,,,,trial on a copy of the RTL; fai
 synthesis_w8,9b17d8c,synthesis,7,33329,33299,7044,4733.5,13759.4,2,0,,,,netlist written after the survivor word change
 synthesis_w8_trial,9b17d8c,synthesis,8,35381,35351,7216,4979.5,13759.4,2,0,,,,trial on a copy of the RTL; netlist written
 synthesis_drift8,318cb5e,synthesis,8,35283,35253,7216,4960.5,13759.4,1,0,,,,netlist written at the chosen W = 8
+clock_tree_regions,e97c3c7,cts,7,40119,,,,,46.5,0,-29.3,,,clock tree skew 117 ps and hold repair out of room: the unit regions kept every new cell out
+route_w7,0b05de2,final,7,42571,,,,,63.5,0,13.6,33,0,routed with no router violation; 33 tracks over the held-back capacity
+route_w8_trial,fee1ee5,final,8,44563,,,,,112.5,0,6.1,18,0,sign-off slack and clocks pass; 11 ports without a buffer
+route_w8,ed252fe,final,8,43568,35253,7301,6255.3,13981.0,52.9,0,12.1,6,0,first whole sign-off: FAIL on drc (M6.W.2 at the SRAM straps); exceptions and record
