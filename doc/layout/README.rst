@@ -23,9 +23,18 @@ drawn again and committed with that change.
    * - ``power_grid.png``
      - ``build/turmeric_idr/pdn/turmeric_idr.def``
      - M5 straps over the SRAMs and the M8/M9 mesh
+   * - ``routed.png``
+     - ``build/turmeric_idr/final/turmeric_idr.def``
+     - signal wires on M3 to M7 after detailed routing, drawn by
+       ``make route-pictures``
 
 The present pictures come from the flow run on the netlist that synthesis
 made of the RTL at commit 3766349 (33,569 cells). That run gave a die of
 220.482 x 182.520 um, a core of 216.162 x 178.200 um at 50.0% utilization
 before placement, and a worst setup slack of +9.3 ps at the slow corner after
 detailed placement, with parasitics estimated from the placement.
+
+``routed.png`` comes from the run ``signoff_w8`` in ``runs/``, on the W = 8
+netlist of commit 41f0afa (35,236 instances). It shows the pass-through
+wires down the corridor, the nets that cross the west survivor column, and
+the densest routing in the survivor channel.
