@@ -6,6 +6,12 @@ source [file dirname [info script]]/load.tcl
 # because the root net crosses the die.
 set clock_trunk_layers M4-M7
 
+# Slew and load repair keeps a fifth of each limit in hand, because the
+# sign-off extraction of the routed design read input slews of up to 349 ps
+# against the 320 ps limit where the layout's own read less.
+set slew_margin 20
+set cap_margin 20
+
 # Liberty by corner
 # The SRAMs have a typical view only, which every corner reads; the
 # constraints widen its delays and checks.

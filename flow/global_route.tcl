@@ -25,7 +25,7 @@ global_route -start_incremental
 set regions [lift_regions]
 set setup_margin 10
 set hold_margin 15
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_regions $regions
