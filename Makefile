@@ -100,7 +100,7 @@ signoff: all
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	echo "== signoff run"; \
-	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(patsubst build/%,%,$(BUILD)) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff.log; \
 	exit $$status
 

@@ -1,10 +1,14 @@
 include = "signoff/turmeric_idr.limits.toml"
 design = "design.json"
 
+# Build folder under build/, as the Makefile's BUILD names it
+[vars]
+build = "turmeric_idr"
+
 [files]
-synth = "build/turmeric_idr/synth/turmeric_idr.v"
-def = "build/turmeric_idr/final/turmeric_idr.def"
-gds = "build/turmeric_idr/final/turmeric_idr.gds"
+synth = "build/$build/synth/turmeric_idr.v"
+def = "build/$build/final/turmeric_idr.def"
+gds = "build/$build/final/turmeric_idr.gds"
 
 # Modes
 [[mode]]
