@@ -551,34 +551,62 @@ ungated ``clk`` leaves and join the scan chains.
 Floorplan
 =========
 
-The outline is about 4:3, wide east to west along the data flow. The SRAM
-columns set the height: four ``fakeram7_256x32`` (42 um each) or two
-``fakeram7_256x256`` (84 um each) stack to 168 um, and with halos and edge rows
-the core is at least 178 um high. The width comes from 50% utilization with the
-scan-inserted cell area, counting cells and macros over the core area. Macro
-area is 8 x 351.1 + 4 x 2793 = 13,981 um2.
+The outline is wide east to west along the data flow. The SRAM columns set the
+height: four ``fakeram7_256x32`` (42 um each) or two ``fakeram7_256x256``
+(84 um each) stack to 168 um, and with halos and edge rows the core is
+178.2 um high (the 2.16 um row grid). The width comes from 50% utilization,
+counting cells and macros over the core area as the placer does:
 
 .. list-table::
    :header-rows: 1
 
-   * - x range, share of width
+   * - item
+     - area (um2)
+   * - standard cells after synthesis (W = 8)
+     - 4,918.5
+   * - growth of the flops into scan flops
+     - 519.8
+   * - SRAMs, 8 x 351.1 + 4 x 2,793
+     - 13,981.0
+   * - core at 50%
+     - 38,847.2 (218.0 x 178.2 um)
+
+The die is 222.3 x 182.5 um, an aspect ratio of 1.218. That is 9% short of
+4:3 and below the 1.25 at which the plan asks to revisit the SRAM arrangement.
+We kept the arrangement: a lower stack needs the 256x256 SRAMs turned on
+their side, which puts their pins on a horizontal edge away from the survivor
+channel, or the input SRAMs in four columns of two, which adds two channels
+to the input buffer's width. Neither shortens the data paths, and the height
+is what the stacks need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range (um)
      - contents
-   * - west 17%
-     - input buffer: two columns of four 256x32 SRAMs facing a 20 um channel
-   * - next 29%
-     - BMU (west) and ACS (east) placement regions
-   * - next 8%
-     - pass-through corridor: stage one at the north edge, stage two at the south
-   * - next 40%
-     - survivor memory: two columns of two 256x256 SRAMs facing a 22 um channel
-   * - east 6%
-     - realigner and C1 port registers
+   * - 2.2 to 38.9
+     - input buffer: two columns of four 256x32 SRAMs facing a channel that
+       holds the port register, staging and read multiplexer
+   * - 40.0 to 66.9
+     - BMU placement region
+   * - 66.9 to 99.7
+     - ACS placement region
+   * - 99.7 to 117.7
+     - pass-through corridor: stage one in a region at the north edge, stage
+       two at the south edge
+   * - 117.7 to 206.2
+     - survivor memory: two columns of two 256x256 SRAMs facing their channel
+   * - 206.2 to 220.2
+     - realigner and the C1 port registers
 
 SRAM pins are on the macro's west edge (M4), so the west column of each pair is
 placed MY and the east column R0. Read-channel pins are on the west edge, C1
-pins on the east edge, pass-through pins spread over about 30 um of the north
+pins on the east edge, pass-through pins spread over 30 um of the north
 and south edges over the corridor, and ring, clock, reset and scan pins on the
-south edge west of the pass-through band, with ``clk`` near the ACS.
+south edge west of the pass-through band, with ``clk`` under the ACS region.
+The numbers are those of the floorplan stage of run ``route_w8``
+(``runs/``); ``flow/floorplan.tcl`` computes them from the netlist on every
+run.
 
 Power
 =====
