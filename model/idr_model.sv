@@ -38,7 +38,8 @@ package idr_model_pkg;
 
   class idr_model;
 
-    // CONFIG fields and the known-bit table, as register field values
+    // CONFIG fields and the known-bit table, as register field values, so
+    // known_len is one less than the field length
     int seg_blocks = 15, sync_blocks = 1, weak_conf = 2, weak_count = 3, ins_penalty = 6, del_penalty = 6;
     bit known_enable[KNOWN_FIELDS];
     int known_start[KNOWN_FIELDS];
@@ -327,6 +328,7 @@ package idr_model_pkg;
       int source_bit;
       int source_drift;
       int source;
+      int branch_value;
       int sum;
       int exact_sum;
       int best;
@@ -378,13 +380,14 @@ package idr_model_pkg;
               if (!valid[source])
                 continue;
 
-              sum = (metric[source] + branch_metric(k, d, x, kind, source_bit)) % METRIC_MODULUS;
+              branch_value = branch_metric(k, d, x, kind, source_bit);
+              sum = (metric[source] + branch_value) % METRIC_MODULUS;
               if (best < 0 || better(sum, best_sum)) begin
                 best = candidate;
                 best_sum = sum;
               end
 
-              exact_sum = exact[source] + branch_metric(k, d, x, kind, source_bit);
+              exact_sum = exact[source] + branch_value;
               if (exact_best < 0 || exact_sum < exact_best_sum) begin
                 exact_best = candidate;
                 exact_best_sum = exact_sum;

@@ -88,6 +88,87 @@ module idr_model_check;
     end
   endfunction
 
+  // Exhaustive search of short segments, written apart from the model's trellis
+  function automatic int bench_cost(bit [3:0] received[$], int position, int bit_value);
+    if (position < 0 || position >= received.size() || int'(received[position][3]) == bit_value)
+      return 0;
+    return int'(received[position][2:0]);
+  endfunction
+
+  function automatic int bench_known(idr_model model, int step);
+    for (int f = 0; f < KNOWN_FIELDS; f++)
+      if (model.known_enable[f] && step >= model.known_start[f] && step - model.known_start[f] <= model.known_len[f])
+        return int'(model.known_value[f][step - model.known_start[f]]);
+    return -1;
+  endfunction
+
+  function automatic int step_cost(idr_model model, bit [3:0] received[$], int step, int drift, int bit_value,
+                                   int kind, int previous_bit);
+    int sum;
+    if (kind == BRANCH_NORMAL)
+      return bench_cost(received, step + drift, bit_value);
+    if (kind == BRANCH_DELETION)
+      return model.del_penalty;
+    sum = bench_cost(received, step + drift - 1, previous_bit) + bench_cost(received, step + drift, bit_value) +
+          model.ins_penalty;
+    return sum > 15 ? 15 : sum;
+  endfunction
+
+  // Smallest cost of the steps from `step` on, or -1 when no path reaches the end drift
+  function automatic int search(idr_model model, bit [3:0] received[$], int length, int step, int drift,
+                                int previous_bit);
+    int best = -1;
+    int next_drift;
+    int rest;
+    int known;
+
+    if (step == length)
+      return drift == received.size() - length ? 0 : -1;
+    known = bench_known(model, step);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int x = 0; x < 2; x++) begin
+        next_drift = drift + (kind == BRANCH_DELETION ? -1 : kind == BRANCH_INSERTION ? 1 : 0);
+        if (next_drift < -DRIFT_MAX || next_drift > DRIFT_MAX || (known >= 0 && x != known))
+          continue;
+        rest = search(model, received, length, step + 1, next_drift, x);
+        if (rest < 0)
+          continue;
+        rest += step_cost(model, received, step, next_drift, x, kind, previous_bit);
+        if (best < 0 || rest < best)
+          best = rest;
+      end
+    end
+    return best;
+  endfunction
+
+  // Cost of a decoded path, or -1 when the path breaks a rule
+  function automatic int path_cost(idr_model model, bit [3:0] received[$], bit bits[$], int drift[$],
+                                   int branch[$]);
+    int total = 0;
+    int previous_drift = 0;
+    int delta;
+    int cost_zero;
+    int cost_one;
+
+    foreach (bits[k]) begin
+      delta = branch[k] == BRANCH_DELETION ? -1 : branch[k] == BRANCH_INSERTION ? 1 : 0;
+      if (drift[k] != previous_drift + delta || (bench_known(model, k) >= 0 && int'(bits[k]) != bench_known(model, k)))
+        return -1;
+      if (k > 0) begin
+        total += step_cost(model, received, k, drift[k], int'(bits[k]), branch[k], int'(bits[k - 1]));
+      end
+      else begin
+        cost_zero = step_cost(model, received, k, drift[k], int'(bits[k]), branch[k], 0);
+        cost_one = step_cost(model, received, k, drift[k], int'(bits[k]), branch[k], 1);
+        total += cost_zero < cost_one ? cost_zero : cost_one;
+      end
+      previous_drift = drift[k];
+    end
+    if (previous_drift != received.size() - bits.size())
+      return -1;
+    return total;
+  endfunction
+
   // Fixtures
   bit transmitted[$];
   bit [3:0] clean[$];
@@ -119,7 +200,8 @@ module idr_model_check;
     model = new();
 
     // Grid bits around the deletion at step 300 and the insertion at step 600 are
-    // chosen so that no other placement costs the same.
+    // chosen so that no other placement costs the same. No received bit scores a
+    // deleted bit, so the tie decodes it as 0, and grid bit 300 is 0 to match.
     for (int k = 0; k < LENGTH; k++)
       transmitted.push_back(next_random());
     transmitted[299] = 1;
@@ -137,7 +219,7 @@ module idr_model_check;
         slipped.push_back(soft_value(transmitted[k], 7));
     end
 
-    // Clean segment
+    // Clean segment, failing on purpose with +flip_expected=K
     model.decode(clean, LENGTH, found, bits, drift, branch);
     expected_bits = transmitted;
     if (flip_expected >= 0)
@@ -250,6 +332,79 @@ module idr_model_check;
     check(found && bits[500] != transmitted[500] && bits[499] == transmitted[499],
           "known: with field 1 disabled, field 3 sets bit 500");
     model.known_enable[3] = 0;
+
+    // Random short segments: the decoded path costs the exhaustive minimum
+    match = 1;
+    for (int trial = 0; trial < 60; trial++) begin
+      int length;
+      int minimum;
+      int start_one;
+
+      length = 4 + trial % 3;
+      model.ins_penalty = 0;
+      model.del_penalty = 0;
+      for (int i = 0; i < 4; i++) begin
+        model.ins_penalty = 2 * model.ins_penalty + next_random();
+        model.del_penalty = 2 * model.del_penalty + next_random();
+      end
+      if (trial % 4 == 0) begin
+        model.ins_penalty = 0;
+        model.del_penalty = 15;
+      end
+      if (trial % 4 == 1) begin
+        model.ins_penalty = 15;
+        model.del_penalty = 0;
+      end
+      for (int f = 0; f < 2; f++) begin
+        model.known_enable[f] = next_random();
+        model.known_start[f] = int'({next_random(), next_random()});
+        model.known_len[f] = int'({next_random(), next_random()});
+        model.known_value[f] = {28'h0, next_random(), next_random(), next_random(), next_random()};
+      end
+      received.delete();
+      for (int k = 0; k < length - 2 + trial % 5; k++)
+        received.push_back({next_random(), next_random(), next_random(), next_random()});
+
+      model.decode(received, length, found, bits, drift, branch);
+      minimum = search(model, received, length, 0, 0, 0);
+      start_one = search(model, received, length, 0, 0, 1);
+      if (minimum < 0 || (start_one >= 0 && start_one < minimum))
+        minimum = start_one;
+      if (found != (minimum >= 0) || (found && path_cost(model, received, bits, drift, branch) != minimum)) begin
+        match = 0;
+        $display("trial %0d: found %0d, path cost %0d, minimum %0d", trial, found,
+                 found ? path_cost(model, received, bits, drift, branch) : -1, minimum);
+      end
+    end
+    check(match, "random: decoded paths cost the exhaustive minimum");
+
+    // Random full segments at the window edges with every field enabled: the
+    // paths keep the drift, end and known-bit rules, with no modulo disagreement
+    match = 1;
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int f = 0; f < KNOWN_FIELDS; f++) begin
+        model.known_enable[f] = 1;
+        model.known_start[f] = 60 * f + trial;
+        model.known_len[f] = 31;
+        model.known_value[f] = seed;
+        void'(next_random());
+      end
+      model.ins_penalty = trial % 2 == 0 ? 15 : 1;
+      model.del_penalty = trial % 2 == 0 ? 15 : 1;
+      received.delete();
+      for (int k = 0; k < LENGTH + (trial < 2 ? DRIFT_MAX : -DRIFT_MAX); k++)
+        received.push_back({next_random(), next_random(), next_random(), next_random()});
+      model.decode(received, LENGTH, found, bits, drift, branch);
+      if (!found || path_cost(model, received, bits, drift, branch) < 0)
+        match = 0;
+    end
+    check(match, "random: full-length paths keep the drift, end and known-bit rules");
+    for (int f = 0; f < KNOWN_FIELDS; f++)
+      model.known_enable[f] = 0;
+    model.ins_penalty = 6;
+    model.del_penalty = 6;
+    model.known_enable[0] = 0;
+    model.known_enable[1] = 0;
 
     // Out of window: n = round(R / L), halves up
     segments.delete();
