@@ -320,7 +320,7 @@ not listed read 0 and ignore writes.
    * - 0x40 + 2f
      - ``KNOWN_POS[f]``
      - RW
-     - enable 0
+     - 0
      - ``KNOWN_START`` 9:0, ``KNOWN_LEN`` 14:10, enable 15
    * - 0x41 + 2f
      - ``KNOWN_VAL[f]``

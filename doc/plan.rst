@@ -215,7 +215,9 @@ The traceback follows the decisions from the end state back to step 0 and
 yields, for every step k, the bit ``x[k]``, the drift ``d[k]`` and the branch
 type. For steps with a normal or insertion branch the step's *own received bit*
 is ``r[k + d[k]]``; a deletion step has none. A step *changes drift* when its
-branch is a deletion or an insertion.
+branch is a deletion or an insertion. No received bit scores a deleted bit, so
+it decodes as 0 by the tie rule unless a known field sets it; its byte is
+erased in any case.
 
 Grid bit k belongs to byte ``j = k / 8`` and is its bit ``7 - (k mod 8)``: the
 first bit of a byte in grid order is its most significant bit. For every byte
@@ -495,7 +497,8 @@ no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - clears every core register but the pass-through, the SRAM contents and
-       the known-bit values; empties the queue, jobs and byte buffer; sets the
+       the known-bit values; empties the queue, jobs and byte buffer, so segments already closed are
+       dropped; sets the
        configuration to its defaults and clears status and counters. ``c1_valid``
        is low and ``rc_valid`` is ignored from the third ``clk`` edge after
        ``rst_n`` falls until two edges after it rises. Ring frames addressed to
