@@ -50,9 +50,12 @@ foreach clock_port {clk ring_clk} {
 }
 
 # SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
-# clock pin, driven from the same net, so it is clocked at a register leaf's
-# latency. Leaves behind a clock gate are passed over.
+# Each SRAM gets a buffer of its own, driven from the same net as the leaf
+# buffer nearest to its clock pin, so it is clocked at a register leaf's
+# latency. Leaves behind a clock gate are passed over. An SRAM clock pin
+# loads 25 fF, as much as fifty register clock pins, and a copy of the leaf's
+# cell gave it 84 ps of slew at the slow corner, so the buffer is a BUFx12f.
+set sram_clock_cell BUFx12f_ASAP7_75t_L
 proc ungated_leaf_drivers {clock_port} {
   set block [ord::get_db_block]
   set drivers {}
@@ -106,7 +109,7 @@ foreach sram $srams {
     }
   }
   lassign $best leaf_buffer parent_net
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_$hung"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] "sram_clock_$hung"]
   [$buffer findITerm A] connect $parent_net
   set sram_net [odb::dbNet_create $block "sram_clock_net_$hung"]
   $sram_net setSigType CLOCK
@@ -114,8 +117,8 @@ foreach sram $srams {
   [$sram findITerm clk] connect $sram_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock_tree: %s on a %s beside %s, %.1f um away" [$sram getName] \
-    [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  puts [format "clock_tree: %s beside %s, %.1f um away" [$sram getName] \
+    [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
   incr hung
 }
 global_connect
@@ -131,7 +134,7 @@ report_clock_latency
 # Repair at the slow and fast corners
 set setup_margin 15
 set hold_margin 15
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
