@@ -1417,7 +1417,9 @@ module turmeric_idr_tb;
     reg_expect(ADDRESS_KNOWN + 1, model.known_value[0]);
     ring_wait();
 
-    // Counters after a little traffic with slips and erased segments
+    // Counters after a little traffic. Every track gets slips and an erased
+    // segment, above or below the window, so that a clear that misses one
+    // track shows.
     load_table_default();
     for (int f = 2; f < 16; f++)
       reg_write(ADDRESS_KNOWN + 2 * f, 32'h0000_0000);
@@ -1426,7 +1428,7 @@ module turmeric_idr_tb;
     ready_permille = 900;
     for (int t = 0; t < TRACKS; t++) begin
       plans[t].push_back(plan_normal(t % 2 == 0 ? -2 : 3, 1));
-      plans[t].push_back(t % 2 == 0 ? plan_normal(WINDOW + 2 + t) : plan_normal(1, 2));
+      plans[t].push_back(plan_normal(t % 2 == 0 ? WINDOW + 2 + t : -WINDOW - 2 - t));
       limit_to_plans(t);
       start_track(t, 72, random.below(16), 9 * t);
     end
@@ -1435,7 +1437,7 @@ module turmeric_idr_tb;
     stop_traffic();
     wait_output(30000);
     for (int t = 0; t < TRACKS; t++)
-      if (model.slips[t] == 0 || (t % 2 == 0 && model.erased[t] == 0))
+      if (model.slips[t] == 0 || model.erased[t] == 0)
         bench_error($sformatf("registers: track %0d has no slips or no erased segment to count", t));
 
     // Reads leave counters and status as they are
