@@ -134,7 +134,7 @@ report_clock_latency
 # Repair at the slow and fast corners
 set setup_margin 15
 set hold_margin 15
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

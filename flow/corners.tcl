@@ -6,11 +6,21 @@ source [file dirname [info script]]/load.tcl
 # because the root net crosses the die.
 set clock_trunk_layers M4-M7
 
-# Slew and load repair keeps a fifth of each limit in hand, because the
-# sign-off extraction of the routed design read input slews of up to 349 ps
-# against the 320 ps limit where the layout's own read less.
+# Slew and load repair
+# scan_en is constant under case analysis in the functional constraints, so
+# the timer gives its buffer tree no slew and the repairs size that tree
+# blind: sign-off read up to 368 ps there against the 320 ps limit. The case
+# analysis is lifted while slew and load are repaired, and a fifth of each
+# limit is kept in hand for the routed wires.
 set slew_margin 20
 set cap_margin 20
+
+proc repair_slew_and_load {} {
+  global slew_margin cap_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Liberty by corner
 # The SRAMs have a typical view only, which every corner reads; the

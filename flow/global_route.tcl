@@ -25,15 +25,13 @@ global_route -start_incremental
 set regions [lift_regions]
 set setup_margin 10
 set hold_margin 15
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers can land on nets with several SRAM inputs (a BUFx2 drove
-# 40 fF to 326 ps), and scan_en's tree is constant in this mode, so the
-# timing repairs leave its slew unseen. Slew and load are repaired once more,
-# with the constant nets.
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+# 40 fF to 326 ps), so slew and load are repaired once more.
+repair_slew_and_load
 restore_regions $regions
 detailed_placement
 check_placement -verbose
