@@ -127,6 +127,8 @@ dict set chains $ring_chain $order
 # SDFH has only QN, so every flop inverts the chain's data. Falling-edge flops
 # go first in a chain, so no bit is passed on twice in one cycle.
 file mkdir $build_dir/scan_stitch
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [port_net scan_en]
 set report [open $build_dir/scan_stitch/chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
   set falling {}
@@ -152,7 +154,19 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+
+  # Scan output gate
+  # The output is held low outside shift, because some chain tails have no
+  # reset and would otherwise show an unknown value at the block's edge.
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
+  lassign [[lindex [concat $falling $rising] end] getLocation] tail_x tail_y
+  $gate setLocation $tail_x $tail_y
+  $gate setPlacementStatus PLACED
   if {$tie_net ne "NULL"} {
     remove_unloaded $tie_net
   }

@@ -326,6 +326,38 @@ proc clock_root {iterm} {
 # Scan chains
 # Each chain is traced from its scan input through buffers and inverters to
 # the next SI pin, and must end on its own scan output.
+# An AND gate with scan_en on its other input passes the chain in shift
+proc shift_gate {inst} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    # back through the scan_en buffer tree
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} {
+          return 1
+        }
+      }
+      set driver ""
+      foreach driven [$net getITerms] {
+        if {[$driven isOutputSignal] && [string match BUF* [[[$driven getInst] getMaster] getName]]} {
+          set driver [$driven getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
 proc next_links {net} {
   set found {}
   set nets [list $net]
@@ -350,7 +382,7 @@ proc next_links {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || [shift_gate $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
