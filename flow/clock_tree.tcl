@@ -22,9 +22,12 @@ set regions [lift_regions]
 
 # Port buffers
 # Every switching port gets a buffer of its own, so no port meets logic
-# directly. Clock inputs and scan_en, which is constant in this mode and
-# already has its own buffer tree, are left out.
+# directly. scan_en and the scan outputs, which an AND with scan_en holds
+# low, are constant in this mode and would be passed over, so the case
+# analysis is lifted while the buffers go in.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 
