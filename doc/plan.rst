@@ -648,7 +648,9 @@ values gave these counts (``runs/runs.csv``, rows ``first_synthesis*`` and
      - 35,381
 
 Each step of W adds about 2,200 instances, most of them in the ACS. W = 8 comes
-nearest the estimate, so it is the value set. The planned size is corrected to
-about 35,400 instances after synthesis; the layout adds scan, the clock tree,
-repair buffers, spare cells and taps on top of that. Nothing was padded to
-reach 48,000.
+nearest the estimate, so it is the value set. The byte buffer then lost a row
+that no segment reaches, and the frozen RTL (commit d8f6535) synthesizes to
+34,919 instances with 7,136 registers and 4,918.5 um2 of cells. The planned
+size is corrected to that count; the layout adds scan, the clock tree, repair
+buffers, spare cells and taps on top of it. Nothing was padded to reach
+48,000.
