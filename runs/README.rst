@@ -59,3 +59,8 @@ from ``signoff run signoff/turmeric_idr.toml --only size``. The setup slack
 of a synthesis row is the synthesis tool's estimate of the laid-out design
 (wires, clock tree and port buffers), since the plain report of the netlist
 leaves high-fanout nets unbuffered.
+
+``signoff.csv`` is written by ``signoff run signoff/turmeric_idr.toml
+--record`` and holds the figures of the last recorded whole run
+(``signoff_w8_final``), which the sign-off command's record check compares
+later runs with.

@@ -10,3 +10,7 @@ clock_tree_regions,e97c3c7,cts,7,40119,,,,,46.5,0,-29.3,,,clock tree skew 117 ps
 route_w7,0b05de2,final,7,42571,,,,,63.5,0,13.6,33,0,routed with no router violation; 33 tracks over the held-back capacity
 route_w8_trial,fee1ee5,final,8,44563,,,,,112.5,0,6.1,18,0,sign-off slack and clocks pass; 11 ports without a buffer
 route_w8,ed252fe,final,8,43568,35253,7301,6255.3,13981.0,52.9,0,12.1,6,0,first whole sign-off: FAIL on drc (M6.W.2 at the SRAM straps); exceptions and record
+signoff_w8,f06404e,final,8,43327,34889,7222,6227.9,13981.0,64.7,0,12.3,2,0,whole sign-off FAIL: drc (M6.W.2 at the SRAM straps) and 10 slew misses on scan_en's tree
+signoff_w8_slew,983aa09,final,8,42690,34889,7222,6162.4,13981.0,64.3,0,11.8,0,0,whole sign-off FAIL: drc and 27 slew misses on scan_en's tree
+signoff_w8_scan_out,200d766,final,8,43094,34889,7222,6202.8,13981.0,,,,,0,whole sign-off FAIL: drc and 16 scan outputs without a port buffer; sign-off setup +57.1 ps and hold +3.6 ps (see signoff_w8_final)
+signoff_w8_final,7a76b17,final,8,43204,34889,7222,6209.9,13981.0,42.9,0,6.9,2,0,whole sign-off: 27 checks pass; drc fails on M6.W.2 at the SRAM straps (pending)
