@@ -34,7 +34,7 @@ made of the RTL at commit 3766349 (33,569 cells). That run gave a die of
 before placement, and a worst setup slack of +9.3 ps at the slow corner after
 detailed placement, with parasitics estimated from the placement.
 
-``routed.png`` comes from the run ``signoff_w8`` in ``runs/``, on the W = 8
-netlist of commit 41f0afa (35,236 instances). It shows the pass-through
-wires down the corridor, the nets that cross the west survivor column, and
-the densest routing in the survivor channel.
+``routed.png`` comes from the run ``signoff_w8_final`` in ``runs/``, the
+layout of commit 200d766 at W = 8 (43,094 instances without fill and taps).
+It shows the pass-through wires down the corridor, the nets that cross the
+west survivor column, and the densest routing in the survivor channel.
