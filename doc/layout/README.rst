@@ -35,6 +35,6 @@ before placement, and a worst setup slack of +9.3 ps at the slow corner after
 detailed placement, with parasitics estimated from the placement.
 
 ``routed.png`` comes from the run ``signoff_w8_final`` in ``runs/``, the
-layout of commit 200d766 at W = 8 (43,094 instances without fill and taps).
+layout of commit 7a76b17 at W = 8 (43,204 instances without fill and taps).
 It shows the pass-through wires down the corridor, the nets that cross the
 west survivor column, and the densest routing in the survivor channel.
