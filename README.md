@@ -18,40 +18,57 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-Figures below come from the run named in each row; `runs/runs.csv` gives its
-commit. The latest whole sign-off run is `route_w8` (layout of commit
-ed252fe, RTL of b552126). The block is **not signed off**: that run ended in
-SIGNOFF FAIL, and the misses are listed under "Open".
+The figures below come from the whole sign-off run `signoff_w8_final`
+(`runs/signoff_w8_final.rst`), made on the layout of commit 7a76b17, unless a
+row names another run; `runs/runs.csv` gives each run's commit. The block is
+**not signed off**: that run ended in SIGNOFF FAIL with 27 checks passed and
+one failed (drc), which stands in `signoff/pending`.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup slack +65.7 ps (func, SS) | route_w8 |
-| hold at FF, 8 ps uncertainty | hold slack +13.2 ps | route_w8 |
-| ring clock 50 MHz, scan shift 100 MHz | met in every mode and corner (sign-off `slack`) | route_w8 |
-| input and output budgets (500, 445, 610, 555 ps; ring 8 ns) | constraints pass sign-off `sdc` | route_w8 |
-| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 | bench `test=workload`, route_w8 |
-| about 48,000 instances, W from 5 to 8 | 35,283 after synthesis at W = 8 (the allowed value nearest the estimate); 43,568 after layout without fill | synthesis_drift8, route_w8 |
-| outline about 4:3 from 50% utilization | 222.3 x 182.5 um die, aspect 1.218, 50.0% at the start | floorplan stage of route_w8 |
-| signals M1 to M7, power M8 and M9 | sign-off `routing` passes | route_w8 |
-| static IR drop within 3% per rail | 1.69% (estimate: SRAM power from the stated budgets) | route_w8 |
-| SLVT at most 32% of instances | 1.3% | route_w8 |
-| spare cells about 2%, every instance within 25 um | 1.76%; four port buffers 25.5 to 26.8 um from a group | `make targets-check` on route_w8 |
-| DRC and LVS | LVS passes; DRC fails on M6.W.2 at the SRAM power straps | route_w8 |
+| core clock 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup slack +53.6 ps (func, SS) | signoff_w8_final |
+| hold at FF, 8 ps uncertainty | hold slack +6.9 ps (func and scan_shift, FF) | signoff_w8_final |
+| ring clock 50 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | signoff_w8_final |
+| input and output budgets (500, 445, 610, 555 ps; ring 8 ns) | constraints pass `sdc`; port skew 12.9 ps | signoff_w8_final |
+| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 (bench `test=workload`) | signoff_w8_final |
+| about 48,000 instances, W from 5 to 8 | W = 8, the allowed value nearest the estimate; 34,919 instances after synthesis, 43,204 placed cells without fill | synthesis at d8f6535, signoff_w8_final |
+| outline about 4:3 from 50% utilization | die 222.3 x 182.5 um (40,577 um2), aspect 1.218, 50.0% at the start, 52.4% placed | signoff_w8_final |
+| signals M1 to M7, power M8 and M9 | `routing` passes, 0 router violations | signoff_w8_final |
+| static IR drop within 3% per rail | 1.69% (11.9 mV); an estimate, since SRAM power is the stated budget | signoff_w8_final |
+| SLVT at most 32% of instances | 0.75% | `make targets-check` on signoff_w8_final's layout |
+| spare cells about 2%, gates and scan flops, every instance within 25 um | 1.79% in 86 groups, 86 scan flops on ungated clk nets; five port buffers 25.1 to 27.1 um from a group | `make targets-check` on signoff_w8_final's layout |
+| scan: full scan, 16 chains | 15 core chains of 471 or 472 flops, one ring chain of 147; every chain flushes, and no control output is unknown after reset | `make scan-flush xcheck-netlist` on signoff_w8_final's netlist |
+| DRC and LVS | LVS passes; DRC fails on M6.W.2 (132 markers) at the SRAM power straps | signoff_w8_final |
 | A1 metal-only respin (changes A and B) | not started | |
 
-Closed: the specification, reference model, RTL at W = 8, the self-checking
-testbench (12 runs, bench passes), coverage (98.3% of lines, 97.7% of
-branches) and mutants (28 of 30 and 19 of 20 caught), both from the CI run of
-commit f06404e, constraints by mode, the
-flow from synthesis to GDS, equivalence of the placed netlist with the RTL,
-the scan flush and the four-state run after reset.
+Verification: the bench's 12 runs pass; coverage 98.3% of lines and 97.7% of
+branches; mutants 28 of 30 and 20 of 20 (signoff_w8_final). The two
+surviving mutants cannot be shown at any output; `doc/verification.rst` says
+why.
+
+**RTL freeze.** The RTL is frozen at commit d8f6535: `DRIFT_MAX` = 8, 34,919
+instances after synthesis, and an outline of 222.318 x 182.520 um (die area
+40,577.5 um2, core 217.998 x 178.200 um) from 50% utilization. After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
+
+The block is one level, so flat timing across a hierarchy does not apply.
+
+Closed: the specification, reference model and RTL, the self-checking
+testbench, coverage and mutants in CI, constraints by mode, the flow from
+synthesis to GDS and hand-off views, equivalence of the placed netlist with
+the RTL, the scan flush and the four-state run after reset, and a whole
+sign-off run in both modes at SS, TT and FF.
 
 Open:
 
-- DRC rule M6.W.2 on the via stacks that tie the SRAM straps into the M8 mesh.
-- Spare reach of four port buffers at the south edge.
+- DRC rule M6.W.2 on the via stacks that tie the SRAM straps into the M8 mesh
+  (`signoff/pending`).
+- Spare reach of five port buffers at the south edge near x = 74 um (27.1 um
+  against 25 um).
 - The outline's aspect ratio of 1.218 lies below the plan's 1.25 trigger for
-  revisiting the SRAM arrangement; the 168 um SRAM stacks set the height.
+  revisiting the SRAM arrangement; `doc/plan.rst` says why the arrangement
+  stays.
+- Hold slack at FF is thin (+6.9 ps).
 - The A1 respin and its sign-off configuration.
 
 ## Building
