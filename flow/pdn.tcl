@@ -30,7 +30,9 @@ define_pdn_grid -name sram -macro -cells [list $input_sram $survivor_sram] -volt
   -halo $sram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+# Two rows of cuts keep the stack's M6 landings within M6's 0.64 um width
+# across its direction; the full 2 um of the M8 strap broke that rule.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 pdngen
 

@@ -64,6 +64,18 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
   incr row
 }
 
+# Edge rows
+# Port buffers sit on the core's bottom and top rows, half a lattice row
+# outside the first and last rows of sites, where the lattice alone leaves
+# them up to 1.5 pitches from a site.
+foreach y [list [$core yMin] [expr {[$core yMax] - 3 * 270}]] {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    foreach free [free_x $x $y] {
+      lappend sites [list $free $y]
+    }
+  }
+}
+
 # Extra groups at the read-channel port register
 # Change A lands between the confidence clamp and the port register, so the
 # input-buffer channel gets a group every half pitch along its length.
