@@ -178,4 +178,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $report
 
+# The scan output gates need their supplies
+global_connect
+
 save_stage scan_stitch
