@@ -28,13 +28,9 @@ drawn again and committed with that change.
      - signal wires on M3 to M7 after detailed routing, drawn by
        ``make route-pictures``
 
-The present pictures come from the flow run on the netlist that synthesis
-made of the RTL at commit 3766349 (33,569 cells). That run gave a die of
-220.482 x 182.520 um, a core of 216.162 x 178.200 um at 50.0% utilization
-before placement, and a worst setup slack of +9.3 ps at the slow corner after
-detailed placement, with parasitics estimated from the placement.
-
-``routed.png`` comes from the run ``signoff_w8_final`` in ``runs/``, the
-layout of commit 7a76b17 at W = 8 (43,204 instances without fill and taps).
-It shows the pass-through wires down the corridor, the nets that cross the
-west survivor column, and the densest routing in the survivor channel.
+The present pictures come from the layout of run ``signoff_pass`` in
+``runs/``, built at commit be08b95 from the W = 8 netlist of the frozen RTL
+(34,919 instances): a die of 222.318 x 182.520 um and a core of 217.998 x
+178.200 um at 50.0% utilization before placement. ``routed.png`` shows the
+pass-through wires down the corridor, the nets that cross the west survivor
+column, and the densest routing in the survivor channel.

@@ -18,33 +18,34 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-The figures below come from the whole sign-off run `signoff_w8_final`
-(`runs/signoff_w8_final.rst`), made on the layout of commit 7a76b17, unless a
-row names another run; `runs/runs.csv` gives each run's commit. The block is
-**not signed off**: that run ended in SIGNOFF FAIL with 27 checks passed and
-one failed (drc), which stands in `signoff/pending`.
+**SIGNOFF PASS.** The whole sign-off run `signoff_pass`
+(`runs/signoff_pass.rst`), on the layout built at commit be08b95 with RTL
+frozen at d8f6535, passed all 28 checks that apply; frozen, antenna, rebuilt,
+levels, faults and record did not apply. The project's own checks
+(`make checks`, `make floorplan-check`, `make place-check`) passed on the same
+layout. The A1 metal-only respin is not started, so the job as a whole is not
+done. Figures below come from `signoff_pass` unless a row names another run.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup slack +53.6 ps (func, SS) | signoff_w8_final |
-| hold at FF, 8 ps uncertainty | hold slack +6.9 ps (func and scan_shift, FF) | signoff_w8_final |
-| ring clock 50 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | signoff_w8_final |
-| input and output budgets (500, 445, 610, 555 ps; ring 8 ns) | constraints pass `sdc`; port skew 12.9 ps | signoff_w8_final |
-| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 (bench `test=workload`) | signoff_w8_final |
-| about 48,000 instances, W from 5 to 8 | W = 8, the allowed value nearest the estimate; 34,919 instances after synthesis, 43,204 placed cells without fill | synthesis at d8f6535, signoff_w8_final |
-| outline about 4:3 from 50% utilization | die 222.3 x 182.5 um (40,577 um2), aspect 1.218, 50.0% at the start, 52.4% placed | signoff_w8_final |
-| signals M1 to M7, power M8 and M9 | `routing` passes, 0 router violations | signoff_w8_final |
-| static IR drop within 3% per rail | 1.69% (11.9 mV); an estimate, since SRAM power is the stated budget | signoff_w8_final |
-| SLVT at most 32% of instances | 0.75% | `make targets-check` on signoff_w8_final's layout |
-| spare cells about 2%, gates and scan flops, every instance within 25 um | 1.79% in 86 groups, 86 scan flops on ungated clk nets; five port buffers 25.1 to 27.1 um from a group | `make targets-check` on signoff_w8_final's layout |
-| scan: full scan, 16 chains | 15 core chains of 471 or 472 flops, one ring chain of 147; every chain flushes, and no control output is unknown after reset | `make scan-flush xcheck-netlist` on signoff_w8_final's netlist |
-| DRC and LVS | LVS passes; DRC fails on M6.W.2 (132 markers) at the SRAM power straps | signoff_w8_final |
+| core clock 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup slack +95.6 ps (func, SS) | signoff_pass |
+| hold at FF, 8 ps uncertainty | hold slack +12.8 ps (func and scan_shift, FF) | signoff_pass |
+| ring clock 50 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | signoff_pass |
+| input and output budgets (500, 445, 610, 555 ps; ring 8 ns) | constraints pass `sdc`; port skew 14.8 ps, clock skew 31.6 ps | signoff_pass |
+| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 (bench `test=workload`) | signoff_pass |
+| about 48,000 instances, W from 5 to 8 | W = 8, the allowed value nearest the estimate; 34,919 instances after synthesis, 43,166 placed cells without fill | synthesis at d8f6535, signoff_pass |
+| outline about 4:3 from 50% utilization | die 222.3 x 182.5 um (40,577 um2), aspect 1.218, 50.0% at the start, 52.5% placed | signoff_pass |
+| signals M1 to M7, power M8 and M9 | `routing` passes, 0 router violations | signoff_pass |
+| static IR drop within 3% per rail | 1.90% (13.3 mV); an estimate, since SRAM power is the stated budget | signoff_pass |
+| SLVT at most 32% of instances | 1.40% | `make targets-check` on signoff_pass's layout |
+| spare cells about 2%, gates and scan flops, every instance within 25 um | 2.25% in 108 groups, 108 scan flops on ungated clk nets; farthest instance 18.1 um | `make targets-check` on signoff_pass's layout |
+| scan: full scan, 16 chains | 15 core chains of 471 or 472 flops, one ring chain of 147; every chain flushes, and no control output is unknown after reset | `make scan-flush xcheck-netlist` on signoff_pass's netlist |
+| DRC and LVS | both pass | signoff_pass |
 | A1 metal-only respin (changes A and B) | not started | |
 
 Verification: the bench's 12 runs pass; coverage 98.3% of lines and 97.7% of
-branches; mutants 28 of 30 and 20 of 20 (signoff_w8_final). The two
-surviving mutants cannot be shown at any output; `doc/verification.rst` says
-why.
+branches; mutants 28 of 30 and 20 of 20 (signoff_pass). The two surviving
+mutants cannot be shown at any output; `doc/verification.rst` says why.
 
 **RTL freeze.** The RTL is frozen at commit d8f6535: `DRIFT_MAX` = 8, 34,919
 instances after synthesis, and an outline of 222.318 x 182.520 um (die area
@@ -57,19 +58,17 @@ Closed: the specification, reference model and RTL, the self-checking
 testbench, coverage and mutants in CI, constraints by mode, the flow from
 synthesis to GDS and hand-off views, equivalence of the placed netlist with
 the RTL, the scan flush and the four-state run after reset, and a whole
-sign-off run in both modes at SS, TT and FF.
+sign-off run that passes in both modes at SS, TT and FF.
 
 Open:
 
-- DRC rule M6.W.2 on the via stacks that tie the SRAM straps into the M8 mesh
-  (`signoff/pending`).
-- Spare reach of five port buffers at the south edge near x = 74 um (27.1 um
-  against 25 um).
+- The A1 metal-only respin (changes A and B), its ECO script, its bench and
+  its sign-off configuration.
 - The outline's aspect ratio of 1.218 lies below the plan's 1.25 trigger for
   revisiting the SRAM arrangement; `doc/plan.rst` says why the arrangement
   stays.
-- Hold slack at FF is thin (+6.9 ps).
-- The A1 respin and its sign-off configuration.
+- Hold slack at FF is +12.8 ps, a thin margin for the A1 changes.
+- `make signoff` rebuilds on file dates in the layout stages, not on content.
 
 ## Building
 
