@@ -28,6 +28,10 @@ SYNTH_LIBS := $(foreach vt,RVT LVT,\
 equivalence_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) \
   --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_SOURCES)
 
+# Equivalence job template and the netlist edit that takes a port off
+EQUIV_JOB_TEMPLATE := tools/eqcheck.yaml.in
+EQUIV_PORT_REMOVAL := tools/remove_port.tcl
+
 # Equivalence job from tools/eqcheck.yaml.in, run in its own real folder
 # The layout's repair may also take SLVT cells, so their views are read too.
 # $(call equivalence_job,JOB_DIR)
