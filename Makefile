@@ -22,9 +22,9 @@ include tools/tools.mk
 -include flow/stages.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck early bench coverage mutants signoff place-check ci ci-steps FORCE
+.PHONY: all synth equivalence early bench coverage mutants signoff place-check ci ci-steps FORCE
 
-all: synth $(FLOW_TARGETS) eqcheck early
+all: synth $(FLOW_TARGETS) equivalence early
 
 # Content stamps
 # A stamp holds the SHA-256 of the tool versions and of the names and contents
@@ -51,23 +51,23 @@ synth: $(NETLIST)
 # Scan is compared in functional mode: scan_en held at 0 and scan_out taken off
 # both sides. Before the layout has run, the synthesized netlist is checked.
 EQUIV_NETLIST = $(or $(FLOW_NETLIST),$(NETLIST))
-EQUIV_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
 
-$(STAMPS)/eqcheck.sha: $(EQUIV_NETLIST) $(NETLIST) FORCE
-	@$(call content_stamp,$(EQUIV_NETLIST) $(RTL_SOURCES) tools/eqcheck.yaml.in tools/remove_port.tcl $(EQUIV_LIBS))
+$(STAMPS)/equivalence.sha: $(EQUIV_NETLIST) $(NETLIST) FORCE
+	@$(call content_stamp,$(EQUIV_NETLIST) $(RTL_SOURCES) $(EQUIV_JOB_TEMPLATE) $(EQUIV_PORT_REMOVAL) $(EQUIV_LIBS))
 
-$(BUILD)/eqcheck.passed: $(STAMPS)/eqcheck.sha
+$(BUILD)/equivalence.passed: $(STAMPS)/equivalence.sha
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call equivalence_reference,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1
-	tclsh tools/remove_port.tcl $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/netlist.v
+	tclsh $(EQUIV_PORT_REMOVAL) $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call equivalence_job,$(EQUIV_DIR))
 	$(call equivalence_check,$(EQUIV_DIR)) || { tail -3 $(EQUIV_DIR)/run.log; exit 1; }
 	{ echo $(EQUIV_NETLIST); tail -1 $(EQUIV_DIR)/run.log; } > $@
 	cat $@
 
-eqcheck: $(BUILD)/eqcheck.passed
+equivalence: $(BUILD)/equivalence.passed
 
 # Sign-off checks
 # --early judges the constraints on the placed DEF once the layout exists,
@@ -113,7 +113,7 @@ place-check: $(FLOW_DEF)
 	grep "^place_checks:" $(BUILD)/place_check/run.log
 
 # Continuous integration
-CI_STEPS := bench coverage mutants $(FLOW_CI_TARGETS) place-check eqcheck early $(FLOW_CHECK_TARGETS)
+CI_STEPS := bench coverage mutants $(FLOW_CI_TARGETS) place-check equivalence early $(FLOW_CHECK_TARGETS)
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -116,6 +116,6 @@ Not checked by this run
 
 Hold is not timed by synthesis. The equivalence of this netlist with the RTL,
 the early sign-off of the constraints and the placement are separate steps
-(``make eqcheck``, ``make early``, ``make place``) and have rows of their own
+(``make equivalence``, ``make early``, ``make place``) and have rows of their own
 when they decide something. The W = 5 and W = 6 netlists were neither placed
 nor checked for equivalence.
