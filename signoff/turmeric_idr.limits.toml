@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# About 48,000 instances are planned; this ceiling is twice that.
-cells = 96000
+# About 48,000 instances were planned. Trial synthesis at the largest drift
+# window corrected the planned size to about 35,000; this ceiling is twice that.
+cells = 70000
 
 [limits]
 ir_drop_pct = 3.0
@@ -74,3 +75,11 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_steps_per_kcycle"
 min = 990
+
+# Outline fixed at RTL freeze: 50% starting utilization of the frozen netlist
+# gives a die of 40,577.5 um2, and a 4:3 outline of the same core area rounds
+# to within 0.3% of it
+[[goal]]
+figure = "die_area_um2"
+min = 40450
+max = 40700
