@@ -129,6 +129,28 @@ route-pictures: $(call stage_checkpoint,final)
 	rm -f $(FINAL_DIR)/picture.log
 	$(call draw_layout,$(FINAL_DIR)/$(DESIGN).def,$(ROUTED_LAYERS),800,doc/layout/routed.png,$(FINAL_DIR)/picture.log)
 
+# Run records
+# 'make run-record RUN=NAME SIGNOFF_OUT=FOLDER' writes runs/excerpts/NAME.rst
+# and the layout picture beside it, from the output folder of a whole
+# sign-off run and the layout build (BUILD) that the run judged. Nothing is
+# rebuilt, so BUILD may name a read-only build.
+RECORD_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+RECORD_ROUTE ?= $(BUILD)/grt
+RECORD_WORK ?= build/records
+
+.PHONY: run-record run-record-bad
+run-record:
+	@test -n "$(RUN)" -a -n "$(SIGNOFF_OUT)" || { echo "run-record: name RUN and SIGNOFF_OUT"; exit 1; }
+	mkdir -p runs/excerpts $(RECORD_WORK)
+	rm -f $(RECORD_WORK)/$(RUN).picture.log
+	$(call draw_layout,$(RECORD_DEF),$(ROUTED_LAYERS),600,runs/excerpts/$(RUN).png,$(RECORD_WORK)/$(RUN).picture.log)
+	python3 scripts/run_record.py $(SIGNOFF_OUT) $(RECORD_DEF) $(RECORD_ROUTE) runs/excerpts/$(RUN).png runs/excerpts/$(RUN).rst
+
+# The same script must fail on copies of those inputs with one fault each
+run-record-bad:
+	@test -n "$(SIGNOFF_OUT)" || { echo "run-record-bad: name SIGNOFF_OUT"; exit 1; }
+	tests/checks/run_record_bad.sh $(SIGNOFF_OUT) $(RECORD_DEF) $(RECORD_ROUTE) $(RECORD_WORK)/bad
+
 include flow/views.mk
 
 FLOW_TARGETS := place gds views

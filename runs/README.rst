@@ -62,5 +62,20 @@ leaves high-fanout nets unbuffered.
 
 ``signoff.csv`` is written by ``signoff run signoff/turmeric_idr.toml
 --record`` and holds the figures of the last recorded whole run
-(``signoff_w8_final``), which the sign-off command's record check compares
+(``signoff_pass``), which the sign-off command's record check compares
 later runs with.
+
+Whole sign-off records
+======================
+
+The record of a whole sign-off run ends with excerpts of the run's output
+folder and of the layout build that it judged: the five worst setup paths
+at SS in func, the five worst hold paths at FF in each mode, the global
+router's congestion summary and a picture of the layout. ``make run-record
+RUN=NAME SIGNOFF_OUT=build/signoff/turmeric_idr BUILD=LAYOUT_BUILD`` writes
+them to ``excerpts/NAME.rst`` and ``excerpts/NAME.png`` with
+``scripts/run_record.py``, and the record includes that file. The script
+stops on a missing report, an unread line, or a DEF that differs from the
+one the run read, so it must run before the next sign-off run empties the
+folder. ``make run-record-bad SIGNOFF_OUT=... BUILD=...`` shows it failing
+on copies of those inputs with one fault each.

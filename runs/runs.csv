@@ -14,4 +14,5 @@ signoff_w8,f06404e,final,8,43327,34889,7222,6227.9,13981.0,64.7,0,12.3,2,0,whole
 signoff_w8_slew,983aa09,final,8,42690,34889,7222,6162.4,13981.0,64.3,0,11.8,0,0,whole sign-off FAIL: drc and 27 slew misses on scan_en's tree
 signoff_w8_scan_out,200d766,final,8,43094,34889,7222,6202.8,13981.0,,,,,0,whole sign-off FAIL: drc and 16 scan outputs without a port buffer; sign-off setup +57.1 ps and hold +3.6 ps (see signoff_w8_final)
 signoff_w8_final,7a76b17,final,8,43204,34889,7222,6209.9,13981.0,42.9,0,6.9,2,0,whole sign-off: 27 checks pass; drc fails on M6.W.2 at the SRAM straps (pending)
-signoff_pass,be08b95,final,8,43166,34889,7222,6232.7,13981.0,75.1,0,13.4,0,0,whole sign-off: SIGNOFF PASS, 28 checks passed
+signoff_pass,be08b95,final,8,43166,34889,7222,6232.7,13981.0,75.1,0,13.4,2,0,whole sign-off: SIGNOFF PASS, 28 checks passed
+layout_rebuild,c276ee1,final,8,43166,,7222,6232.7,13981.0,75.1,0,13.4,2,0,layout stages rebuild on content; the final DEF is byte for byte signoff_pass's

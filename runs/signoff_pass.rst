@@ -1,6 +1,6 @@
-=========================
+==========================
 Whole sign-off that passes
-=========================
+==========================
 
 After ``signoff_w8_final`` two faults were left: DRC rule M6.W.2 at the SRAM
 straps and the spare reach of the port buffers at the south edge.
@@ -69,3 +69,13 @@ touches an SRAM rests on its typical-only view, so those figures are
 estimates. The flow's own final report read setup +75.1 ps at SS and hold
 +13.4 ps at FF. The DRC deck ran on a sample of the die's windows, as it
 always does on ASAP7.
+
+The sections below come from that run's output folder
+(``build/signoff/turmeric_idr``) and its layout build, written by ``make
+run-record RUN=signoff_pass SIGNOFF_OUT=build/signoff/turmeric_idr
+BUILD=build/turmeric_idr_final``. The worst hold paths of both modes are scan
+chain links into SI pins, the same few links in func and scan_shift. Note
+that the global-route figures come from the route before timing repair, and
+the two gcell edges left over capacity after it routed clean in detail.
+
+.. include:: excerpts/signoff_pass.rst

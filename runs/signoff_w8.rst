@@ -70,3 +70,12 @@ The flow's final report shows none of the slew misses, because its timer
 leaves the constant nets untimed and the hold buffer's net read lower on its
 own extraction. Its slacks agreed with sign-off within 11 ps (setup
 +64.7 ps, hold +12.3 ps).
+
+Paths, congestion and layout
+============================
+
+The five worst paths, the global-route summary and the layout picture that
+a whole run's record carries (``make run-record``) are not given here. The
+sign-off command empties its output folder at every run, and the layout
+build was rebuilt for the next run, so neither is left. The record of
+``signoff_pass`` has them.

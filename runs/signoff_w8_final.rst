@@ -93,3 +93,12 @@ input SRAM column, where the descriptor queue's read multiplexer, which the
 floorplan gives to the BMU region, pulls 544 queue bits across the column.
 
 The pass over the DRC deck is drawn: 88 of 437 windows.
+
+Paths, congestion and layout
+============================
+
+The five worst paths, the global-route summary and the layout picture that
+a whole run's record carries (``make run-record``) are not given here. The
+sign-off command empties its output folder at every run, and the layout
+build was rebuilt for the next run, so neither is left. The record of
+``signoff_pass`` has them.

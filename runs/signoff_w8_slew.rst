@@ -45,3 +45,12 @@ The SRAM clock buffers cured the SRAM clock pins' slew at the slow corner
      - 42,678, 6,162.4 um2
    * - global routing overflow (layout's own)
      - 0
+
+Paths, congestion and layout
+============================
+
+The five worst paths, the global-route summary and the layout picture that
+a whole run's record carries (``make run-record``) are not given here. The
+sign-off command empties its output folder at every run, and the layout
+build was rebuilt for the next run, so neither is left. The record of
+``signoff_pass`` has them.
