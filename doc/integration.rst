@@ -9,14 +9,88 @@ beyond the port tables and the register map in ``doc/interface.rst``.
 Hand-off views
 ==============
 
-``make views`` builds, from the routed design, the GDS, a LEF abstract, a
-Liberty model for each corner (SS, TT, FF), the netlist, SPEF and the SDC of
-both modes. The pin order along each edge is the one that the pin script
-writes (``flow/floorplan.tcl``): read channel on the west edge, C1 on the east
-edge, the pass-through on the north (``pt_in``) and south (``pt_out``) edges
-over the corridor, and ring, clocks, resets and scan on the south edge west of
-the pass-through band. Copies abut in x with their read-channel and C1 edges
-facing the neighbouring blocks.
+Both revisions are handed over as the same set of files, which ``make views``
+builds from each revision's routed database: A0's from ``final/`` into
+``views/a0/``, and A1's from the ECO stage's ``a1/final/`` into ``views/a1/``,
+both under the build folder. ``make views-a0`` or ``make views-a1`` builds one
+revision alone. Every file carries the design's name, ``turmeric_idr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``.gds``
+     - the signed-off layout. The SRAMs are empty cells under their kit
+       names (``fakeram7_256x32``, ``fakeram7_256x256``), to be filled from
+       the SRAM layouts at the chip level.
+   * - ``.lef``
+     - abstract of 222.318 x 182.520 um with every signal pin, and VDD and VSS
+       as the M9 straps. M1 to M9 are obstructed over the whole outline, so
+       the chip routes nothing across the block.
+   * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, each written in a session of its own corner from the
+       functional constraints without port drivers, so the neighbour's
+       driver is counted once. Exceptions with ``-through`` or ``-to`` are
+       left out of the models, which makes them pessimistic there.
+   * - ``.v``
+     - routed netlist with scan, spare cells, taps and fill
+   * - ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics of the routed design. The kit has one set of
+       extraction rules, so the three files hold the same extraction.
+   * - ``_func.sdc``, ``_scan_shift.sdc``
+     - the constraints of each mode as the timer reads them on the routed
+       design. Port budgets count from a register clock pin near the mean
+       clock arrival (``-reference_pin``), as sign-off judges them.
+   * - ``_pins.csv``, ``_pins.tcl``
+     - the pin order (below)
+
+Paths that touch an SRAM rest on its typical-only timing view in every
+model, so their figures are estimates.
+
+Pin order
+=========
+
+``scripts/pin_order.py`` reads the pins from the final DEF and writes them
+in order along each edge: west and east from south to north, north and south
+from west to east. The CSV file gives each signal pin its direction, edge,
+order, layer, centre and size in um. The Tcl file holds the same as
+OpenROAD ``place_pin`` commands with ``-force_to_die_boundary``, which a
+top-level pin placement can source. For example, ``c1_valid`` is the first
+pin of the east edge, on M4 at (222.276, 70.620).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - contents
+   * - west
+     - 41
+     - read channel, over the input-buffer column on M6
+   * - north
+     - 289
+     - ``pt_in``, over the corridor, alternating M5 and M7
+   * - east
+     - 86
+     - C1 decoder, alternating M4 and M6
+   * - south
+     - 328
+     - ``pt_out`` under the corridor, and west of it the clocks, resets,
+       ring and scan pins on M5
+
+Copies abut in x with their read-channel and C1 edges facing the
+neighbouring blocks. A1 changes metal only, so its pins must stand exactly
+where A0's stand: ``make views`` compares the two CSV files once the ECO
+stage exists, and fails if they differ.
+
+Changes in A1
+=============
+
+Open. The changes of A1 as seen at the pins and registers (change A on
+``rc_dropout`` and change B's status bit) are listed here once the ECO is
+signed off. Until then ``doc/interface.rst`` describes A0, and A1 keeps every
+pin of A0.
 
 Clocks and resets
 =================

@@ -68,7 +68,6 @@ Open:
   revisiting the SRAM arrangement; `doc/plan.rst` says why the arrangement
   stays.
 - Hold slack at FF is +12.8 ps, a thin margin for the A1 changes.
-- `make signoff` rebuilds on file dates in the layout stages, not on content.
 
 ## Building
 
@@ -79,9 +78,9 @@ that each one runs are in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, and the floorplan and pin-order checks |
 | `make all` | synthesis, every layout stage to the GDS, equivalence and early sign-off |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of A0, and of A1 once its ECO stage exists: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order |
 | `make checks` | the project's own checks: scan flush, four-state run after reset, layout targets, each with its bad input |
 | `make signoff` | everything above, then the whole sign-off run |
 
