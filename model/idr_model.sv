@@ -3,9 +3,9 @@
 // The model takes beats as the port register takes them, cuts each track's stream
 // at its marks, decodes in-window segments with the trellis, and lists the segments
 // that C1 receives in the order of their closing marks, with bytes, erasure flags
-// and tags. It also keeps SLIPS, ERASED and three status bits. It has no notion of
-// time, so beats dropped by an overrun, segments lost to a full queue and the moment
-// a counter or status bit changes are left to the testbench.
+// and tags. It also keeps SLIPS, ERASED and three status bits, and EDGE in A1. It has
+// no notion of time, so beats dropped by an overrun, segments lost to a full queue and
+// the moment a counter or status bit changes are left to the testbench.
 package idr_model_pkg;
   import idr_pkg::*;
 
@@ -19,6 +19,10 @@ package idr_model_pkg;
   localparam int BRANCH_NORMAL = 0;
   localparam int BRANCH_DELETION = 1;
   localparam int BRANCH_INSERTION = 2;
+
+  // Revisions
+  localparam int REVISION_A0 = 0;
+  localparam int REVISION_A1 = 1;
 
   // Register addresses
   localparam int ADDRESS_CONFIG = 'h01;
@@ -34,9 +38,13 @@ package idr_model_pkg;
     byte unsigned data[$];
     bit erase[$];
     int slips;
+    bit window_edge;
   } idr_segment_t;
 
   class idr_model;
+
+    // A1 adds the dropout gate (change A) and EDGE (change B). A reset keeps the revision.
+    int revision = REVISION_A0;
 
     // CONFIG fields and the known-bit table, as register field values, so
     // known_len is one less than the field length
@@ -50,7 +58,7 @@ package idr_model_pkg;
     idr_segment_t expected[$];
     int slips[TRACKS];
     int erased[TRACKS];
-    bit status_out_of_window, status_no_path, status_length_saturated;
+    bit status_out_of_window, status_no_path, status_length_saturated, status_edge;
 
     // Open segment of each track
     bit open[TRACKS];
@@ -84,6 +92,7 @@ package idr_model_pkg;
       status_out_of_window = 0;
       status_no_path = 0;
       status_length_saturated = 0;
+      status_edge = 0;
       for (int t = 0; t < TRACKS; t++) begin
         slips[t] = 0;
         erased[t] = 0;
@@ -110,6 +119,7 @@ package idr_model_pkg;
         if (value[0]) status_out_of_window = 0;
         if (value[3]) status_no_path = 0;
         if (value[5]) status_length_saturated = 0;
+        if (value[8]) status_edge = 0;
       end
       else if (address >= ADDRESS_SLIPS && address < ADDRESS_SLIPS + TRACKS) begin
         slips[address - ADDRESS_SLIPS] = 0;
@@ -130,7 +140,7 @@ package idr_model_pkg;
       end
     endfunction
 
-    // One beat at the port. The dropout input is change A and stays 0 for A0.
+    // One beat at the port. A0 ignores the dropout input.
     function void beat(int track, logic [31:0] soft_values, bit mark, int mark_pos, bit dropout = 0);
       bit [3:0] value;
 
@@ -140,7 +150,7 @@ package idr_model_pkg;
         // Confidence clamp, then the dropout gate behind it
         if (value[2:0] == 0)
           value[2:0] = 1;
-        if (dropout)
+        if (dropout && revision >= REVISION_A1)
           value[2:0] = 0;
 
         if (mark && i == mark_pos) begin
@@ -195,6 +205,7 @@ package idr_model_pkg;
       segment.tag = tag[track];
       segment.erased = 1;
       segment.slips = 0;
+      segment.window_edge = 0;
       for (int i = 0; i < 8 * (seg_blocks - sync_blocks); i++) begin
         segment.data.push_back(0);
         segment.erase.push_back(1);
@@ -227,6 +238,7 @@ package idr_model_pkg;
       segment.tag = tag[track];
       segment.erased = 0;
       segment.slips = 0;
+      segment.window_edge = 0;
 
       // Per-byte flags
       for (int k = 0; k < length; k++) begin
@@ -236,6 +248,8 @@ package idr_model_pkg;
           change[byte_index] = 1;
           segment.slips++;
         end
+        if (drift[k] == -DRIFT_MAX || drift[k] == DRIFT_MAX)
+          segment.window_edge = 1;
         if (branch[k] != BRANCH_DELETION) begin
           own = received[k + drift[k]];
           if (int'(own[2:0]) <= weak_conf)
@@ -260,6 +274,8 @@ package idr_model_pkg;
       expected.push_back(segment);
 
       tag[track] = (tag[track] + 1) % 256;
+      if (segment.window_edge && revision >= REVISION_A1)
+        status_edge = 1;
       slips[track] += segment.slips;
       if (slips[track] > COUNT_LIMIT)
         slips[track] = COUNT_LIMIT;

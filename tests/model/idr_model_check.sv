@@ -449,65 +449,100 @@ module idr_model_check;
           model.expected[0].slips >= DRIFT_MAX && model.expected[1].slips >= DRIFT_MAX &&
           !model.status_out_of_window, "window: R = L - W and R = L + W decoded");
 
-    // Whole segments through the port
+    // EDGE is A1's: both paths reach the window edge, and A0 leaves the bit clear
+    check(model.expected.size() == 2 && model.expected[0].window_edge && model.expected[1].window_edge &&
+          !model.status_edge, "edge: A0 keeps EDGE clear at drifts -W and +W");
+    model.revision = REVISION_A1;
     model.reset();
-    set_field(model, 0, 0, 32, grid_word(transmitted, 0));
-    set_field(model, 1, 32, 32, grid_word(transmitted, 32));
-    set_field(model, 2, 268, 32, grid_word(transmitted, 268));
-    set_field(model, 3, 301, 32, grid_word(transmitted, 301));
-    set_field(model, 4, 568, 32, grid_word(transmitted, 568));
-    set_field(model, 5, 600, 32, grid_word(transmitted, 600));
+    check(model.revision == REVISION_A1, "edge: a reset keeps the revision");
+    send_track(model, 5, 0, segments);
+    check(model.status_edge, "edge: A1 sets EDGE at drifts -W and +W");
+    model.write_register(ADDRESS_STATUS, 32'hffff_feff);
+    check(model.status_edge, "edge: a write of 0 to bit 8 keeps EDGE");
+    model.write_register(ADDRESS_STATUS, 32'h0000_0100);
+    check(!model.status_edge, "edge: a write of 1 to bit 8 clears EDGE");
 
-    // Byte 20 has four weak bits, byte 30 three, and byte 40 one bit of
-    // confidence 0 that the clamp raises to 1
+    // Drift -1 only, then one past the edge, which is sent as erasures
     segments.delete();
-    received = clean;
-    for (int k = 160; k < 164; k++)
-      received[k][2:0] = 2;
-    for (int k = 240; k < 243; k++)
-      received[k][2:0] = 2;
-    received[320][2:0] = 0;
-    segments.push_back(received);
     segments.push_back(slipped);
-    segments.push_back(clean);
-    send_track(model, 2, 5, segments, DROPOUT_BEAT);
+    received.delete();
+    for (int k = 0; k < LENGTH + DRIFT_MAX + 1; k++)
+      received.push_back(soft_value(k % 3 == 0, 5));
+    segments.push_back(received);
+    send_track(model, 5, 0, segments);
+    check(model.expected.size() == 4 && !model.expected[2].window_edge && model.expected[3].erased &&
+          !model.status_edge, "edge: neither a drift of -1 nor an erased segment sets EDGE");
+    model.status_edge = 1;
+    model.reset();
+    check(!model.status_edge, "edge: a core reset clears EDGE");
+    model.revision = REVISION_A0;
 
-    check(model.expected.size() == 3, "port: three segments of track 2");
-    if (model.expected.size() == 3) begin
-      match = 1;
-      for (int j = 8; j < 120; j++) begin
-        if (model.expected[0].data[j - 8] != grid_byte(transmitted, j))
-          match = 0;
-        if (model.expected[0].erase[j - 8] != (j == 20))
-          match = 0;
-      end
-      check(match && model.expected[0].tag == 0 && model.expected[0].slips == 0,
-            "port: clean segment, erasure only at byte 20");
+    // Whole segments through the port, in A0 and in A1
+    for (int revision = REVISION_A0; revision <= REVISION_A1; revision++) begin
+      string name;
 
-      match = 1;
-      for (int j = 8; j < 120; j++) begin
-        if (model.expected[1].data[j - 8] != grid_byte(transmitted, j))
-          match = 0;
-        if (model.expected[1].erase[j - 8] != (j inside {36, 37, 38, 74, 75, 76}))
-          match = 0;
-      end
-      check(match && model.expected[1].tag == 1 && model.expected[1].slips == 2,
-            "port: slipped segment, erasures at bytes 36 to 38 and 74 to 76");
+      name = revision == REVISION_A1 ? "A1" : "A0";
+      model.revision = revision;
+      model.reset();
+      set_field(model, 0, 0, 32, grid_word(transmitted, 0));
+      set_field(model, 1, 32, 32, grid_word(transmitted, 32));
+      set_field(model, 2, 268, 32, grid_word(transmitted, 268));
+      set_field(model, 3, 301, 32, grid_word(transmitted, 301));
+      set_field(model, 4, 568, 32, grid_word(transmitted, 568));
+      set_field(model, 5, 600, 32, grid_word(transmitted, 600));
 
-      // Segment bits 395 to 402 arrive in the dropout beat
-      first_erased = (8 * DROPOUT_BEAT - 5 - 2 * LENGTH) / 8;
-      last_erased = (8 * DROPOUT_BEAT + 7 - 5 - 2 * LENGTH) / 8;
-      match = 1;
-      for (int j = 8; j < 120; j++) begin
-        if (model.expected[2].erase[j - 8] != (j >= first_erased && j <= last_erased))
-          match = 0;
-        if (!model.expected[2].erase[j - 8] && model.expected[2].data[j - 8] != grid_byte(transmitted, j))
-          match = 0;
+      // Byte 20 has four weak bits, byte 30 three, and byte 40 one bit of
+      // confidence 0 that the clamp raises to 1
+      segments.delete();
+      received = clean;
+      for (int k = 160; k < 164; k++)
+        received[k][2:0] = 2;
+      for (int k = 240; k < 243; k++)
+        received[k][2:0] = 2;
+      received[320][2:0] = 0;
+      segments.push_back(received);
+      segments.push_back(slipped);
+      segments.push_back(clean);
+      send_track(model, 2, 5, segments, DROPOUT_BEAT);
+
+      check(model.expected.size() == 3, {"port, ", name, ": three segments of track 2"});
+      if (model.expected.size() == 3) begin
+        match = 1;
+        for (int j = 8; j < 120; j++) begin
+          if (model.expected[0].data[j - 8] != grid_byte(transmitted, j))
+            match = 0;
+          if (model.expected[0].erase[j - 8] != (j == 20))
+            match = 0;
+        end
+        check(match && model.expected[0].tag == 0 && model.expected[0].slips == 0,
+              {"port, ", name, ": clean segment, erasure only at byte 20"});
+
+        match = 1;
+        for (int j = 8; j < 120; j++) begin
+          if (model.expected[1].data[j - 8] != grid_byte(transmitted, j))
+            match = 0;
+          if (model.expected[1].erase[j - 8] != (j inside {36, 37, 38, 74, 75, 76}))
+            match = 0;
+        end
+        check(match && model.expected[1].tag == 1 && model.expected[1].slips == 2,
+              {"port, ", name, ": slipped segment, erasures at bytes 36 to 38 and 74 to 76"});
+
+        // Segment bits 395 to 402 arrive in the dropout beat, which only A1 erases
+        first_erased = (8 * DROPOUT_BEAT - 5 - 2 * LENGTH) / 8;
+        last_erased = (8 * DROPOUT_BEAT + 7 - 5 - 2 * LENGTH) / 8;
+        match = 1;
+        for (int j = 8; j < 120; j++) begin
+          if (model.expected[2].erase[j - 8] != (revision == REVISION_A1 && j >= first_erased && j <= last_erased))
+            match = 0;
+          if (!model.expected[2].erase[j - 8] && model.expected[2].data[j - 8] != grid_byte(transmitted, j))
+            match = 0;
+        end
+        check(match && first_erased == 49 && last_erased == 50 && model.expected[2].tag == 2,
+              {"port, ", name, revision == REVISION_A1 ? ": dropout beat erases bytes 49 and 50" : ": dropout beat changes nothing"});
+        check(model.slips[2] == 2 && model.erased[2] == 0, {"port, ", name, ": SLIPS[2] = 2, ERASED[2] = 0"});
       end
-      check(match && first_erased == 49 && last_erased == 50 && model.expected[2].tag == 2,
-            "port: dropout beat erases bytes 49 and 50");
-      check(model.slips[2] == 2 && model.erased[2] == 0, "port: SLIPS[2] = 2, ERASED[2] = 0");
     end
+    model.revision = REVISION_A0;
 
     // Register writes: SEG_BLOCKS 4, SYNC_BLOCKS 2, WEAK_CONF 3, WEAK_COUNT 4,
     // INS_PENALTY 5, DEL_PENALTY 10, with every reserved bit set
