@@ -31,26 +31,315 @@ set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 
-# Trees
-# The clk pin sits on the south edge under the ACS array, west of the
-# pass-through corridor, so the root stands there and the trunk reaches the
-# input buffer to the west and the survivor memory and realigner to the east
-# without running up the corridor. Clock cells are LVT, which the Vt limit
-# does not count. The root net spans the die from the input buffer to the
-# realigner (270 um of wire to seven buffers), and a BUFx16f gave 70 ps of
-# slew at its far loads at the typical corner, so the root is a BUFx24.
+# Clock trunk
+# The root stands at the clk pin on the south edge under the ACS array. Its
+# net climbs to the middle of the core, where the centre buffer feeds a west
+# and an east branch buffer on a spine at mid-height, and each branch feeds
+# the tap buffers in the middle of its columns. The columns come from the
+# SRAM stacks and the unit regions, and every clk sink moves to the tap of
+# the column that it stands in. The corridor has a tap of its own, because
+# its two pass-through stages hold 578 registers at the north and south edges.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+proc region_span {regions name} {
+  foreach entry $regions {
+    if {[lindex $entry 0] eq $name} {
+      lassign [lindex $entry 2] x1 y1 x2 y2
+      return [list $x1 $x2]
+    }
+  }
+  error "clock_tree: no region $name"
+}
+
+proc sram_column_span {master orientation} {
+  set x1 inf
+  set x2 -inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [$inst getOrient] eq $orientation} {
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+    }
+  }
+  if {$x1 == inf} {
+    error "clock_tree: no $master column in $orientation"
+  }
+  return [list $x1 $x2]
+}
+
+proc middle {a b} {
+  return [expr {($a + $b) / 2}]
+}
+
+lassign [sram_column_span $input_sram MY] - input_west_edge
+lassign [sram_column_span $input_sram R0] input_east_edge -
+lassign [sram_column_span $survivor_sram MY] survivor_left survivor_west_edge
+lassign [sram_column_span $survivor_sram R0] survivor_east_edge survivor_right
+lassign [region_span $regions bmu] bmu_left bmu_right
+lassign [region_span $regions acs] acs_left acs_right
+set columns [list \
+  input [$core xMin] $bmu_left [middle $input_west_edge $input_east_edge] \
+  bmu $bmu_left $bmu_right [middle $bmu_left $bmu_right] \
+  acs $acs_left $acs_right [middle $acs_left $acs_right] \
+  corridor $acs_right $survivor_left [middle $acs_right $survivor_left] \
+  survivor $survivor_left $survivor_right [middle $survivor_west_edge $survivor_east_edge] \
+  east $survivor_right [$core xMax] [middle $survivor_right [$core xMax]]]
+set branches {west {input bmu acs} east {corridor survivor east}}
+set trunk_y [middle [$core yMin] [$core yMax]]
+
+# Trunk cells
+# Clock cells are LVT, which the Vt limit does not count, though the tree
+# builder takes SLVT buffers to hurry the gated branches (229 of them). ASAP7
+# wires are resistive (19 ohm/um on M5), so no trunk wire runs longer than
+# trunk_segment: 200 um of root net on one BUFx24 gave 130 ps of slew at the
+# branches, 100 um gives about 40 ps at the slow corner.
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_cell BUFx24_ASAP7_75t_L
-set clock_skew_limit 25
-set clock_slew_limit 60
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}[tool_options clock_tree_synthesis]
-foreach clock_port {clk ring_clk} {
-  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    puts [format "clock_tree: %s root %s at (%.1f, %.1f) um" $clock_port [[$iterm getInst] getName] \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx24_ASAP7_75t_L
+set trunk_segment 100.0
+
+proc trunk_buffer {name master x y input_net} {
+  global dbu row_height site_width
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set core [$block getCoreArea]
+  set pitch_y [expr {round($row_height * $dbu)}]
+  set pitch_x [expr {round($site_width * $dbu)}]
+  set row [expr {round(double($y - [$core yMin]) / $pitch_y)}]
+  set site [expr {round(double($x - $width / 2 - [$core xMin]) / $pitch_x)}]
+  $inst setLocation [expr {[$core xMin] + $pitch_x * $site}] [expr {[$core yMin] + $pitch_y * $row}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block "${name}_net"]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  lappend ::trunk_cells $inst
+  return $output_net
+}
+
+# A run from one point to another, first up or down and then across, with
+# repeaters spread evenly, ending in a buffer at the far point.
+proc trunk_run {name from to input_net {last_cell ""}} {
+  global trunk_cell trunk_segment dbu
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set climb [expr {abs($y2 - $y1)}]
+  set length [expr {$climb + abs($x2 - $x1)}]
+  set pieces [expr {max(1, int(ceil($length / ($trunk_segment * $dbu))))}]
+  set net $input_net
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set along [expr {$piece * $length / $pieces}]
+    if {$along <= $climb} {
+      set point [list $x1 [expr {$y1 + ($y2 > $y1 ? 1 : -1) * $along}]]
+    } else {
+      set point [list [expr {$x1 + ($x2 > $x1 ? 1 : -1) * ($along - $climb)}] $y2]
+    }
+    set net [trunk_buffer ${name}_repeater_$piece $trunk_cell {*}$point $net]
+  }
+  if {$last_cell eq ""} {
+    set last_cell $trunk_cell
+  }
+  return [trunk_buffer $name $last_cell $x2 $y2 $net]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_point [list [middle [$pin_box xMin] [$pin_box xMax]] [$core yMin]]
+set centre_point [list [lindex $root_point 0] $trunk_y]
+set trunk_cells {}
+set root_net [trunk_buffer clock_root $clock_root_cell {*}$root_point $clock_net]
+set centre_net [trunk_run clock_centre $root_point $centre_point $root_net]
+set taps [dict create]
+foreach {branch names} $branches {
+  set tap_xs {}
+  foreach {name left right tap_x} $columns {
+    if {$name in $names} {
+      lappend tap_xs $tap_x
+    }
+  }
+  set branch_point [list [middle [tcl::mathfunc::min {*}$tap_xs] [tcl::mathfunc::max {*}$tap_xs]] $trunk_y]
+  set branch_net [trunk_run clock_branch_$branch $centre_point $branch_point $centre_net]
+  foreach {name left right tap_x} $columns {
+    if {$name in $names} {
+      dict set taps $name [trunk_run clock_tap_$name $branch_point [list $tap_x $trunk_y] $branch_net $tap_cell]
+    }
   }
 }
+
+# Sinks to their column's tap
+set moved [dict create]
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set target ""
+  foreach {name left right tap_x} $columns {
+    if {$x >= $left && $x < $right} {
+      set target $name
+    }
+  }
+  if {$target eq ""} {
+    error "clock_tree: [[$iterm getInst] getName] stands in no column"
+  }
+  $iterm disconnect
+  $iterm connect [dict get $taps $target]
+  dict incr moved $target
+}
+foreach {name left right tap_x} $columns {
+  puts [format "clock_tree: column %s %.1f to %.1f um, tap at (%.1f, %.1f) um, %d sinks" $name \
+    [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] [expr {$tap_x / double($dbu)}] \
+    [expr {$trunk_y / double($dbu)}] [dict get $moved $name]]
+}
+detailed_placement
+foreach inst $trunk_cells {
+  lassign [$inst getLocation] x y
+  puts [format "clock_tree: trunk %s %s at (%.1f, %.1f) um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# Trees below the taps
+# The tree builder balances a clock gate's branch against the rest of its
+# net only if that branch stands when the net is built, so the gates' nets
+# are built first. ring_clk is listed too, or it gets no tree.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set clock_skew_limit 25
+set clock_slew_limit 60
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -clk_nets $gate_nets \
+  {*}[tool_options clock_tree_synthesis]
+set tree_nets [concat [lmap net [dict values $taps] {$net getName}] ring_clk]
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -clk_nets $tree_nets \
+  {*}[tool_options clock_tree_synthesis]
+
+# The tree builder starts every listed net with a root buffer of its own,
+# which stood within 16 um of the tap. It is taken out, so the tap drives
+# the tree's first level itself.
+dict for {name net} $taps {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "clock_tree: tap $name drives [llength $loads] cells after the tree, not one root buffer"
+  }
+  set tree_root [lindex $loads 0]
+  set tree_net [[$tree_root findITerm Y] getNet]
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $tree_root
+  odb::dbNet_destroy $tree_net
+}
+
+# Taps balanced by delay
+# Each column's tree has a depth of its own (the registers below the taps
+# came 222 to 293 ps after the edge at the slow corner), so the latest tap
+# sets the target and every other tap gets as many pad buffers in front of
+# it as the gap holds. Then the sizes of the tap and its pads are picked in
+# turn, whose delays differ by about 2 ps, to come nearest to the target.
+# A tap's latency is the mean late arrival at the slow corner over the
+# registers below it, on placement estimates.
+set pad_cell BUFx12f_ASAP7_75t_L
+set pad_delay 22.0
+set pad_sizes {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend pad_sizes BUFx${size}_ASAP7_75t_L
+}
+set tap_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc tap_latencies {} {
+  global tap_registers
+  estimate_parasitics -placement
+  return [dict map {name pins} $tap_registers {mean_arrival $pins}]
+}
+
+proc chain_of {name} {
+  global taps trunk_cells
+  set chain [list [[dict get $taps $name] getFirstDriverInst]]
+  foreach inst $trunk_cells {
+    if {[string match clock_pad_${name}_* [$inst getName]]} {
+      lappend chain $inst
+    }
+  }
+  return $chain
+}
+
+proc pad_tap {name} {
+  global taps pad_cell
+  set tap [[dict get $taps $name] getFirstDriverInst]
+  set tap_input [$tap findITerm A]
+  lassign [$tap getLocation] x y
+  set pad_net [trunk_buffer clock_pad_${name}_[llength [chain_of $name]] $pad_cell $x $y [$tap_input getNet]]
+  $tap_input disconnect
+  $tap_input connect $pad_net
+}
+
+set tap_registers [dict create]
+dict for {name net} $taps {
+  dict set tap_registers $name [clock_sinks_below $net]
+}
+set latency [tap_latencies]
+set target [tcl::mathfunc::max {*}[dict values $latency]]
+dict for {name value} $latency {
+  set pads [expr {round(($target - $value) / $pad_delay)}]
+  for {set pad 0} {$pad < $pads} {incr pad} {
+    pad_tap $name
+  }
+}
+estimate_parasitics -placement
+dict for {name net} $taps {
+  foreach inst [chain_of $name] {
+    set best_error inf
+    foreach size [expr {[string match clock_tap_* [$inst getName]] ? $tap_sizes : $pad_sizes}] {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set error [expr {abs([mean_arrival [dict get $tap_registers $name]] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_size $size
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_size]
+    if {$best_error < 1.0} {
+      break
+    }
+  }
+}
+set balanced [tap_latencies]
+dict for {name value} $latency {
+  puts [format "clock_tree: tap %s %d registers, %.1f ps, %d pads, %.1f ps at the slow corner" $name \
+    [llength [dict get $tap_registers $name]] $value [expr {[llength [chain_of $name]] - 1}] \
+    [dict get $balanced $name]]
+}
+puts [format "clock_tree: taps within %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}[dict values $balanced]] - [tcl::mathfunc::min {*}[dict values $balanced]]}]]
+detailed_placement
+estimate_parasitics -placement
+
+# The repairs below leave the trunk and its pads as they are.
+set_dont_touch [concat [lmap inst $trunk_cells {$inst getName}] \
+  [lmap inst $trunk_cells {[[$inst findITerm Y] getNet] getName}]]
 
 # SRAMs on the register tree
 # Each SRAM gets a buffer of its own, driven from the same net as the leaf
@@ -60,36 +349,17 @@ foreach clock_port {clk ring_clk} {
 # cell gave it 84 ps of slew at the slow corner, so the buffer is a BUFx12f.
 set sram_clock_cell BUFx12f_ASAP7_75t_L
 proc ungated_leaf_drivers {clock_port} {
-  set block [ord::get_db_block]
   set drivers {}
-  set work [list [[$block findBTerm $clock_port] getNet]]
-  while {[llength $work]} {
-    set net [lindex $work end]
-    set work [lrange $work 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+  foreach net [clock_nets_below [[[ord::get_db_block] findBTerm $clock_port] getNet] 0] {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+        lappend drivers [list $driver [[$driver findITerm A] getNet]]
+        break
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      set load_net [$output getNet]
-      if {$load_net eq "NULL"} {
-        continue
-      }
-      set registers 0
-      foreach load [$load_net getITerms] {
-        if {[string match SDF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
-          incr registers
-        }
-      }
-      if {$registers > 0} {
-        lappend drivers [list $inst $net]
-      }
-      lappend work $load_net
     }
   }
   return $drivers
@@ -136,7 +406,6 @@ report_clock_latency
 
 # Repair at the slow and fast corners
 set setup_margin 15
-set hold_margin 15
 repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

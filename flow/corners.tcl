@@ -22,6 +22,13 @@ proc repair_slew_and_load {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Hold repair
+# The repairs after the tree and on the global routes both aim this far past
+# zero. With 15 ps every scan link between two leaves ended at 13 to 15 ps,
+# extraction then took up to 7 ps off the estimate, and the metal-only
+# changes of A1 can add no hold buffer of their own.
+set hold_margin 30
+
 # Liberty by corner
 # The SRAMs have a typical view only, which every corner reads; the
 # constraints widen its delays and checks.
@@ -31,8 +38,8 @@ proc corner_libs {corner} {
   return [lmap lib $slow_libs {string map [list _SS_ _${tag}_] $lib}]
 }
 
-proc load_corners {stage corners {tree_built 1}} {
-  global tech_lef cell_lefs macro_lefs build_dir design sdc_file platform_dir
+proc read_corner_kit {corners} {
+  global tech_lef cell_lefs macro_lefs
   define_corners {*}$corners
   read_lef -tech $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -43,6 +50,11 @@ proc load_corners {stage corners {tree_built 1}} {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+proc load_corners {stage corners {tree_built 1}} {
+  global build_dir design sdc_file platform_dir
+  read_corner_kit $corners
   read_db $build_dir/$stage/$design.odb
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
@@ -192,4 +204,47 @@ proc restore_regions {saved} {
     }
   }
   puts "restore_regions: $joined cells joined a region, $pushed pushed out of a full one"
+}
+
+# Clock nets below a clock net, through buffers and inverters, and through
+# clock gates unless through_gates is 0
+proc clock_nets_below {net {through_gates 1}} {
+  set nets {}
+  set work [list $net]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {$through_gates && [string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend work [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Register clock pins below a clock net, through buffers and clock gates
+proc clock_sinks_below {net} {
+  set pins {}
+  foreach clock_net [clock_nets_below $net] {
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
 }

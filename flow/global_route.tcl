@@ -24,7 +24,6 @@ report_stage grt {slow fast}
 global_route -start_incremental
 set regions [lift_regions]
 set setup_margin 10
-set hold_margin 15
 repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
