@@ -405,7 +405,10 @@ report_clock_skew
 report_clock_latency
 
 # Repair at the slow and fast corners
-set setup_margin 15
+# Setup repair aims 40 ps past zero. With 15 it stopped at 45 ps on the
+# ACS metric loop, and sign-off read 63 ps at the slow corner; 40 gave the
+# flow 85 ps at the end for 0.2% more cell area.
+set setup_margin 40
 repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
