@@ -90,7 +90,8 @@ targets-check-bad: $(TARGETS_INPUT)
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/targets_bad.sh $(TARGETS_DEF) $(CHECKS_DIR)/targets_bad
 
 # Every check and every bad input, each run to its end
-CHECK_STEPS := scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad targets-check targets-check-bad
+CHECK_STEPS := scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad targets-check targets-check-bad \
+  clock-report clock-report-bad
 
 checks:
 	@passed=0; failed=0; \
@@ -104,3 +105,22 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Clock report
+# Insertion delay, skew and the clock arrival at each interface's port
+# registers per corner, and the setup reserve of the read-channel inputs and
+# the status read path at the slow corner. It reads the final database, or
+# with CLOCK_REPORT_STAGE=cts the tree's database on placement estimates,
+# and writes clock_report.txt beside it.
+CLOCK_REPORT_STAGE ?= final
+CLOCK_REPORT_DIR := $(BUILD)/$(CLOCK_REPORT_STAGE)
+
+.PHONY: clock-report clock-report-bad
+
+clock-report: $(CLOCK_REPORT_DIR)/$(DESIGN).odb
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(LAYOUT_TOOL) -log $(CLOCK_REPORT_DIR)/clock_report.log \
+	  scripts/clock_report.tcl > /dev/null 2>&1; \
+	  status=$$?; grep "^clock_report:" $(CLOCK_REPORT_DIR)/clock_report.log; exit $$status
+
+clock-report-bad: $(FINAL_CHECKPOINT) $(BUILD)/cts/$(DESIGN).odb
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/clock_report_bad.sh $(BUILD) $(BUILD)/checks/clock_report_bad
