@@ -309,21 +309,36 @@ dict for {name value} $latency {
   }
 }
 estimate_parasitics -placement
-dict for {name net} $taps {
+
+# Sizes of a tap's chain picked in turn; returns the tap's latency less the
+# target.
+proc tune_chain {name} {
+  global tap_registers target tap_sizes pad_sizes
   foreach inst [chain_of $name] {
     set best_error inf
     foreach size [expr {[string match clock_tap_* [$inst getName]] ? $tap_sizes : $pad_sizes}] {
       $inst swapMaster [[ord::get_db] findMaster $size]
-      set error [expr {abs([mean_arrival [dict get $tap_registers $name]] - $target)}]
-      if {$error < $best_error} {
+      set error [expr {[mean_arrival [dict get $tap_registers $name]] - $target}]
+      if {abs($error) < abs($best_error)} {
         set best_error $error
         set best_size $size
       }
     }
     $inst swapMaster [[ord::get_db] findMaster $best_size]
-    if {$best_error < 1.0} {
+    if {abs($best_error) < 1.0} {
       break
     }
+  }
+  return $best_error
+}
+
+# A chain that stays more than 2 ps early even at its slowest sizes gets one
+# more pad and is picked again.
+dict for {name net} $taps {
+  if {[tune_chain $name] < -2.0} {
+    pad_tap $name
+    estimate_parasitics -placement
+    tune_chain $name
   }
 }
 set balanced [tap_latencies]
@@ -405,10 +420,6 @@ report_clock_skew
 report_clock_latency
 
 # Repair at the slow and fast corners
-# Setup repair aims 40 ps past zero. With 15 it stopped at 45 ps on the
-# ACS metric loop, and sign-off read 63 ps at the slow corner; 40 gave the
-# flow 85 ps at the end for 0.2% more cell area.
-set setup_margin 40
 repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

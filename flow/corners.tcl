@@ -22,11 +22,15 @@ proc repair_slew_and_load {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Hold repair
+# Repair margins
 # The repairs after the tree and on the global routes both aim this far past
-# zero. With 15 ps every scan link between two leaves ended at 13 to 15 ps,
-# extraction then took up to 7 ps off the estimate, and the metal-only
-# changes of A1 can add no hold buffer of their own.
+# zero. With a hold margin of 15 ps every scan link between two leaves ended
+# at 13 to 15 ps, extraction then took up to 7 ps off the estimate, and the
+# metal-only changes of A1 can add no hold buffer of their own. With setup
+# margins of 15 and 10 ps the repairs stopped short on the paths from the
+# BMU into the ACS metric loop, which came out 41 ps at the slow corner on
+# the 4:3 outline, and 40 ps gave 76 ps.
+set setup_margin 40
 set hold_margin 30
 
 # Liberty by corner

@@ -23,7 +23,6 @@ report_stage grt {slow fast}
 # Repair on the routes
 global_route -start_incremental
 set regions [lift_regions]
-set setup_margin 10
 repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
