@@ -30,7 +30,11 @@ foreach line [split "$sdc_messages\n$setup_messages" "\n"] {
 puts "place_checks: read $::env(SDC_FILE) and ran check_setup"
 
 # Macros
-set core [$block getCoreArea]
+# The core is the die less its margin, since a DEF gives only the rows'
+# outline and no row stands beside the west input column.
+set die [$block getDieArea]
+set margin [expr {round($die_margin * [$block getDbUnitsPerMicron])}]
+set core [odb::new_Rect $margin $margin [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -96,13 +96,7 @@ foreach unit $units {
   puts [format "floorplan: %s %d cells, %.1f um2 with scan" $unit [llength [dict get $members $unit]] [dict get $unit_area $unit]]
 }
 
-# Core height from the SRAM stacks
-# Macro origins sit on a 2.16 um grid, the least common multiple of the row
-# height and the M4 track pitch, so every SRAM pin lands on a track.
-set macro_grid 2.16
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
+# SRAM columns
 proc sram_masters {name} {
   set block [ord::get_db_block]
   set found {}
@@ -112,6 +106,9 @@ proc sram_masters {name} {
     }
   }
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 set input_macros [sram_masters $input_sram]
 set survivor_macros [sram_masters $survivor_sram]
@@ -124,23 +121,27 @@ set input_width [expr {double([$input_master getWidth]) / $dbu}]
 set input_height [expr {double([$input_master getHeight]) / $dbu}]
 set survivor_width [expr {double([$survivor_master getWidth]) / $dbu}]
 set survivor_height [expr {double([$survivor_master getHeight]) / $dbu}]
-set input_pitch [snap_up $input_height $macro_grid]
-set survivor_pitch [snap_up $survivor_height $macro_grid]
 set input_stack [expr {3 * $input_pitch + $input_height}]
 set survivor_stack [expr {$survivor_pitch + $survivor_height}]
-set stack_bottom [snap_up $min_edge_rows $macro_grid]
-set stack_height [expr {max($input_stack, $survivor_stack)}]
-set core_height [snap_up [expr {max($min_core_height, $stack_bottom + $stack_height + $min_edge_rows)}] $row_height]
+set stack_top [expr {$stack_offset + max($input_stack, $survivor_stack)}]
+if {$input_pitch < $input_height || $survivor_pitch < $survivor_height} {
+  error "SRAM pitch under the SRAM height"
+}
+if {$stack_top > $core_height} {
+  error [format "SRAM stacks reach %.3f um, over the core height of %.3f um" $stack_top $core_height]
+}
 
-# Core width from the utilization target
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+# Outline from the settings
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
+set used_area [expr {$cell_area + $scan_growth + $macro_area}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um, aspect %.3f" \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "floorplan: utilization %.3f" [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2), aspect %.3f" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+puts [format "floorplan: utilization %.3f, target %.2f" [expr {$used_area / ($core_width * $core_height)}] $target_utilization]
+puts [format "floorplan: stacks %.3f um (input) and %.3f um (survivor), %.3f um from the south and %.3f um from the north edge of the core" \
+  $input_stack $survivor_stack $stack_offset [expr {$core_height - $stack_top}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -150,7 +151,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Columns from west to east
 set core_x $die_margin
 set core_y $die_margin
-set stack_y [expr {$core_y + $stack_bottom}]
+set stack_y [expr {$core_y + $stack_offset}]
 set input_west_x $core_x
 set input_east_x [expr {$input_west_x + $input_width + $input_channel}]
 set east_strip_width [expr {max($east_strip, 0.06 * $core_width)}]
@@ -178,9 +179,26 @@ place_column [lrange $input_macros 4 7] [snap_up $input_east_x $site_width] $sta
 place_column [lrange $survivor_macros 0 1] [snap_up $survivor_west_x $site_width] $stack_y $survivor_pitch MY
 place_column [lrange $survivor_macros 2 3] [snap_up $survivor_east_x $site_width] $stack_y $survivor_pitch R0
 
+# SRAM pins on M4 tracks
+set m4_tracks [dict create]
+foreach y [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY] {
+  dict set m4_tracks $y 1
+}
+foreach inst [concat $input_macros $survivor_macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {![dict exists $m4_tracks [expr {([$pin yMin] + [$pin yMax]) / 2}]]} {
+      error "[$inst getName] pin [[$iterm getMTerm] getName] is off the M4 tracks"
+    }
+  }
+}
+
 # Halos and column keep-outs
-# A hard blockage covers each column with its halo, so the short rows between
-# stacked SRAMs stay empty.
+# A hard blockage covers each column with its halo, so the row pieces between
+# a stack's end and the core edge stay empty.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat $input_macros $survivor_macros] {
   odb::dbBox_create $inst $halo $halo $halo $halo

@@ -30,16 +30,23 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_low_cell TIELOx1_ASAP7_75t_R
 
 # Floorplan
-# Edge rows and the die margin are multiples of 2.16 um, so SRAM origins stay
-# on both the row grid and the M4 tracks of their pins. The east strip keeps
-# rows east of the survivor memory wide enough for taps.
-set target_utilization 0.50
-set min_core_height 178.0
-set min_edge_rows 2.16
+# The outline is fixed at RTL freeze. Core sides are whole sites and rows.
+# The die margin, the stacks' offset from the core's south edge and the SRAM
+# pitches are whole M4 tracks (0.048 um), so every SRAM pin lands on a track.
+# The SRAMs of a column stand two tracks apart, because their M4 obstructions
+# count as wide metal, which needs 0.072 um. The east strip keeps rows east
+# of the survivor memory wide enough for taps.
+set core_width 228.420
+set core_height 170.100
 set die_margin 2.16
+set aspect_range {1.293 1.373}
+set target_utilization 0.50
+set stack_offset 1.008
 set input_sram fakeram7_256x32
 set survivor_sram fakeram7_256x256
-set input_channel 20.0
+set input_pitch 42.096
+set survivor_pitch 84.096
+set input_channel 27.6
 set survivor_channel 22.0
 set macro_halo 1.08
 set corridor_width 18.0

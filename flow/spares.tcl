@@ -67,11 +67,13 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 # Edge rows
 # Port buffers sit on the core's bottom and top rows, half a lattice row
 # outside the first and last rows of sites, where the lattice alone leaves
-# them up to 1.5 pitches from a site.
+# them up to 1.5 pitches from a site. A site below or above an SRAM column
+# is dropped, because no row stands there.
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach y [list [$core yMin] [expr {[$core yMax] - 3 * 270}]] {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    foreach free [free_x $x $y] {
-      lappend sites [list $free $y]
+    if {[free_x $x $middle_y] eq [list $x]} {
+      lappend sites [list $x $y]
     }
   }
 }

@@ -28,15 +28,20 @@ proc area_of {master} {
 }
 
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
+
+# Core from the die and its margin
+# A DEF gives the core as the outline of its rows, and no row stands beside
+# the west input column.
+set margin [expr {round($die_margin * $dbu)}]
+set core [odb::new_Rect $margin $margin [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # Utilization at the start
 # Cells and SRAMs of the floorplan with its scan flops, over the core. Its
-# components are read from that stage's DEF, whose core is the placed one.
-set start_band {0.48 0.52}
+# components are read from that stage's DEF.
+set start_band [list [expr {$target_utilization - 0.02}] [expr {$target_utilization + 0.02}]]
 set handle [open $start_def]
 set text [read $handle]
 close $handle
@@ -63,14 +68,30 @@ if {$start_utilization < [lindex $start_band 0] || $start_utilization > [lindex 
 }
 
 # Outline
+# The die is the core of the settings with its margin, every row lies in
+# the core, and the die's aspect is about 4:3.
 set aspect [expr {$die_width / $die_height}]
-note [format "die %.3f x %.3f um, aspect %.3f, core %.3f x %.3f um" $die_width $die_height $aspect \
-  [microns [$core dx]] [microns [$core dy]]]
-if {abs($aspect / (4.0 / 3.0) - 1.0) > 0.10} {
-  fail outline [format "aspect %.3f is more than 10%% off 4:3" $aspect]
+note [format "die %.3f x %.3f um (%.1f um2), aspect %.3f, core %.3f x %.3f um" $die_width $die_height \
+  [expr {$die_width * $die_height}] $aspect [microns [$core dx]] [microns [$core dy]]]
+foreach value [list $die_width $die_height] wanted [list [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
+        name {width height} {
+  if {abs($value - $wanted) > 0.001} {
+    fail outline [format "die %s %.3f um, not the %.3f um of the settings" $name $value $wanted]
+  }
 }
-if {[microns [$core dy]] < $min_core_height} {
-  fail outline [format "core height %.3f um under %.1f um" [microns [$core dy]] $min_core_height]
+set outside_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside_rows
+  }
+}
+if {$outside_rows > 0} {
+  fail outline "$outside_rows rows lie outside the core"
+}
+lassign $aspect_range aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  fail outline [format "aspect %.3f outside %.3f to %.3f" $aspect $aspect_low $aspect_high]
 }
 
 # SRAM columns

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The floorplan check must fail on placed DEFs with one fault each:
-# a west-column SRAM turned to R0, and a read-channel pin moved into the
-# pass-through band on the south edge.
+# a west-column SRAM turned to R0, a read-channel pin moved into the
+# pass-through band on the south edge, and the die of the frozen A0 netlist's
+# first outline (222.318 x 182.520 um, aspect 1.218).
 set -euo pipefail
 placed_def=$1
 work=$2
@@ -23,9 +24,13 @@ awk -v x="$middle_x" '
   { print }
 ' "$placed_def" > "$work/pin_in_band.def"
 
+# Die of aspect 1.218, core and cells left as they are
+sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 222318 182520 ) ;/' "$placed_def" > "$work/short_aspect.def"
+
 # Each case must fail, and for its own fault
 failed=0
-for entry in "flipped_macro:FAIL macros: u_ibuf.g_track.*0.*not MY" "pin_in_band:FAIL pins: rc_valid is on the south edge"; do
+for entry in "flipped_macro:FAIL macros: u_ibuf.g_track.*0.*not MY" "pin_in_band:FAIL pins: rc_valid is on the south edge" \
+             "short_aspect:FAIL outline: aspect 1.218"; do
   case=${entry%%:*}
   expected=${entry#*:}
   if cmp -s "$placed_def" "$work/$case.def"; then
