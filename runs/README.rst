@@ -19,7 +19,8 @@ The table
    * - ``commit``
      - the commit whose files the run was made from
    * - ``stage``
-     - last stage reached: synthesis, floorplan, place, cts, route, final
+     - last stage reached: synthesis, floorplan, place, cts, grt (global
+       routing), route, final
    * - ``drift_max``
      - ``DRIFT_MAX`` of the run
    * - ``instances``

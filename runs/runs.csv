@@ -16,3 +16,20 @@ signoff_w8_scan_out,200d766,final,8,43094,34889,7222,6202.8,13981.0,,,,,0,whole 
 signoff_w8_final,7a76b17,final,8,43204,34889,7222,6209.9,13981.0,42.9,0,6.9,2,0,whole sign-off: 27 checks pass; drc fails on M6.W.2 at the SRAM straps (pending)
 signoff_pass,be08b95,final,8,43166,34889,7222,6232.7,13981.0,75.1,0,13.4,2,0,whole sign-off: SIGNOFF PASS, 28 checks passed
 layout_rebuild,c276ee1,final,8,43166,,7222,6232.7,13981.0,75.1,0,13.4,2,0,layout stages rebuild on content; the final DEF is byte for byte signoff_pass's
+outline_t1,b78018a,grt,8,43613,,7257,6283.4,13981.0,38.5,0,14.9,10,,4:3 outline with abutted SRAMs and wider BMU and ACS regions; placed setup +9.8 ps against +52.7; spares 2.92%
+outline_t1_s2,b78018a,grt,8,43231,,7257,6254.8,13981.0,28.9,0,15.0,0,,outline_t1 with placement seed 2
+outline_t1_s3,b78018a,grt,8,43816,,7257,6285.6,13981.0,30.3,0,15.2,0,,outline_t1 with placement seed 3
+outline_ref_s2,b78018a,grt,8,43706,,7244,6280.4,13981.0,40.3,0,15.1,2,,1.218 outline with placement seed 2 (see outline_t2)
+outline_ref_s3,b78018a,grt,8,42840,,7244,6186.9,13981.0,65.4,0,15.0,3,,1.218 outline with placement seed 3 (see outline_t2)
+outline_ref_s4,b78018a,grt,8,43349,,7244,6232.5,13981.0,25.3,0,15.1,0,,1.218 outline with placement seed 4 (see outline_t2)
+outline_ref_s5,b78018a,grt,8,43920,,7244,6301.1,13981.0,37.9,0,14.6,12,,1.218 outline with placement seed 5 (see outline_t2)
+outline_t2,b78018a,grt,8,43624,,7235,6258.3,13981.0,30.0,0,14.9,0,,4:3 outline with regions at their former fill and a 27.6 um input channel; equal to the 1.218 outline over five seeds; the DEF's rows leave out the west input column
+outline_t2_s2,b78018a,grt,8,43176,,7235,6221.7,13981.0,36.1,0,15.0,1,,outline_t2 with placement seed 2
+outline_t2_s3,b78018a,grt,8,43978,,7235,6280.3,13981.0,32.7,0,15.0,0,,outline_t2 with placement seed 3
+outline_t2_s4,b78018a,grt,8,43332,,7235,6233.8,13981.0,73.2,0,15.0,0,,outline_t2 with placement seed 4
+outline_t2_s5,b78018a,grt,8,44095,,7235,6302.5,13981.0,52.2,0,15.1,1,,outline_t2 with placement seed 5
+outline_t3,b78018a,grt,8,43402,,7235,6232.5,13981.0,38.5,0,15.0,0,,stacks 1.392 um from the core edges: the rows over the columns are still cut whole; the checks take the core from the die
+outline_t3_s2,b78018a,grt,8,42939,,7235,6188.1,13981.0,41.1,0,15.1,0,,outline_t3 with placement seed 2
+outline_t4,b78018a,final,8,43624,,7235,6258.3,13981.0,40.7,0,11.0,0,8,outline_t2 routed: 8 M4 spacing violations where abutted SRAMs meet
+outline_t5,b78018a,final,8,43398,,7235,6249.6,13981.0,46.8,0,7.3,0,8,one free M4 track between SRAMs: 8 M4 spacing violations between their obstructions
+outline_t6,b2a09c3,final,8,42801,,7235,6202.6,13981.0,41.8,0,10.2,1,0,two free M4 tracks between SRAMs: 0 router violations; sign-off of timing and layout passes (setup +56.9 ps and hold +10.3 ps); adopted
