@@ -554,11 +554,34 @@ ungated ``clk`` leaves and join the scan chains.
 Floorplan
 =========
 
-The outline is wide east to west along the data flow. The SRAM columns set the
-height: four ``fakeram7_256x32`` (42 um each) or two ``fakeram7_256x256``
-(84 um each) stack to 168 um, and with halos and edge rows the core is
-178.2 um high (the 2.16 um row grid). The width comes from 50% utilization,
-counting cells and macros over the core area as the placer does:
+The outline is wide east to west along the data flow, and the SRAM columns
+set its height. A column holds four ``fakeram7_256x32`` (42 um each) or two
+``fakeram7_256x256`` (84 um each). The SRAMs of a column stand 0.096 um
+apart, which makes the pitch a whole number of M4 tracks (0.048 um), so every
+pin stays on a track. A smaller gap fails detailed routing: the SRAMs' M4
+obstructions count as wide metal, which needs 0.072 um of spacing (runs
+``outline_t4`` and ``outline_t5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - pitch (um)
+     - stack (um)
+   * - input buffer, 4 x 256x32
+     - 42.096 (877 tracks)
+     - 168.288
+   * - survivor memory, 2 x 256x256
+     - 84.096 (1,752 tracks)
+     - 168.096
+
+The core is 630 rows (170.10 um) high. The stacks start 1.008 um above its
+south edge (an origin of 3.168 um, on the M4 tracks) and end 0.804 um below
+its north edge, both within the 1.08 um halo. Because the SRAMs lie off the
+0.27 um row grid, the layout tool removes the rows over each column's whole
+height, so no cell stands above or below a column. The width comes from
+50% utilization, counting cells and SRAMs over the core area as the placer
+does:
 
 .. list-table::
    :header-rows: 1
@@ -571,45 +594,74 @@ counting cells and macros over the core area as the placer does:
      - 519.8
    * - SRAMs, 8 x 351.1 + 4 x 2,793
      - 13,981.0
-   * - core at 50%
-     - 38,847.2 (218.0 x 178.2 um)
+   * - core at 50%, 38,838.6 over 170.10 um
+     - 228.33 um wide, rounded up to 228.42 um (4,230 sites)
 
-The die is 222.3 x 182.5 um, an aspect ratio of 1.218. That is 9% short of
-4:3 and below the 1.25 at which the plan asks to revisit the SRAM arrangement.
-We kept the arrangement: a lower stack needs the 256x256 SRAMs turned on
-their side, which puts their pins on a horizontal edge away from the survivor
-channel, or the input SRAMs in four columns of two, which adds two channels
-to the input buffer's width. Neither shortens the data paths, and the height
-is what the stacks need.
+The core is 228.42 x 170.10 um (38,854.2 um2, 50.0%), and the die adds
+2.16 um on each side: 232.74 x 174.42 um, 40,594.5 um2, an aspect of 1.334.
+The first outline of the frozen netlist was 222.3 x 182.5 um (1.218), because
+SRAM origins on a 2.16 um grid left 1.2 um gaps in the input column and a
+178.2 um core. ``flow/settings.tcl`` holds the core size, and the floorplan
+check holds the placed design to it and to an aspect of 1.293 to 1.373
+(4:3 within 3%).
 
 .. list-table::
    :header-rows: 1
 
    * - x range (um)
      - contents
-   * - 2.2 to 38.9
-     - input buffer: two columns of four 256x32 SRAMs facing a channel that
-       holds the port register, staging and read multiplexer
-   * - 40.0 to 66.9
+   * - 2.16 to 46.48
+     - input buffer: two columns of four 256x32 SRAMs facing a 27.6 um
+       channel that holds the port register, staging and read multiplexer
+   * - 47.56 to 75.71
      - BMU placement region
-   * - 66.9 to 99.7
+   * - 75.71 to 110.08
      - ACS placement region
-   * - 99.7 to 117.7
+   * - 110.08 to 128.08
      - pass-through corridor: stage one in a region at the north edge, stage
        two at the south edge
-   * - 117.7 to 206.2
-     - survivor memory: two columns of two 256x256 SRAMs facing their channel
-   * - 206.2 to 220.2
+   * - 128.08 to 216.58
+     - survivor memory: two columns of two 256x256 SRAMs facing a 22 um
+       channel
+   * - 216.58 to 230.58
      - realigner and the C1 port registers
 
+The BMU and ACS regions split the middle in proportion to their
+scan-inserted area, and are sized so that those cells fill 24% of them, as
+in the first outline. Wider regions let the ACS array spread across them and
+lengthened the paths from the BMU step registers (run ``outline_t1``), so the
+rest of the added width went to the input-buffer channel, where global
+routing is tightest (about 120% at the east column's pins).
+
 SRAM pins are on the macro's west edge (M4), so the west column of each pair is
-placed MY and the east column R0. Read-channel pins are on the west edge, C1
-pins on the east edge, pass-through pins spread over 30 um of the north
-and south edges over the corridor, and ring, clock, reset and scan pins on the
-south edge west of the pass-through band, with ``clk`` under the ACS region.
-The numbers are those of the floorplan stage of run ``route_w8``
-(``runs/``); ``flow/floorplan.tcl`` computes them from the netlist on every
-run.
+placed MY and the east column R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - 41 read-channel pins on M6, over the input buffer
+   * - east
+     - 86 C1 pins on M4 and M6
+   * - north
+     - 289 pass-through inputs on M5 and M7, over 30 um centered on the
+       corridor
+   * - south
+     - 289 pass-through outputs under the same band, then west of it
+       ``clk``, the resets, the ring, ``scan_en`` and the 32 scan pins,
+       with ``clk`` next to the ACS region
+
+A DEF has no core of its own, and the sign-off command takes the outline of
+the rows: 218.97 x 170.10 um, since no row stands beside the west input
+column. Its utilization figure is therefore about 4% above the floorplan's.
+The project's checks take the core as the die less its margin.
+
+At global route the new outline gave the same setup slack as the first one
+within the spread of five placement seeds (+25 to +73 ps at the slow corner,
+run ``outline_t2``), and ``outline_t6`` is the adopted layout. The numbers
+above are those of its floorplan stage.
 
 Power
 =====
