@@ -14,7 +14,7 @@ signoff_w8,f06404e,final,8,43327,34889,7222,6227.9,13981.0,64.7,0,12.3,2,0,whole
 signoff_w8_slew,983aa09,final,8,42690,34889,7222,6162.4,13981.0,64.3,0,11.8,0,0,whole sign-off FAIL: drc and 27 slew misses on scan_en's tree
 signoff_w8_scan_out,200d766,final,8,43094,34889,7222,6202.8,13981.0,,,,,0,whole sign-off FAIL: drc and 16 scan outputs without a port buffer; sign-off setup +57.1 ps and hold +3.6 ps (see signoff_w8_final)
 signoff_w8_final,7a76b17,final,8,43204,34889,7222,6209.9,13981.0,42.9,0,6.9,2,0,whole sign-off: 27 checks pass; drc fails on M6.W.2 at the SRAM straps (pending)
-signoff_pass,be08b95,final,8,43166,34889,7222,6232.7,13981.0,75.1,0,13.4,2,0,whole sign-off: SIGNOFF PASS, 28 checks passed
+signoff_pass,be08b95,final,8,43166,34889,7222,6232.7,13981.0,75.1,0,13.4,2,0,"whole sign-off: SIGNOFF PASS, 28 checks passed"
 layout_rebuild,c276ee1,final,8,43166,,7222,6232.7,13981.0,75.1,0,13.4,2,0,layout stages rebuild on content; the final DEF is byte for byte signoff_pass's
 outline_t1,b78018a,grt,8,43613,,7257,6283.4,13981.0,38.5,0,14.9,10,,4:3 outline with abutted SRAMs and wider BMU and ACS regions; placed setup +9.8 ps against +52.7; spares 2.92%
 outline_t1_s2,b78018a,grt,8,43231,,7257,6254.8,13981.0,28.9,0,15.0,0,,outline_t1 with placement seed 2
