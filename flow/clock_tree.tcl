@@ -249,8 +249,10 @@ dict for {name net} $taps {
 # Each column's tree has a depth of its own (the registers below the taps
 # came 222 to 293 ps after the edge at the slow corner), so the latest tap
 # sets the target and every other tap gets as many pad buffers in front of
-# it as the gap holds. Then the sizes of the tap and its pads are picked in
-# turn, whose delays differ by about 2 ps, to come nearest to the target.
+# it as the gap holds. Then the sizes of its pads are picked in turn, whose
+# delays differ by about 2 ps, to come nearest to the target. Taps stay
+# BUFx24, since each drives its column's first level and up to 16 clock
+# gates: a BUFx12f tap gave 61 ps of slew there after routing.
 # A tap's latency is the mean late arrival at the slow corner over the
 # registers below it, on placement estimates.
 set pad_cell BUFx12f_ASAP7_75t_L
@@ -259,7 +261,6 @@ set pad_sizes {}
 foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
   lappend pad_sizes BUFx${size}_ASAP7_75t_L
 }
-set tap_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -310,13 +311,14 @@ dict for {name value} $latency {
 }
 estimate_parasitics -placement
 
-# Sizes of a tap's chain picked in turn; returns the tap's latency less the
+# Sizes of a tap's pads picked in turn; returns the tap's latency less the
 # target.
 proc tune_chain {name} {
-  global tap_registers target tap_sizes pad_sizes
-  foreach inst [chain_of $name] {
+  global tap_registers target pad_sizes
+  set best_error [expr {[mean_arrival [dict get $tap_registers $name]] - $target}]
+  foreach inst [lrange [chain_of $name] 1 end] {
     set best_error inf
-    foreach size [expr {[string match clock_tap_* [$inst getName]] ? $tap_sizes : $pad_sizes}] {
+    foreach size $pad_sizes {
       $inst swapMaster [[ord::get_db] findMaster $size]
       set error [expr {[mean_arrival [dict get $tap_registers $name]] - $target}]
       if {abs($error) < abs($best_error)} {
