@@ -134,3 +134,5 @@ ci:
 FORCE:
 
 include scripts/checks.mk
+
+include eco/a1.mk

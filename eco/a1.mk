@@ -1,0 +1,134 @@
+# Revision A1: the metal-only respin on A0's final database
+
+A1_DIR := $(BUILD)/a1
+A1_FINAL := $(A1_DIR)/final
+A1_ODB := $(A1_FINAL)/$(DESIGN).odb
+A1_GDS := $(A1_FINAL)/$(DESIGN).gds
+A1_NETLIST := $(A1_DIR)/synth/$(DESIGN).v
+A0_ODB := $(BUILD)/final/$(DESIGN).odb
+
+# Patched sources
+# The frozen RTL, bench, model and constraints are copied to $(A1_DIR), the
+# patches applied there, and design.json rewritten to name the copies, for
+# the sign-off configuration of A1. The bench patch may also be absent.
+A1_RTL_PATCH := eco/rtl.patch
+A1_TB_PATCH := $(wildcard eco/tb.patch)
+A1_COPIED := rtl tb model constraints
+A1_INPUTS := $(sort $(wildcard $(addsuffix /*,$(A1_COPIED)))) design.json tools/synth.tcl \
+  $(A1_RTL_PATCH) $(A1_TB_PATCH)
+A1_RTL_SOURCES := $(addprefix $(A1_DIR)/,$(RTL_SOURCES))
+
+$(STAMPS)/a1_sources.sha: FORCE
+	@$(call content_stamp,$(A1_INPUTS))
+
+$(A1_DIR)/design.json: $(STAMPS)/a1_sources.sha
+	rm -rf $(addprefix $(A1_DIR)/,$(A1_COPIED) tools design.json)
+	mkdir -p $(A1_DIR)/tools
+	cp -r $(A1_COPIED) design.json $(A1_DIR)/
+	cp tools/synth.tcl $(A1_DIR)/tools/
+	patch -d $(A1_DIR) -p1 --quiet --no-backup-if-mismatch < $(A1_RTL_PATCH)
+	$(if $(A1_TB_PATCH),patch -d $(A1_DIR) -p1 --quiet --no-backup-if-mismatch < $(A1_TB_PATCH),@echo "a1: no eco/tb.patch, so A1 runs the A0 bench")
+	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(A1_DIR)/\1/#g' $@
+
+$(A1_RTL_SOURCES): $(A1_DIR)/design.json
+
+# Synthesis of the patched RTL
+# It is no part of the layout, which stays A0's: sign-off compares the ECO's
+# netlist with it. The synthesis script reads rtl/ and constraints/ from the
+# folder it runs in, so it runs in the copy.
+$(A1_NETLIST): $(A1_DIR)/design.json
+	rm -rf $(A1_DIR)/synth
+	mkdir -p $(A1_DIR)/synth
+	( cd $(A1_DIR) && $(call synthesize,synth) ) || { tail -20 $(A1_DIR)/synth/synth.log; exit 1; }
+
+# ECO stage
+$(STAMPS)/a1_eco.sha: $(A0_ODB) FORCE
+	@$(call content_stamp,$(A0_ODB) flow/eco.tcl $(FLOW_COMMON) $(FLOW_LATE) $(CONSTRAINTS))
+
+$(A1_ODB): $(STAMPS)/a1_eco.sha
+	rm -rf $(A1_FINAL)
+	mkdir -p $(A1_FINAL)
+	$(LAYOUT_TOOL) -log $(A1_FINAL)/run.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(A1_FINAL)/run.log; exit 1; }
+	grep -E "^(eco|a1/final):" $(A1_FINAL)/run.log
+	grep -E "^final: [a-z]+ corner, worst" $(BUILD)/final/run.log
+
+$(addprefix $(A1_FINAL)/$(DESIGN).,def v spef sdc): $(A1_ODB)
+
+# The GDS of $(A1_FINAL) comes from the layout stages' rule for a final
+# folder (flow/views.mk).
+
+# Spare count
+# Both databases are listed cell by cell and compared: no cell may be
+# added, moved, resized or removed, only spares may take new logic, and
+# neither change may use more than 30 of them.
+A1_COUNT_DIR := $(A1_DIR)/spare_count
+A1_CHANGES := A:a1_dropout_ B:a1_edge_
+A1_GATE_LIMIT := 30
+
+# $(call cell_dump,DATABASE,LIST)
+cell_dump = mkdir -p $(A1_COUNT_DIR) && CELL_DUMP_ODB=$(1) CELL_DUMP_OUT=$(2) \
+  $(LAYOUT_TOOL) -log $(2).log scripts/cell_dump.tcl > /dev/null 2>&1 || { tail -5 $(2).log; exit 1; }
+
+$(A1_COUNT_DIR)/a0.cells: $(A0_ODB) scripts/cell_dump.tcl
+	$(call cell_dump,$(A0_ODB),$@)
+
+$(A1_COUNT_DIR)/a1.cells: $(A1_ODB) scripts/cell_dump.tcl
+	$(call cell_dump,$(A1_ODB),$@)
+
+$(A1_COUNT_DIR)/report.txt: $(A1_COUNT_DIR)/a0.cells $(A1_COUNT_DIR)/a1.cells scripts/spare_count.tcl
+	tclsh scripts/spare_count.tcl $(A1_COUNT_DIR)/a0.cells $(A1_COUNT_DIR)/a1.cells $(A1_GATE_LIMIT) $(A1_CHANGES) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# The count must fail on copies of the A1 list with one fault each
+a1-count-bad: $(A1_COUNT_DIR)/a0.cells $(A1_COUNT_DIR)/a1.cells
+	tests/eco/spare_count_bad.sh $(A1_COUNT_DIR)/a0.cells $(A1_COUNT_DIR)/a1.cells $(A1_DIR)/spare_count_bad
+
+# Layers at M1 and below
+# Both GDS files are compared layer by layer. Only the metal and via layers
+# from V1 up may differ: V1 21, M2 20, V2 25, and from M3 on 30, 35 to 90,
+# 95, as the kit's KLayout layer map numbers them.
+A1_FREE_LAYERS := 20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90,95
+
+$(A1_DIR)/layer_compare.txt: $(FINAL_GDS) $(A1_GDS) scripts/layer_compare.py
+	$(PYTHON_EXE) scripts/layer_compare.py $(FINAL_GDS) $(A1_GDS) $(A1_FREE_LAYERS) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+# The comparison must fail on copies of the A1 GDS with one fault each
+a1-layers-bad: $(FINAL_GDS) $(A1_GDS)
+	PYTHON_EXE=$(PYTHON_EXE) tests/eco/layer_compare_bad.sh $(FINAL_GDS) $(A1_GDS) $(A1_FREE_LAYERS) $(A1_DIR)/layer_compare_bad
+
+# Equivalence of the ECO's netlist with the patched RTL
+# As for A0, in the real build folder, scan in functional mode. The
+# reference is built in the copy, whose rtl/ is the patched one.
+A1_EQUIV_DIR = $(shell mkdir -p $(A1_DIR) && cd $(A1_DIR) && pwd -P)/equivalence
+
+$(STAMPS)/a1_equivalence.sha: $(A1_ODB) $(A1_DIR)/design.json FORCE
+	@$(call content_stamp,$(A1_FINAL)/$(DESIGN).v $(A1_RTL_SOURCES) $(EQUIV_JOB_TEMPLATE) $(EQUIV_PORT_REMOVAL) $(EQUIV_LIBS))
+
+$(A1_DIR)/equivalence.passed: $(STAMPS)/a1_equivalence.sha $(NETLIST)
+	rm -rf $(A1_EQUIV_DIR)
+	mkdir -p $(A1_EQUIV_DIR)/in
+	cd $(A1_DIR) && $(call equivalence_reference,$(A1_EQUIV_DIR)/in/reference.v) > $(A1_EQUIV_DIR)/reference.log 2>&1
+	tclsh $(EQUIV_PORT_REMOVAL) $(A1_FINAL)/$(DESIGN).v $(DESIGN) scan_out $(A1_EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(A1_EQUIV_DIR)/in/stages
+	$(call equivalence_job,$(A1_EQUIV_DIR))
+	$(call equivalence_check,$(A1_EQUIV_DIR)) || { tail -3 $(A1_EQUIV_DIR)/run.log; exit 1; }
+	{ echo $(A1_FINAL)/$(DESIGN).v; tail -1 $(A1_EQUIV_DIR)/run.log; } > $@
+	cat $@
+
+# Sign-off of A1 with its own configuration
+A1_SIGNOFF_BUILD := $(patsubst build/%,%,$(BUILD))
+
+.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-signoff
+a1-sources: $(A1_DIR)/design.json
+a1-synth: $(A1_NETLIST)
+a1: $(A1_GDS)
+a1-count: $(A1_COUNT_DIR)/report.txt
+a1-layers: $(A1_DIR)/layer_compare.txt
+a1-equivalence: $(A1_DIR)/equivalence.passed
+
+a1-signoff: a1 a1-synth a1-count a1-layers a1-equivalence
+	signoff run signoff/$(DESIGN)_a1.toml -D build=$(A1_SIGNOFF_BUILD) > $(A1_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -3 $(A1_DIR)/signoff.log; exit $$status
