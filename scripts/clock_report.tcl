@@ -49,8 +49,8 @@ line "$database with $sdc_file"
 proc register_pins {clock} {
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![[[ord::get_db] findMaster $master] isBlock] && ![string match ICG* $master]} {
       lappend pins $pin
     }
   }
@@ -85,8 +85,8 @@ foreach clock {clk ring_clk} {
 }
 
 line ""
-line "Insertion delay and skew over every register (ps)"
-line [format "%-9s %-8s %9s %8s %8s %8s %8s" clock corner registers min mean max skew]
+line "Insertion delay over every register, and its spread (ps)"
+line [format "%-9s %-8s %9s %8s %8s %8s %8s" clock corner registers min mean max spread]
 foreach clock [dict keys $arrivals] {
   foreach corner $corners {
     set values [dict values [dict get $arrivals $clock $corner]]
