@@ -202,16 +202,24 @@ foreach inst $trunk_cells {
 }
 estimate_parasitics -placement
 
+# Clock gates
+# The RTL's ICGx1 gates become ICGx3, with the same pins and function. An
+# ICGx1 drove the first wire of its branch at 113 ps of slew after routing,
+# and its registers came up to 30 ps after the rest of their column; with
+# ICGx3 the register arrivals at the slow corner spread over 26 ps, not 47.
+set gate_cell ICGx3_ASAP7_75t_R
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
 # Trees below the taps
 # The tree builder balances a clock gate's branch against the rest of its
 # net only if that branch stands when the net is built, so the gates' nets
 # are built first. ring_clk is listed too, or it gets no tree.
-set gate_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
 set clock_skew_limit 25
 set clock_slew_limit 60
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -clk_nets $gate_nets \
