@@ -118,10 +118,15 @@ $(A1_DIR)/equivalence.passed: $(STAMPS)/a1_equivalence.sha $(NETLIST)
 	{ echo $(A1_FINAL)/$(DESIGN).v; tail -1 $(A1_EQUIV_DIR)/run.log; } > $@
 	cat $@
 
+# Bump sites of the power grid into the A1 configuration, which shares A0's
+# grid
+a1-power-sources: $(call stage_checkpoint,pdn)
+	tclsh flow/power_sources.tcl $(BUILD)/pdn/power_sources.toml signoff/$(DESIGN)_a1.toml
+
 # Sign-off of A1 with its own configuration
 A1_SIGNOFF_BUILD := $(patsubst build/%,%,$(BUILD))
 
-.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-signoff
+.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-power-sources a1-signoff
 a1-sources: $(A1_DIR)/design.json
 a1-synth: $(A1_NETLIST)
 a1: $(A1_GDS)

@@ -64,6 +64,7 @@ set realizations {
   AOI21 {AOI21x1_ASAP7_75t_R {A1 A2 B}}
   AOI22 {AOI22x1_ASAP7_75t_R {A1 A2 B1 B2}}
   AO21  {AO22x1_ASAP7_75t_R {A1 A2 {B1 B2}}}
+  BUF   {BUFx2_ASAP7_75t_R {A} AND2x2_ASAP7_75t_R {{A B}}}
   SDFF  {SDFHx1_ASAP7_75t_R {D} SDFHx2_ASAP7_75t_R {D}}
 }
 
@@ -123,8 +124,31 @@ proc connect {iterm net} {
 }
 
 # Nearest free spare that can take a function, by Manhattan distance
+# A spare with an SRAM between it and its anchor comes last: its wires would
+# cross the SRAM on M5 to M7, where M6 is the only horizontal layer and full
+# (95 router violations, mostly M6 shorts, on the 4:3 outline).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_penalty [expr {1000 * [$block getDbUnitsPerMicron]}]
+
+proc across_macro {x1 y1 x2 y2} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {min($x1, $x2) < $right && max($x1, $x2) > $left && min($y1, $y2) < $top && max($y1, $y2) > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc take_spare {function anchor} {
-  global free_spares realizations
+  global free_spares realizations macro_penalty
   lassign $anchor x y
   set best ""
   foreach {master pins} [dict get $realizations $function] {
@@ -133,7 +157,7 @@ proc take_spare {function anchor} {
     }
     foreach inst [dict get $free_spares $master] {
       lassign [center $inst] sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      set distance [expr {abs($sx - $x) + abs($sy - $y) + [across_macro $x $y $sx $sy] * $macro_penalty}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $inst $pins]
       }
@@ -253,6 +277,26 @@ set no_odd [gate AND2 a1_edge_no_odd [list $not_low $not_high]]
 set no_even [gate AND2 a1_edge_no_even [list $no_low $no_high]]
 set event [gate AOI21 a1_edge_event [list $no_odd $no_even [inverted u_surv.word_valid]]]
 
+# The event crosses the survivor SRAMs to the bus registers. The AOI21x1
+# drove that wire at 329 ps of slew at the slow corner, over the 320 ps
+# limit, so a buffer beside it takes the wire.
+set event [gate BUF a1_edge_event_buffered [list $event]]
+
+# Sticky flop
+# A spare scan flop holds EDGE, taken among the bus registers that it works
+# with, so that only the event crosses the survivor SRAMs. The flop has no
+# reset, so the core reset clears it through its D input. Its QN stays on
+# the scan chain and also feeds the logic below.
+set bus_registers [list u_ring.u_registers.reg_valid u_ring.u_registers.reg_write \
+  "u_ring.u_registers.reg_write_data\[8\]" "u_ring.u_registers.own_read_data\[8\]"]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend bus_registers "u_ring.u_registers.reg_address\[$bit\]"
+}
+set edge_flop [lindex [take_spare SDFF [centroid [lmap name $bus_registers {center [register $name]}]]] 0]
+set edge_place [center $edge_flop]
+set edge_n [[$edge_flop findITerm QN] getNet]
+set reset [inverted u_core_reset_sync.sync_second]
+
 # STATUS at address 0x02 on a valid bus cycle
 proc address_n {bit} {
   return [inverted "u_ring.u_registers.reg_address\[$bit\]"]
@@ -266,25 +310,17 @@ set zero_low [gate NOR2 a1_edge_zero_low [list $zero_02 $zero_34]]
 set zero_high [gate NOR2 a1_edge_zero_high [list $zero_56 $zero_7]]
 set status_access [gate AND2 a1_edge_status_access [list $zero_low $zero_high]]
 
-# Sticky flop
-# A spare scan flop beside the other STATUS bits holds EDGE; it has no
-# reset, so the core reset clears it through its D input. Its QN stays on
-# the scan chain and also feeds the logic below.
-set status_flops [lmap bit {0 1 2 3 4 5} {register "u_ring.u_registers.status\[$bit\]"}]
-set status_place [centroid [lmap flop $status_flops {center $flop}]]
-set edge_flop [lindex [take_spare SDFF $status_place] 0]
-set edge_n [[$edge_flop findITerm QN] getNet]
-set reset [inverted u_core_reset_sync.sync_second]
+# Next EDGE
 set write_8 [gate NOR2 a1_edge_write_8 [list [inverted u_ring.u_registers.reg_write] \
   [inverted "u_ring.u_registers.reg_write_data\[8\]"]]]
-set kept [gate AOI21 a1_edge_kept [list $status_access $write_8 $edge_n] $status_place]
-set not_next [gate NOR2 a1_edge_not_next [list $event $kept] $status_place]
-set next [gate NOR2 a1_edge_next [list $reset $not_next] [center $edge_flop]]
+set kept [gate AOI21 a1_edge_kept [list $status_access $write_8 $edge_n] $edge_place]
+set not_next [gate NOR2 a1_edge_not_next [list $event $kept] $edge_place]
+set next [gate NOR2 a1_edge_next [list $reset $not_next] $edge_place]
 connect [$edge_flop findITerm D] $next
 dict set used [$edge_flop getName] a1_edge_next
 
 # Read data bit 8
-set read_edge [gate NOR2 a1_edge_read [list $edge_n $reset] [center $edge_flop]]
+set read_edge [gate NOR2 a1_edge_read [list $edge_n $reset] $edge_place]
 set read_term [gate AND2 a1_edge_read_term [list [inverted u_ring.u_registers.reg_write] $read_edge]]
 set read_flop [register "u_ring.u_registers.own_read_data\[8\]"]
 set read_pin [$read_flop findITerm D]
