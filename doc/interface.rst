@@ -90,7 +90,7 @@ Ports
      - west
      - ``clk``
      - 500 ps
-     - dropout, no function in A0
+     - dropout beat (A1); no function in A0
    * - ``c1_valid``
      - 1
      - out
@@ -203,6 +203,18 @@ Example: a beat of track 3 with ``rc_mark`` high and ``rc_mark_pos`` = 5
 closes track 3's segment after its bits 0 to 4, and bits 5 to 7 are the first
 three bits of the next segment's resync field.
 
+``rc_dropout`` is read with the beat, at the same edge and with the same budget
+as ``rc_soft``, and only while ``rc_valid`` is high. In A1 a beat with
+``rc_dropout`` high is a dropout beat: it is stored with confidence 0 in all
+eight soft values, and its hard decisions are kept. The gate acts behind the
+confidence clamp, so the stored confidence is 0 even where the clamp would
+raise it. Its bits then cost nothing under either hypothesis, and a byte is
+erased wherever one of them is a step's own received bit (``doc/plan.rst``,
+Revision A1). The track, the mark and the bit count of a dropout beat are
+taken as for any beat, so a dropout beat that holds a mark closes one segment
+and opens the next, and both receive zero-confidence bits. In A0
+``rc_dropout`` is ignored.
+
 C1 output
 =========
 
@@ -299,9 +311,7 @@ not listed read 0 and ignore writes.
      - ``STATUS``
      - R, W1C
      - 0
-     - sticky: ``OUT_OF_WINDOW`` 0, ``OVERRUN`` 1, ``QUEUE_FULL`` 2,
-       ``NO_PATH`` 3, ``LOST_SATURATED`` 4, ``LENGTH_SATURATED`` 5;
-       bit 8 reserved for ``EDGE`` (A1)
+     - sticky bits 5:0 and, in A1, 8 (table below)
    * - 0x03
      - ``QUEUE``
      - R
@@ -328,12 +338,68 @@ not listed read 0 and ignore writes.
      - none
      - value, bit i for grid bit start + i
 
-``STATUS`` bits are set by these events: ``OUT_OF_WINDOW`` and
-``LENGTH_SATURATED`` by every closing segment that is out of window or reached
-16383 bits, pushed or lost; ``OVERRUN`` by every dropped beat; ``QUEUE_FULL``
-by every segment not pushed because the queue was full; ``NO_PATH`` by every
-segment sent as erasures because no end state was valid; ``LOST_SATURATED`` by
-every loss that leaves a track's lost count at 15.
+Each ``STATUS`` bit is set by every event in its row and cleared by a ring
+write with that bit at 1. A0 and A1 differ in bit 8 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set by
+     - A0
+     - A1
+   * - 0
+     - ``OUT_OF_WINDOW``
+     - a closing segment out of window, pushed or lost
+     - yes
+     - yes
+   * - 1
+     - ``OVERRUN``
+     - a dropped beat
+     - yes
+     - yes
+   * - 2
+     - ``QUEUE_FULL``
+     - a segment not pushed because the queue was full
+     - yes
+     - yes
+   * - 3
+     - ``NO_PATH``
+     - a segment sent as erasures because no end state was valid
+     - yes
+     - yes
+   * - 4
+     - ``LOST_SATURATED``
+     - a loss that leaves a track's lost count at 15
+     - yes
+     - yes
+   * - 5
+     - ``LENGTH_SATURATED``
+     - a closing segment that reached 16383 bits, pushed or lost
+     - yes
+     - yes
+   * - 8
+     - ``EDGE``
+     - a traced drift of -W or +W
+     - reserved, reads 0
+     - yes
+   * - 7:6, 31:9
+     - reserved
+     -
+     - read 0
+     - read 0
+
+``EDGE`` looks at the path that the traceback of a decoded segment follows: it
+is set when the drift of any step from 0 to L-1 is -W or +W, the end state
+included, whatever the step's bit. A segment closed with an end drift of +8 or
+-8 therefore always sets it, and so does one whose path goes out to +8 at grid
+bit 250 and back to 0 by grid bit 700. Segments sent as erasures (out of
+window, overrun, lost or ``NO_PATH``) are not traced and never set it, and
+neither do states of the forward pass that the traceback leaves. The bit is
+set at the ``clk`` edge that ends the traceback cycle of such a step, before
+the segment's first beat reaches C1, so a ``STATUS`` read whose frame starts
+after that beat returns it.
 
 ``CONFIG`` defaults: ``SEG_BLOCKS`` 15 (L = 960), ``SYNC_BLOCKS`` 1 (64 bits),
 ``WEAK_CONF`` 2, ``WEAK_COUNT`` 3, ``INS_PENALTY`` 6, ``DEL_PENALTY`` 6.
@@ -359,6 +425,21 @@ Where requests meet
    * - a ring write of 1 to a ``STATUS`` bit and a new event setting it in the
        same cycle
      - the bit stays set, so the event is not lost
+   * - a ring write of 1 to ``EDGE`` in a cycle in which the traceback visits
+       drift -W or +W (A1)
+     - ``EDGE`` stays set
+   * - a ring write to ``STATUS`` with bit 8 at 0 while ``EDGE`` is set (A1)
+     - ``EDGE`` stays set
+   * - a core reset while ``EDGE`` is set (A1)
+     - ``EDGE`` is 0 from the reset on, and the first access served after it
+       reads 0
+   * - a ring reset while ``EDGE`` is set (A1)
+     - ``EDGE`` keeps its value, and the first frame after the ring reset reads 1
+   * - ``rc_dropout`` with ``rc_mark`` in one beat (A1)
+     - the mark closes and opens segments as usual, and the bits on both sides
+       of it are stored with confidence 0
+   * - ``rc_dropout`` high while ``rc_valid`` is low
+     - nothing happens
    * - two marks of different tracks closing in one cycle
      - cannot happen: one beat per cycle
    * - a mark that closes a segment while the queue is full

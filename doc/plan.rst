@@ -551,6 +551,29 @@ groups on a grid of at most 25 um (Manhattan distance from every instance to the
 nearest group), denser at the input port register. Spare flops hang only on
 ungated ``clk`` leaves and join the scan chains.
 
+Revision A1
+===========
+
+A1 is A0 with changes A and B, and behaves as A0 in everything else. The
+reference model follows either revision (``revision`` in
+``model/idr_model.sv``, A0 by default). How the changes are drawn on A0's
+layout is in ``doc/eco.rst``.
+
+Change A stores a beat taken with ``rc_dropout`` high with confidence 0 in all
+eight soft values and its hard decisions unchanged. The gate sits behind the
+confidence clamp, so this is the only way a stored confidence can be 0. By the
+rules above, each such bit costs nothing under either hypothesis, is weak and
+zero, and erases every byte in which it is a step's own received bit. The
+beat's track, mark and bit count are taken as in A0. For example, a dropout
+beat that carries grid bits 395 to 402 of a segment at drift 0 erases bytes 49
+and 50 and no other byte, and the bytes around them decode as usual.
+
+Change B adds ``EDGE``, bit 8 of ``STATUS``. It is set when the traceback of a
+decoded segment yields a drift of -W or +W at any step, and is cleared by a
+ring write with bit 8 at 1 and by the core reset. A ring reset leaves it as it
+is. Its timing and its meetings with other requests are given in
+``doc/interface.rst``.
+
 Floorplan
 =========
 
