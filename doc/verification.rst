@@ -76,6 +76,155 @@ counter clear meeting an increment, a status clear meeting an event, a core
 reset in the middle of a ring access), and ``CONFIG`` writes while segments
 are in the block, which the specification forbids.
 
+Revision A1
+===========
+
+The A1 testbench is ``eco/tb.patch``. Make applies it, with ``eco/rtl.patch``,
+to copies of ``tb/`` and ``rtl/`` in the build folder (``make a1-sources``
+writes ``build/<name>/a1/``). It sets the reference model to A1, hands it the
+``rc_dropout`` of every beat, and takes ``EDGE`` in each ``STATUS`` read from
+the model, or, in a run that loses segments, from the decoded segments that
+C1 received. The sign-off command allows twelve runs, so A1 keeps the run
+names of A0 and runs its own cases after the A0 part of two of them, each from
+a core reset: dropout beats after ``weak`` and ``EDGE`` after ``resets``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - A1 case
+     - checked by
+   * - ``weak``
+     - on every track, quiet segments at drift 0 with one dropout beat at a
+       random bit, one that holds the opening mark with bits of both segments
+       in it, and four across a segment boundary
+     - in such a segment the model must erase exactly the bytes that hold a
+       dropout bit and decode every other byte to the grid byte; the C1 output
+       must equal the model's
+   * - ``weak``
+     - each track alone at one beat per cycle, with 16 dropout beats
+     - the run fails unless every track sent 16 dropout beats in 16
+       consecutive cycles
+   * - ``weak``
+     - noisy segments with 4% dropout beats and a 2,000-cycle C1 stall
+     - C1 output against the model, with dropout beats sent during the stall
+   * - ``weak``
+     - ``rc_dropout`` toggling between beats (the A0 part)
+     - nothing changes
+   * - ``resets``
+     - ``EDGE`` set at -W and at +W, kept by a write of 0 to bit 8, cleared
+       by a write of 1 and set again; set by a path that reaches +W only in
+       mid-segment, and by paths at +W for exactly one even and one odd step;
+       not set by end drifts of -7 and +7 nor by segments out of window
+     - ``STATUS`` read after the segment's first C1 beat, against the model
+   * - ``resets``
+     - a clear of ``EDGE`` during the traceback of a segment whose path is at
+       +W from step 20 on
+     - ``EDGE`` reads 1 afterwards; the run fails unless the clear's frame
+       started within that traceback
+   * - ``resets``
+     - a ring reset in mid-traffic with ``EDGE`` set
+     - the first frame after it, started in the first ``ring_clk`` cycle
+       allowed, reads ``EDGE`` = 1
+   * - ``resets``
+     - four core resets in mid-traffic with ``EDGE`` set, each ending 5
+       ``ring_clk`` cycles before to 4 after the end of a ``STATUS`` read
+       frame; the first beat after the first reset is a dropout beat that
+       holds a mark
+     - the read is refused or, once served, reads 0, and both happen; the
+       next read reads 0
+
+A path stays at the drift of the received bits only where known bits pin it,
+because free bits cost nothing at any drift (`Limits of the trellis` in the
+specification). The ``EDGE`` part therefore adds known fields at grid bits
+300 and 500, and it keeps a one-step path only when the model decodes it so.
+
+Outcome of the A0 runs on A1
+----------------------------
+
+We ran the A0 testbench unchanged, with ``+keep_going``, on the patched RTL.
+Two runs pass as they are, and the others differ only where a change is meant
+to act:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - on A1
+     - why
+   * - ``workload``, ``registers``
+     - unchanged
+     - no dropout beat and no traced drift of -W or +W
+   * - ``weak``
+     - 48 segments and 3 ``STATUS`` reads differ
+     - the A0 run toggles ``rc_dropout`` on its beats too, which A1 turns
+       into dropout beats; the A1 testbench toggles it between beats only
+   * - ``edges``, ``window``, ``stall``, ``pressure``, ``resets``,
+       ``known``, ``mix``, ``mix +seed=2``, ``metric``
+     - 1 to 3 ``STATUS`` reads differ in bit 8 only
+     - decoded segments at end drifts of -W or +W set ``EDGE``; the A1
+       testbench expects it, and the ``window`` run's two fixed ``STATUS``
+       values take it from the model
+
+Results on A1
+-------------
+
+With the testbench of commit 77beb61 on the RTL of ``eco/rtl.patch``, the
+sign-off command's design and bench checks passed all 12 runs, in 33.5 s of
+RTL simulation against 28.1 s for A0 (at most 40 s allowed), and its coverage
+check read 99.1% of lines and 98.2% of branches. The model
+self-check (``tests/model/idr_model_check.sv``) runs the port segments in both
+revisions and checks ``EDGE``; it passes its 45 checks.
+
+Each new check was seen to fail on a fault planted by hand in a copy of the
+patched RTL, one fault a copy, running all 12 runs of the same testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failing runs
+   * - dropout gate left out
+     - ``weak``
+   * - gate in front of the clamp, which stores confidence 1
+     - ``weak``
+   * - gate on two of the three confidence bits
+     - ``weak``
+   * - gate one beat late
+     - ``weak``
+   * - marks of dropout beats lost
+     - ``weak``
+   * - gate only on beats with a mark
+     - ``weak``
+   * - ``EDGE`` at +W only
+     - ``weak``, ``resets``, ``known``
+   * - ``EDGE`` from the odd step of a cycle only
+     - ``resets``
+   * - ``EDGE`` from the end state only
+     - ``resets``
+   * - ``EDGE`` on every traced step
+     - ``workload``, ``resets``, ``mix``, ``registers``
+   * - ``EDGE`` cleared by any write to ``STATUS``
+     - ``window``, ``resets``
+   * - ``EDGE`` kept through the core reset
+     - ``resets``
+   * - ``EDGE`` read at bit 7
+     - 10 runs
+   * - dropout gate also clearing the hard decision
+     - none: a confidence of 0 costs nothing under either hypothesis, so no
+       input can show it
+   * - a clear of ``EDGE`` that wins over an event in the same cycle
+     - none
+   * - an ``EDGE`` event lost in a cycle with a register access
+     - none
+
+The last two remain weaknesses of the testbench. From the pins the cycle of a
+ring write is known only to within 14 ``ring_clk`` cycles, and the events of a
+traced path come in stretches, so the event in the next cycle sets the bit
+again. An exact-cycle check of the collision needs a test of the register
+module alone or a proof, and neither was written. Not run here: the sign-off
+command's mutant and netlist checks on A1.
+
 Own checks
 ==========
 
