@@ -686,6 +686,124 @@ within the spread of five placement seeds (+25 to +73 ps at the slow corner,
 run ``outline_t2``), and ``outline_t6`` is the adopted layout. The numbers
 above are those of its floorplan stage.
 
+Clocking
+========
+
+``clk`` enters on the south edge under the ACS region, and a trunk of our own
+carries it to the middle of every column of the floorplan. The tree builder
+only grows the trees below it. A BUFx24 root stands at the pin, so the port
+drives nothing but its pin's wire. The trunk climbs from there to a centre
+buffer in the middle of the core and runs along a spine at mid-height to a
+west and an east branch buffer, each midway between the taps that it feeds.
+Each branch drives a BUFx24 tap in the middle of each of its columns, and
+every register and clock gate is moved to the tap of the column that it
+stands in. The clock-tree stage finds the columns in the database, from the
+SRAM columns and the BMU and ACS regions, so the trunk follows the
+floorplan. ``ring_clk`` has a small tree of its own.
+
+.. list-table:: Trunk on the 4:3 outline (run ``clock_trunk_final``)
+   :header-rows: 1
+
+   * - buffer
+     - place (um)
+     - feeds
+   * - root
+     - 101.2, 2.2
+     - the centre
+   * - centre
+     - 101.5, 86.9
+     - the west and east branches
+   * - west branch
+     - 58.0, 86.9
+     - the taps of the input buffer, the BMU and the ACS array
+   * - east branch
+     - 170.5, 86.9
+     - the taps of the corridor, the survivor memory and the east strip
+   * - taps
+     - 23.5, 60.9, 91.9, 118.5, 171.7 and 222.8 on y = 86.9
+     - 1,548, 1,721, 515, 1,302, 1,819 and 180 registers, from west to east
+
+ASAP7's M5 has 19.3 ohm/um and 0.17 fF/um, so 100 um of trunk wire is
+1.9 kohm and 17 fF, about 17 ps of wire delay and 40 ps of slew at its far
+end at the slow corner, while 200 um on one buffer gave 130 ps. No trunk wire is
+longer than 100 um, and clock wires route on M4 to M7.
+
+The columns' trees differ in depth. The survivor memory's registers sit
+behind the byte-buffer and packing clock gates, the east strip's behind
+nothing, and before balancing the taps' registers came 219 to 287 ps after
+the edge at the slow corner. The latest tap sets the target, every other tap
+gets pad buffers in front of it (about 22 ps each, eight in all), and the
+pads' sizes are picked until each tap's mean arrival lies within 2 ps of the
+target on placement estimates. The clock gates' branches are built before
+the taps' trees, so that each tap's tree balances them against its ungated
+registers. The gates are ICGx3 in the layout: the RTL's ICGx1 drove the
+first wire of its branch at 113 ps of slew after routing, and its registers
+came up to 30 ps late. The SRAM clock pins hang on register leaf nets after
+the trees, each through a BUFx12f of its own, because the tree builder would
+otherwise give them a tree apart from the registers that feed and read them.
+
+.. list-table:: Clock figures of run ``clock_trunk_final`` (``make clock-report``)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - register arrival, mean (ps)
+     - 261.5
+     - 196.8
+     - 160.7
+   * - register arrival, spread (ps)
+     - 26.0
+     - 18.5
+     - 18.7
+   * - taps' mean arrivals, spread (ps)
+     - 4.3
+     - 3.4
+     - 5.1
+   * - port registers, farthest from the mean (ps)
+     - 4.6
+     - 2.8
+     - 5.1
+   * - largest clock slew at a register (ps)
+     - 48.8
+     - 36.2
+     - 31.3
+
+At sign-off the same layout read a clock skew of 25.2 ps, a port skew of
+8.4 ps and 35.5 ps of clock slew at TT, with setup at +77.5 ps at SS and hold
+at +20.9 ps at FF.
+
+Hold repair aims 30 ps past zero at the fast corner, after the tree and on
+the global routes. A scan link from one leaf to another sees 20 to 28 ps of
+skew against about 37 ps of clock-to-output, so without padding such links
+stand near 10 to 20 ps. Extraction takes up to 9 ps off the estimates, and
+A1 can add no hold buffer of its own, so A0 keeps about 20 ps at FF for the
+paths that A1's rerouted nets and spare gates touch. A margin of 15 ps left
++12.8 ps at sign-off. A margin of 30 ps costs about 4,500 more hold buffers,
+most on scan links, and left +20.9 ps. Setup repair aims 40 ps past zero in
+both stages.
+
+The read-channel inputs and the status read path keep the 60 ps of setup
+slack at the slow corner that the late changes need. ``make clock-report``
+measures them on the final layout and fails under 60 ps.
+
+.. list-table:: Setup slack at SS of run ``clock_trunk_final``
+   :header-rows: 1
+
+   * - paths
+     - worst slack (ps)
+   * - read-channel inputs (``rc_soft``, the worst group)
+     - 311.9
+   * - status register and read-data register, into ``own_read_data``
+     - 257.3
+   * - into the status register
+     - 338.0
+   * - read data into the ring response
+     - 730.8
+
+``rc_dropout`` has no path in A0, since nothing reads it.
+
 Power
 =====
 

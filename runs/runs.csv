@@ -33,3 +33,12 @@ outline_t3_s2,b78018a,grt,8,42939,,7235,6188.1,13981.0,41.1,0,15.1,0,,outline_t3
 outline_t4,b78018a,final,8,43624,,7235,6258.3,13981.0,40.7,0,11.0,0,8,outline_t2 routed: 8 M4 spacing violations where abutted SRAMs meet
 outline_t5,b78018a,final,8,43398,,7235,6249.6,13981.0,46.8,0,7.3,0,8,one free M4 track between SRAMs: 8 M4 spacing violations between their obstructions
 outline_t6,b2a09c3,final,8,42801,,7235,6202.6,13981.0,41.8,0,10.2,1,0,two free M4 tracks between SRAMs: 0 router violations; sign-off of timing and layout passes (setup +56.9 ps and hold +10.3 ps); adopted
+clock_trunk_hold15,9431c95,final,8,43454,,7244,6270.9,13981.0,47.6,0,6.9,2,0,trial: the trunk of 5211f4f with the hold repair at 15 ps; an SRAM data input at 6.9 ps at FF
+clock_trunk_hold25,9431c95,final,8,45985,,7244,6446.0,13981.0,48.0,0,18.3,2,0,trial: the trunk of 5211f4f with the hold repair at 25 ps
+clock_trunk,5211f4f,final,8,47994,,7244,6595.4,13981.0,51.4,0,23.5,1,0,"trunk with balanced taps and the hold repair at 30 ps; sign-off of timing passes: setup +62.9 ps, hold +23.6 ps, clock skew 28.1 ps"
+clock_trunk_setup,b6abace,final,8,48369,,7244,6636.8,13981.0,85.5,0,22.8,1,0,"setup repair after the tree at 40 ps; sign-off of timing passes: setup +101.2 ps, hold +21.9 ps, clock skew 27.4 ps"
+clock_trunk_grt_setup,4c5a9d3,final,8,49558,,7235,6742.4,13981.0,75.5,0,24.3,3,0,trial on the 4:3 outline of b2a09c3: global-route setup repair at 40 ps in place of 10 (+40.7 ps before)
+clock_trunk_4to3,a3dbe2c,final,8,49364,,7235,6748.4,13981.0,59.4,0,23.8,1,0,"trunk on the 4:3 outline; sign-off of timing passes: setup +74.7 ps, hold +21.4 ps, but clock skew 44.6 ps behind the ICGx1 gates"
+clock_trunk_gate_roots,a3dbe2c,final,8,48983,,7235,6688.2,13981.0,53.6,0,24.7,4,0,trial: each gate's first buffer moved next to its gate; register arrivals still 49 ps apart at SS; dropped
+clock_trunk_tap24,987751e,final,8,49411,,7235,6722.5,13981.0,67.1,0,22.4,5,0,"taps kept at BUFx24; sign-off of timing passes: setup +81.8 ps, hold +23.9 ps, clock skew 46.7 ps"
+clock_trunk_final,4fa3dec,final,8,47946,,7235,6589.3,13981.0,66.1,0,23.1,2,0,"clock gates ICGx3; sign-off of timing passes: setup +77.5 ps, hold +20.9 ps, clock skew 25.2 ps, port skew 8.4 ps"
