@@ -91,7 +91,7 @@ set trunk_y [middle [$core yMin] [$core yMax]]
 
 # Trunk cells
 # Clock cells are LVT, which the Vt limit does not count, though the tree
-# builder takes SLVT buffers to hurry the gated branches (229 of them). ASAP7
+# builder takes SLVT buffers to hurry the gated branches (192 of them). ASAP7
 # wires are resistive (19 ohm/um on M5), so no trunk wire runs longer than
 # trunk_segment: 200 um of root net on one BUFx24 gave 130 ps of slew at the
 # branches, 100 um gives about 40 ps at the slow corner.
@@ -255,7 +255,7 @@ dict for {name net} $taps {
 
 # Taps balanced by delay
 # Each column's tree has a depth of its own (the registers below the taps
-# came 222 to 293 ps after the edge at the slow corner), so the latest tap
+# came 219 to 287 ps after the edge at the slow corner), so the latest tap
 # sets the target and every other tap gets as many pad buffers in front of
 # it as the gap holds. Then the sizes of its pads are picked in turn, whose
 # delays differ by about 2 ps, to come nearest to the target. Taps stay
