@@ -3,7 +3,8 @@ Design review
 =========================
 
 The plan was reviewed against the requirements before design work started, and
-again later for the soft-value, queue and missed-mark cases (R15 to R17). Each
+again later for the soft-value, queue and missed-mark cases (R15 to R17) and
+for the 4:3 outline (R18 to R24). Each
 finding below was shown with a concrete failing case. The table keeps the case,
 its severity, what the specification does about it, and the bench run or flow
 check that shows the fix. Bench runs are named by their plusargs
@@ -160,3 +161,60 @@ check that shows the fix. Bench runs are named by their plusargs
        An out-of-window segment stands for ``round(R / L)`` erased segments, and
        each advances the track's tag.
      - bench ``test=window``: a missed mark, tags after it
+   * - R18
+     - The block is one of four in the controller, and the drops of the levels
+       add. The plan gave the block the whole 3%, so a block at 2.9% with 0.3%
+       from the controller's grid would be 3.2% in total. The grid between the
+       M2 rails and the M8 and M9 mesh, and the bump pitch per rail, could not
+       be worked from the text.
+     - medium
+     - The block takes 2.5% of the 3% and leaves 0.5% to the controller's
+       grid, and its sign-off configuration tightens the drop limit to 2.5%.
+       The Power section names the M7 risers, the mesh and the bump lattice
+       of each rail.
+     - sign-off ``ir`` at 2.5% per rail
+   * - R19
+     - The region table counted the SRAM halos on the input side only. From
+       the rows, the corridor is 16.87 um wide, not 18, and the realigner
+       12.91 um, not 14.
+     - low
+     - The table gives the row widths of each region beside its range.
+     - ``make floorplan-check``: regions and keep-outs
+   * - R20
+     - The gap of 0.804 um under the north edge holds for the input column
+       only; the survivor column ends 0.996 um below it.
+     - low
+     - Both gaps are given. Both lie within the 1.08 um halo.
+     - ``make floorplan-check``: macro placement
+   * - R21
+     - 228.33 um rounded up to a whole site is 4,229 sites (228.366 um), not
+       the 4,230 the plan gave.
+     - low
+     - The core width is an even number of sites, which the plan now says.
+       Either width meets the area and aspect targets.
+     - ``make floorplan-check``: outline
+   * - R22
+     - The sign-off command takes the outline of the rows, 218.97 x 170.10
+       um, whose aspect is 1.287, below 1.293. A figure copied from its
+       report would show a missed aspect.
+     - low
+     - The plan gives the rows' outline, its aspect and utilization beside the
+       die's, and says that the aspect target is the die's.
+     - ``make floorplan-check``: outline and aspect
+   * - R23
+     - The plan quoted about 120% of routing use at the east input column's
+       pins without naming a run, and over 100% is overflow.
+     - low
+     - The figure is the tightest gcell of global routing against the
+       adjusted capacity, on the adopted layout, with the run named. Global
+       routing ends with no overflow, and detailed routing with no violation.
+     - sign-off ``routing``
+   * - R24
+     - The realigner rows stand 35.4 um from the nearest other rows, and
+       input-channel cells west of 22.57 um are over 25 um from the BMU rows,
+       so both need spare groups of their own, which the plan did not list.
+     - low
+     - Both have groups of their own (the lattice sites that fall in them,
+       and a group every half pitch along the input channel), and the plan
+       says so.
+     - ``make targets-check``: spare reach of every instance

@@ -599,8 +599,9 @@ obstructions count as wide metal, which needs 0.072 um of spacing (runs
      - 168.096
 
 The core is 630 rows (170.10 um) high. The stacks start 1.008 um above its
-south edge (an origin of 3.168 um, on the M4 tracks) and end 0.804 um below
-its north edge, both within the 1.08 um halo. Because the SRAMs lie off the
+south edge (an origin of 3.168 um, on the M4 tracks). The input column ends
+0.804 um and the survivor column 0.996 um below the north edge, all within
+the 1.08 um halo. Because the SRAMs lie off the
 0.27 um row grid, the layout tool removes the rows over each column's whole
 height, so no cell stands above or below a column. The width comes from
 50% utilization, counting cells and SRAMs over the core area as the placer
@@ -618,7 +619,8 @@ does:
    * - SRAMs, 8 x 351.1 + 4 x 2,793
      - 13,981.0
    * - core at 50%, 38,838.6 over 170.10 um
-     - 228.33 um wide, rounded up to 228.42 um (4,230 sites)
+     - 228.33 um wide, rounded up to an even number of sites, 228.42 um
+       (4,230 sites)
 
 The core is 228.42 x 170.10 um (38,854.2 um2, 50.0%), and the die adds
 2.16 um on each side: 232.74 x 174.42 um, 40,594.5 um2, an aspect of 1.334.
@@ -632,21 +634,28 @@ check holds the placed design to it and to an aspect of 1.293 to 1.373
    :header-rows: 1
 
    * - x range (um)
+     - row width (um)
      - contents
    * - 2.16 to 46.48
+     - 25.38
      - input buffer: two columns of four 256x32 SRAMs facing a 27.6 um
        channel that holds the port register, staging and read multiplexer
    * - 47.56 to 75.71
+     - 28.15
      - BMU placement region
    * - 75.71 to 110.08
+     - 34.37
      - ACS placement region
    * - 110.08 to 128.08
+     - 16.87
      - pass-through corridor: stage one in a region at the north edge, stage
        two at the south edge
    * - 128.08 to 216.58
+     - 19.82
      - survivor memory: two columns of two 256x256 SRAMs facing a 22 um
        channel
    * - 216.58 to 230.58
+     - 12.91
      - realigner and the C1 port registers
 
 The BMU and ACS regions split the middle in proportion to their
@@ -654,7 +663,17 @@ scan-inserted area, and are sized so that those cells fill 24% of them, as
 in the first outline. Wider regions let the ACS array spread across them and
 lengthened the paths from the BMU step registers (run ``outline_t1``), so the
 rest of the added width went to the input-buffer channel, where global
-routing is tightest (about 120% at the east column's pins).
+routing is tightest. Its busiest gcell, at the east input column's pins, is
+filled to 121% of the capacity that global routing leaves for detailed
+routing (run ``outline_t6``). Global routing ends with no overflow there,
+and detailed routing with no violation.
+
+Every instance must have a spare group within 25 um. The groups stand on a
+lattice of 20 um over the rows, and the rows that the lattice leaves far from
+a group get their own: the realigner strip, 35 um from the nearest other
+rows, takes the lattice sites that fall in it, and the input-buffer channel
+has a group every 10 um along its length, next to the port register where
+Change A lands.
 
 SRAM pins are on the macro's west edge (M4), so the west column of each pair is
 placed MY and the east column R0.
@@ -677,9 +696,10 @@ placed MY and the east column R0.
        with ``clk`` next to the ACS region
 
 A DEF has no core of its own, and the sign-off command takes the outline of
-the rows: 218.97 x 170.10 um, since no row stands beside the west input
-column. Its utilization figure is therefore about 4% above the floorplan's.
-The project's checks take the core as the die less its margin.
+the rows: 218.97 x 170.10 um (aspect 1.287), since no row stands beside the
+west input column. Its utilization figure is therefore about 2 points above
+the floorplan's (52.1% against 50.0% at the start). The aspect target is the
+die's, and the project's checks take the core as the die less its margin.
 
 At global route the new outline gave the same setup slack as the first one
 within the spread of five placement seeds (+25 to +73 ps at the slow corner,
@@ -807,11 +827,18 @@ measures them on the final layout and fails under 60 ps.
 Power
 =====
 
-M1 and M2 carry the rails, M8 and M9 a mesh, and each SRAM gets M5 straps over
-its M4 supply pins tied into the mesh. Signals use M1 to M7. The static drop
-limit of 3% per rail is for the whole drop, with each ``fakeram7_256x256`` at
-2.0 mW and each ``fakeram7_256x32`` at 0.5 mW. The grid is fed at bump positions
-on M9 on a 50 um pitch.
+M1 and M2 carry the rails. M7 risers (0.288 um wide, every 6.25 um) take
+them up to a mesh of 2.0 um straps on M8 and M9 at an 8 um pitch, and each
+SRAM gets M5 straps over its M4 supply pins tied into the mesh. Signals use
+M1 to M7.
+
+The static drop limit of 3% per rail is shared with the controller, whose
+grid and bumps lie between the supply and this block, since the drops of the
+two levels add. The block takes 2.5% and leaves 0.5% to the controller, and
+its sign-off configuration tightens the drop limit to 2.5%. Each
+``fakeram7_256x256`` counts 2.0 mW and each ``fakeram7_256x32`` 0.5 mW. The
+grid is fed at bump positions on M9, each rail on its own lattice of about
+50 um, with the two lattices offset by about half a pitch.
 
 Size and the choice of W
 ========================
