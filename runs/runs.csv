@@ -42,3 +42,4 @@ clock_trunk_4to3,a3dbe2c,final,8,49364,,7235,6748.4,13981.0,59.4,0,23.8,1,0,"tru
 clock_trunk_gate_roots,a3dbe2c,final,8,48983,,7235,6688.2,13981.0,53.6,0,24.7,4,0,trial: each gate's first buffer moved next to its gate; register arrivals still 49 ps apart at SS; dropped
 clock_trunk_tap24,987751e,final,8,49411,,7235,6722.5,13981.0,67.1,0,22.4,5,0,"taps kept at BUFx24; sign-off of timing passes: setup +81.8 ps, hold +23.9 ps, clock skew 46.7 ps"
 clock_trunk_final,4fa3dec,final,8,47946,,7235,6589.3,13981.0,66.1,0,23.1,2,0,"clock gates ICGx3; sign-off of timing passes: setup +77.5 ps, hold +20.9 ps, clock skew 25.2 ps, port skew 8.4 ps"
+a1_eco,dc4af76,final,8,49376,,7235,6932.0,13981.0,59.4,0,23.7,,0,"ECO of changes A and B on the A0 layout of a3dbe2c: 27 and 28 spares, no cell added, moved or resized, 142 nets rerouted of which 11 untouched by the change; sign-off design, bench, logic and timing pass but for frozen layer/M1 (vias compared by net; GDS at M1 and below unchanged); the equivalence checker ends undecided"
