@@ -59,6 +59,9 @@ All results land in ``a1/`` under the build folder.
        checker, in functional mode as for A0
    * - ``make a1-count-bad``, ``make a1-layers-bad``
      - run the two checks on copies with one fault each, which must fail
+   * - ``make a1-power-sources``
+     - copies the power grid's bump sites into the A1 configuration, as
+       ``make power-sources`` does for A0's
    * - ``make a1-signoff``
      - all of the above, then ``signoff run signoff/turmeric_idr_a1.toml``
 
