@@ -251,5 +251,6 @@ What is not covered
 - The detailed router still moves neighbours: 11 untouched nets changed.
   Holding every other net as special wiring while the changed nets are
   routed was not tried.
-- ``eco/tb.patch`` is written separately from this patch, from the same
-  definition of both changes. Until it exists, A1 runs A0's bench.
+- The A1 bench (``eco/tb.patch``) passes its 12 runs on the patched RTL in
+  the sign-off command. Its runs on the ECO's netlist (gate simulation),
+  coverage and mutants of A1 have not been run.

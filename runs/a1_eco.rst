@@ -90,8 +90,8 @@ final stage of the same build.
 Sign-off
 ========
 
-``design``, ``bench`` (A0's 12 runs, since the A1 bench patch did not exist
-yet), ``size``, ``structure``, ``crossings``, ``equiv``, ``rtl``, ``slack``,
+``design``, ``bench`` (the 12 runs of the A1 bench, ``eco/tb.patch`` as
+committed in 77beb61, on the patched RTL: 1,000 steps per kcycle), ``size``, ``structure``, ``crossings``, ``equiv``, ``rtl``, ``slack``,
 ``corners``, ``parasitics`` and ``electrical`` passed, with setup +74.6 ps at
 SS and hold +21.3 ps at FF in both modes::
 
