@@ -49,8 +49,9 @@ All results land in ``a1/`` under the build folder.
      - synthesizes the patched RTL; sign-off compares the ECO's netlist with it
    * - ``make a1-count``
      - counts the spare cells of each change from both databases, and fails
-       on an added, moved, resized or removed cell, on a rewired cell that is
-       no spare, or on a change with more than 30 spares
+       on an added, moved, resized or removed cell, on a cell other than a
+       spare that changed more than an input moved onto a change's net, or
+       on a change with more than 30 spares
    * - ``make a1-layers``
      - compares A0's and A1's GDS layer by layer and fails on any difference
        at M1 or below, or on a placed cell that differs
