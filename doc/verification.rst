@@ -171,8 +171,9 @@ Results on A1
 
 With the testbench of commit 77beb61 on the RTL of ``eco/rtl.patch``, the
 sign-off command's design and bench checks passed all 12 runs, in 33.5 s of
-RTL simulation against 28.1 s for A0 (at most 40 s allowed), and its coverage
-check read 99.1% of lines and 98.2% of branches. The model
+RTL simulation against 28.1 s for A0 (at most 40 s allowed). Its coverage
+check read 99.1% of lines and 98.2% of branches, and its mutant check caught
+28 of 30 and 20 of 20, with the two survivors of A0 above. The model
 self-check (``tests/model/idr_model_check.sv``) runs the port segments in both
 revisions and checks ``EDGE``; it passes its 45 checks.
 
@@ -222,8 +223,8 @@ The last two remain weaknesses of the testbench. From the pins the cycle of a
 ring write is known only to within 14 ``ring_clk`` cycles, and the events of a
 traced path come in stretches, so the event in the next cycle sets the bit
 again. An exact-cycle check of the collision needs a test of the register
-module alone or a proof, and neither was written. Not run here: the sign-off
-command's mutant and netlist checks on A1.
+module alone or a proof, and neither was written. The testbench has not yet
+run on A1's netlists.
 
 Own checks
 ==========
