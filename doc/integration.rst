@@ -25,7 +25,7 @@ revision alone. Every file carries the design's name, ``turmeric_idr``.
        names (``fakeram7_256x32``, ``fakeram7_256x256``), to be filled from
        the SRAM layouts at the chip level.
    * - ``.lef``
-     - abstract of 222.318 x 182.520 um with every signal pin, and VDD and VSS
+     - abstract of 232.740 x 174.420 um with every signal pin, and VDD and VSS
        as the M9 straps. M1 to M9 are obstructed over the whole outline, so
        the chip routes nothing across the block.
    * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -87,10 +87,37 @@ stage exists, and fails if they differ.
 Changes in A1
 =============
 
-Open. The changes of A1 as seen at the pins and registers (change A on
-``rc_dropout`` and change B's status bit) are listed here once the ECO is
-signed off. Until then ``doc/interface.rst`` describes A0, and A1 keeps every
-pin of A0.
+A1 adds, removes and moves no pin, and its pin order file equals A0's. Two
+things change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - A0
+     - A1
+   * - ``rc_dropout``
+     - buffered at the west edge and read by nothing
+     - read with ``rc_valid``: a beat with ``rc_dropout`` high is stored with
+       confidence 0 in all eight soft values, hard decisions kept, so its bits
+       score nothing and every byte holding one reaches C1 with its erasure
+       flag set. Marks, track and bit counts are handled as for any beat.
+   * - ``STATUS`` (0x02) bit 8
+     - reserved, reads 0
+     - ``EDGE``, read and write 1 to clear. It is set when a decoded segment's
+       traced drift reaches -8 or +8.
+
+``rc_dropout`` is sampled at the same rising ``clk`` edge as ``rc_valid``
+and ``rc_soft``, with the same 500 ps input budget, and is ignored while
+``rc_valid`` is low. With a read channel that has no dropout detector yet,
+the pin must be tied low at the chip level, since A1 reads it.
+
+A ``STATUS`` read whose ring frame starts after a segment's first C1 beat
+returns that segment's ``EDGE``. A write with bit 8 at 0 keeps it, and a clear
+that meets a new event leaves it set. The core reset clears it, and the ring
+reset leaves it alone. Bits 7:6 and 31:9 stay reserved. Firmware clears
+``EDGE`` alone by writing 0x100. No other register changes, and
+``doc/interface.rst`` gives the register map of both revisions.
 
 Clocks and resets
 =================
