@@ -91,8 +91,9 @@ Sign-off
 ========
 
 ``design``, ``bench`` (the 12 runs of the A1 bench, ``eco/tb.patch`` as
-committed in 77beb61, on the patched RTL: 1,000 steps per kcycle), ``size``, ``structure``, ``crossings``, ``equiv``, ``rtl``, ``slack``,
-``corners``, ``parasitics`` and ``electrical`` passed, with setup +74.6 ps at
+committed in 77beb61, on the patched RTL: 1,000 steps per kcycle), ``size``, ``structure``, ``crossings``, ``equiv``, ``rtl`` and the whole timing
+group (``slack``, ``corners``, ``parasitics``, ``electrical``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``) passed, with setup +74.6 ps at
 SS and hold +21.3 ps at FF in both modes::
 
   pass setup/func/SS: 0.074628 ns (at least 0), u_bmu.step_normal[7]$_DFF_P_/QN to u_acs.g_state[2].u_slice.metric[5]$_DFF_P_/D
@@ -118,7 +119,5 @@ Not run or not passed
   with the reset named, with the synthesized patched RTL as the golden, and
   with the EDGE flop renamed as in the RTL; a netlist with change A alone
   was proved equal.
-- Of the timing group, ``clocks``, ``sdc``, ``constrained`` and
-  ``exceptions`` had not ended when this record was written. Coverage,
-  mutants, gate simulation, the layout group, DRC and LVS were not run on
-  A1, and no whole sign-off run was made.
+- Coverage, mutants, gate simulation, the layout group, DRC and LVS were
+  not run on A1, and no whole sign-off run was made.
