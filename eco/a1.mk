@@ -137,3 +137,5 @@ a1-equivalence: $(A1_DIR)/equivalence.passed
 a1-signoff: a1 a1-synth a1-count a1-layers a1-equivalence
 	signoff run signoff/$(DESIGN)_a1.toml -D build=$(A1_SIGNOFF_BUILD) > $(A1_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(A1_DIR)/signoff.log; exit $$status
+
+include tests/unit/unit.mk
