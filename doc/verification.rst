@@ -219,11 +219,19 @@ patched RTL, one fault a copy, running all 12 runs of the same testbench:
    * - an ``EDGE`` event lost in a cycle with a register access
      - none
 
-The last two remain weaknesses of the testbench. From the pins the cycle of a
-ring write is known only to within 14 ``ring_clk`` cycles, and the events of a
+The testbench cannot show the last two. From the pins the cycle of a ring
+write is known only to within 14 ``ring_clk`` cycles, and the events of a
 traced path come in stretches, so the event in the next cycle sets the bit
-again. An exact-cycle check of the collision needs a test of the register
-module alone or a proof, and neither was written. The testbench has not yet
+again. Both are covered by a unit test of the patched register module alone
+(``tests/unit/status_edge_tb.sv``, ``make a1-unit``). It drives the request
+and the event inputs cycle by cycle and pulses an event on every ``STATUS``
+bit in each cycle from five before to five after the bus cycle of 13 kinds
+of access, clears of each bit and reads and writes of other addresses among
+them. Bits 5:0 pass a boundary register first, so for them the colliding
+event is the one a cycle before the clear's bus cycle. With the bench of commit 00be992 it passes
+4,303 checks, and ``make a1-unit-bad`` sees it fail on each of 14 fault
+patches in ``tests/unit/``, the two above among them. The ring reset is not
+part of that module and stays with the testbench. The testbench has not yet
 run on A1's netlists.
 
 Own checks
