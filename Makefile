@@ -22,7 +22,7 @@ include tools/tools.mk
 -include flow/stages.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence early bench coverage mutants signoff place-check ci ci-steps FORCE
+.PHONY: all synth equivalence equivalence-final early bench coverage mutants signoff place-check ci ci-steps FORCE
 
 all: synth $(FLOW_TARGETS) equivalence early
 
@@ -50,13 +50,14 @@ synth: $(NETLIST)
 # The checker refuses paths through links, so it runs in the real build folder.
 # Scan is compared in functional mode: scan_en held at 0 and scan_out taken off
 # both sides. Before the layout has run, the synthesized netlist is checked.
+EQUIV_NAME ?= equivalence
 EQUIV_NETLIST = $(or $(FLOW_NETLIST),$(NETLIST))
-EQUIV_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/$(EQUIV_NAME)
 
-$(STAMPS)/equivalence.sha: $(EQUIV_NETLIST) $(NETLIST) FORCE
+$(STAMPS)/$(EQUIV_NAME).sha: $(EQUIV_NETLIST) $(NETLIST) FORCE
 	@$(call content_stamp,$(EQUIV_NETLIST) $(RTL_SOURCES) $(EQUIV_JOB_TEMPLATE) $(EQUIV_PORT_REMOVAL) $(EQUIV_LIBS))
 
-$(BUILD)/equivalence.passed: $(STAMPS)/equivalence.sha
+$(BUILD)/$(EQUIV_NAME).passed: $(STAMPS)/$(EQUIV_NAME).sha
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call equivalence_reference,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1
@@ -67,7 +68,12 @@ $(BUILD)/equivalence.passed: $(STAMPS)/equivalence.sha
 	{ echo $(EQUIV_NETLIST); tail -1 $(EQUIV_DIR)/run.log; } > $@
 	cat $@
 
-equivalence: $(BUILD)/equivalence.passed
+equivalence: $(BUILD)/$(EQUIV_NAME).passed
+
+# The final netlist, with its clock tree, hold buffers, ICGx3 clock gates,
+# fill and tap cells, goes through the same rule in a folder of its own.
+equivalence-final: $(call stage_checkpoint,final)
+	$(MAKE) --no-print-directory equivalence EQUIV_NAME=equivalence_final EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 
 # Sign-off checks
 # --early judges the constraints on the placed DEF once the layout exists,
@@ -86,12 +92,16 @@ coverage:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
-# Whole sign-off: every stage to the GDS and the hand-off views, the
-# project's own checks, then every check of the sign-off command, alone on
-# the machine. Each step runs to its end whatever the others gave. The
-# command's report lands in build/signoff/$(DESIGN)/, and its misses stand
-# in signoff/pending.
-SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check checks
+# Whole sign-off: every stage to the GDS and the hand-off views of A0 and
+# A1, the project's own checks on both layouts, then every check of the
+# sign-off command on each revision, one run at a time. Each step runs to its
+# end whatever the others gave. The command's reports land in
+# build/signoff/$(DESIGN)/ and build/signoff/$(DESIGN)_a1/, and its misses
+# stand in signoff/pending.
+SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check checks \
+  a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-unit a1-unit-bad a1-checks
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1
+SIGNOFF_FLAGS ?=
 
 signoff: all
 	@status=0; \
@@ -99,9 +109,11 @@ signoff: all
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
-	echo "== signoff run"; \
-	signoff run signoff/$(DESIGN).toml -D build=$(patsubst build/%,%,$(BUILD)) > $(BUILD)/signoff.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== signoff run $$config"; \
+	  signoff run signoff/$$config.toml -D build=$(patsubst build/%,%,$(BUILD)) $(SIGNOFF_FLAGS) > $(BUILD)/$$config.signoff.log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/$$config.signoff.log; \
+	done; \
 	exit $$status
 
 # Placement checks

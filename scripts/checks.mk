@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHAIN_REPORT := $(BUILD)/scan_stitch/chains.txt
 
 # The final stage writes its netlist and DEF beside its database. A check
@@ -124,3 +124,15 @@ clock-report: $(CLOCK_REPORT_DIR)/$(DESIGN).odb
 
 clock-report-bad: $(FINAL_CHECKPOINT) $(BUILD)/cts/$(DESIGN).odb
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/clock_report_bad.sh $(BUILD) $(BUILD)/checks/clock_report_bad
+
+# The same checks on the A1 layout and its patched RTL
+# The chains keep A0's order, so the stitching report serves A1 too.
+A1_CHECK_STEPS := scan-flush xcheck xcheck-netlist targets-check clock-report
+
+a1-checks: a1 a1-sources
+	@$(MAKE) --no-print-directory checks CHECK_STEPS="$(A1_CHECK_STEPS)" CHECKS_DIR=$(A1_DIR)/checks \
+	  SCAN_NETLIST=$(A1_FINAL)/$(DESIGN).v SCAN_INPUT=$(A1_ODB) \
+	  XCHECK_SOURCES="$(A1_RTL_SOURCES)" XCHECK_NETLIST=$(A1_FINAL)/$(DESIGN).v \
+	  TARGETS_DEF=$(A1_FINAL)/$(DESIGN).def TARGETS_INPUT=$(A1_ODB) CLOCK_REPORT_STAGE=a1/final
+
+.PHONY: a1-checks

@@ -16,7 +16,7 @@ set corners {slow typical fast}
 read_corner_kit $corners
 read_db $database
 source $platform_dir/setRC.tcl
-if {$stage eq "final"} {
+if {[file tail $stage] eq "final"} {
   foreach corner $corners {
     read_spef -corner $corner [file rootname $database].spef
   }
