@@ -47,6 +47,12 @@ equivalence_job = sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|"
   tools/eqcheck.yaml.in > $(1)/job.yaml
 equivalence_check = cd $(1) && eqcheck --config job.yaml > run.log 2>&1
 
+# Stage hints of a resynthesis for an ECO netlist, whose registers keep the
+# base netlist's names or a spare's
+# $(call equivalence_hint_names,BASE_STAGES,ADDED_REGISTERS,STAGES)
+EQUIV_HINT_NAMES := tools/ladder_names.tcl
+equivalence_hint_names = tclsh $(EQUIV_HINT_NAMES) $(1)/ladder.txt $(2) $(3)/ladder.txt
+
 # Four-state simulation of a file list that also holds the plusargs
 # Netlists run from X with the kit's cell models, their specify blocks off.
 # $(call simulate_four_state,FILE_LIST,TOP,LOG)
