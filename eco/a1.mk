@@ -102,17 +102,27 @@ a1-layers-bad: $(FINAL_GDS) $(A1_GDS)
 # Equivalence of the ECO's netlist with the patched RTL
 # As for A0, in the real build folder, scan in functional mode. The
 # reference is built in the copy, whose rtl/ is the patched one.
+# The hints are the stages of the patched RTL's synthesis, with each register
+# renamed to its instance in the ECO's netlist: A0's name, or for EDGE the
+# spare that the ECO stage lists in registers.txt. The resynthesis names 25
+# of A0's registers otherwise (port_soft[0]$_SDFF_PP0_), and with A0's own
+# stages the search stops undecided.
 A1_EQUIV_DIR = $(shell mkdir -p $(A1_DIR) && cd $(A1_DIR) && pwd -P)/equivalence
+A1_REGISTERS := $(A1_FINAL)/registers.txt
 
-$(STAMPS)/a1_equivalence.sha: $(A1_ODB) $(A1_DIR)/design.json FORCE
-	@$(call content_stamp,$(A1_FINAL)/$(DESIGN).v $(A1_RTL_SOURCES) $(EQUIV_JOB_TEMPLATE) $(EQUIV_PORT_REMOVAL) $(EQUIV_LIBS))
+$(A1_REGISTERS): $(A1_ODB)
 
-$(A1_DIR)/equivalence.passed: $(STAMPS)/a1_equivalence.sha $(NETLIST)
+$(STAMPS)/a1_equivalence.sha: $(A1_ODB) $(A1_NETLIST) $(NETLIST) $(A1_DIR)/design.json FORCE
+	@$(call content_stamp,$(A1_FINAL)/$(DESIGN).v $(A1_REGISTERS) $(A1_RTL_SOURCES) $(A1_NETLIST) $(NETLIST) \
+	  $(EQUIV_JOB_TEMPLATE) $(EQUIV_PORT_REMOVAL) $(EQUIV_HINT_NAMES) $(EQUIV_LIBS))
+
+$(A1_DIR)/equivalence.passed: $(STAMPS)/a1_equivalence.sha
 	rm -rf $(A1_EQUIV_DIR)
 	mkdir -p $(A1_EQUIV_DIR)/in
 	cd $(A1_DIR) && $(call equivalence_reference,$(A1_EQUIV_DIR)/in/reference.v) > $(A1_EQUIV_DIR)/reference.log 2>&1
 	tclsh $(EQUIV_PORT_REMOVAL) $(A1_FINAL)/$(DESIGN).v $(DESIGN) scan_out $(A1_EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(A1_EQUIV_DIR)/in/stages
+	cp -r $(A1_DIR)/synth/stages $(A1_EQUIV_DIR)/in/stages
+	$(call equivalence_hint_names,$(SYNTH_DIR)/stages,$(A1_REGISTERS),$(A1_EQUIV_DIR)/in/stages)
 	$(call equivalence_job,$(A1_EQUIV_DIR))
 	$(call equivalence_check,$(A1_EQUIV_DIR)) || { tail -3 $(A1_EQUIV_DIR)/run.log; exit 1; }
 	{ echo $(A1_FINAL)/$(DESIGN).v; tail -1 $(A1_EQUIV_DIR)/run.log; } > $@

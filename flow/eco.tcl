@@ -351,6 +351,13 @@ write_def $a1_dir/$design.def
 write_verilog $a1_dir/$design.v
 write_sdc $a1_dir/$design.sdc
 
+# Registers that A1 adds, by RTL name and instance
+# The equivalence check pairs each with its register in the patched RTL,
+# since a spare keeps its own instance name.
+set registers_file [open $a1_dir/registers.txt w]
+puts $registers_file "u_ring.u_registers.status_edge [$edge_flop getName]"
+close $registers_file
+
 # Extracted timing at every corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $a1_dir/$design.spef
