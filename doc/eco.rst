@@ -57,7 +57,8 @@ All results land in ``a1/`` under the build folder.
        at M1 or below, or on a placed cell that differs
    * - ``make a1-equivalence``
      - proves the ECO's netlist equal to the patched RTL with the equivalence
-       checker, in functional mode as for A0
+       checker, in functional mode as for A0, guided by the patched RTL's
+       synthesis stages renamed to the ECO's registers
    * - ``make a1-count-bad``, ``make a1-layers-bad``
      - run the two checks on copies with one fault each, which must fail
    * - ``make a1-power-sources``
@@ -235,16 +236,60 @@ in ``signoff/pending`` as a fault of the command.
 Equivalence
 ===========
 
-The sign-off command proves the ECO's netlist equal to the patched RTL
+``make a1-equivalence`` proves the ECO's netlist equal to the patched RTL
+with the equivalence checker, under the same claim as A0's ``make
+equivalence``: every power-up of the netlist acts as some power-up of the
+RTL, with ``scan_en`` held at 0, registers paired by their behaviour rather
+than one to one, and no search for glitches on clocks and resets. The job
+file in ``tools/`` says why each of these is allowed. The sign-off command
+also proves the ECO's netlist equal to the patched RTL register by register
 (check ``rtl``: 375 outputs, 7,196 register next states and 1,412 SRAM
-inputs) and to the synthesized patched RTL (check ``equiv``), with
-``scan_en`` held at 0. The equivalence checker proves that synthesized
-netlist equal to the patched RTL, but on the ECO's netlist it ends undecided
-(exit 2, no relation between the registers found), also in its mode
-settled, with the reset named, and with the EDGE flop renamed as in the RTL.
-A netlist with change A alone is proved equal, so the search stops on
-change B. ``make a1-equivalence`` therefore fails, and stands in
-``signoff/pending``.
+inputs) and to the synthesized patched RTL (check ``equiv``).
+
+The checker is guided by the stages of a synthesis, which pair each RTL
+register with a netlist instance. Neither A0's stages nor those of the
+patched RTL fit the ECO's netlist as they stand. A0's know no ``EDGE``. The
+patched RTL's synthesis names 25 of A0's registers otherwise (it writes
+``u_ibuf.port_soft[0]$_SDFF_PP0_`` for the ECO netlist's
+``u_ibuf.port_soft[0]$_DFF_P_``, because the dropout now clears it) and puts
+``EDGE`` into a flop of its own, where the ECO uses a spare. With either set
+the search ended undecided (exit 2, no relation between the registers
+found). So the ECO stage lists the registers that it adds in
+``a1/final/registers.txt`` (``u_ring.u_registers.status_edge`` and its
+spare), and make renames every register of the patched RTL's stages to its
+instance in the ECO's netlist. The checker believes nothing in its hints, so
+a wrong name can cost the proof but cannot make it pass.
+
+Results of run ``a1_equivalence`` (``runs/a1_equivalence.rst``), each with
+the same job:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - target
+     - result
+     - search time
+   * - A1 after the ECO
+     - ``make a1-equivalence``
+     - equivalent (exit 0)
+     - 16 s
+   * - A0 placed
+     - ``make equivalence``
+     - equivalent (exit 0)
+     - 16 s
+   * - A0 final, with clock tree, hold buffers, ICGx3 clock gates and fill
+     - ``make equivalence-final``
+     - equivalent (exit 0)
+     - 14 s
+   * - A1 with one change-A AND fed by the uninverted ``rc_dropout``
+     - by hand
+     - not equivalent (exit 1), SRAM write data bit 16 of track 0 in frame 8
+     - 109 s
+   * - A1 with the ``EDGE`` flop's D on its inverted next state
+     - by hand
+     - not equivalent (exit 1), ``ring_out`` in frame 642
+     - 172 s
 
 What is not covered
 ===================

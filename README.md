@@ -80,6 +80,7 @@ that each one runs are in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, and the floorplan and pin-order checks |
 | `make all` | synthesis, every layout stage to the GDS, equivalence and early sign-off |
+| `make equivalence-final` | equivalence of A0's final netlist (clock tree, hold buffers, fill) with the RTL, proved in run `a1_equivalence` |
 | `make views` | hand-off views of A0, and of A1 once its ECO stage exists: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order |
 | `make checks` | the project's own checks: scan flush, four-state run after reset, layout targets, each with its bad input |
 | `make signoff` | everything above, then the whole sign-off run |
