@@ -98,7 +98,7 @@ mutants:
 # end whatever the others gave. The command's reports land in
 # build/signoff/$(DESIGN)/ and build/signoff/$(DESIGN)_a1/, and its misses
 # stand in signoff/pending.
-SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check checks \
+SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check equivalence-final checks \
   a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-unit a1-unit-bad a1-checks
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1
 SIGNOFF_FLAGS ?=
