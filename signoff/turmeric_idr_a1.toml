@@ -149,3 +149,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 sources.VDD = [["M9", 12.160, 14.660], ["M9", 12.160, 64.660], ["M9", 12.160, 114.660], ["M9", 12.160, 164.660], ["M9", 68.160, 14.660], ["M9", 68.160, 64.660], ["M9", 68.160, 114.660], ["M9", 68.160, 164.660], ["M9", 116.160, 14.660], ["M9", 116.160, 64.660], ["M9", 116.160, 114.660], ["M9", 116.160, 164.660], ["M9", 164.160, 14.660], ["M9", 164.160, 64.660], ["M9", 164.160, 114.660], ["M9", 164.160, 164.660], ["M9", 212.160, 14.660], ["M9", 212.160, 64.660], ["M9", 212.160, 114.660], ["M9", 212.160, 164.660]]
 sources.VSS = [["M9", 40.160, 39.660], ["M9", 40.160, 89.660], ["M9", 40.160, 139.660], ["M9", 88.160, 39.660], ["M9", 88.160, 89.660], ["M9", 88.160, 139.660], ["M9", 136.160, 39.660], ["M9", 136.160, 89.660], ["M9", 136.160, 139.660], ["M9", 192.160, 39.660], ["M9", 192.160, 89.660], ["M9", 192.160, 139.660]]
+
+# Share of the static drop
+# The controller's grid takes 0.5% of the 3% per rail, so the block keeps to 2.5%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
