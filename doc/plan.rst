@@ -536,15 +536,17 @@ change. A0 prepares for both.
 
 Change A: the read channel's ``rc_dropout`` is a pin in A0 with no function. In
 A1 a beat with ``rc_dropout`` set is written with confidence 0 in all eight
-soft values, by 24 gates between the confidence clamp and the port register.
+soft values, by 27 spare gates (24 AND gates and three inverters of the
+dropout bit) between the confidence clamp and the port register.
 Its bits then cost nothing and its bytes are erased by the zero flag. A0 keeps
 ``rc_dropout`` buffered at the port, and the read-channel input paths keep at
 least 60 ps of setup slack.
 
 Change B: a sticky status bit ``EDGE`` (bit 8 of ``STATUS``), set when a traced
 drift reaches -W or +W and cleared by writing 1 to it. In A0 the bit is reserved
-and reads 0. The traceback's one-hot state register holds the drift, so about
-19 cells of spares suffice, and the status read path keeps 60 ps of slack.
+and reads 0. The traceback's one-hot state register holds the drift, so the
+change takes 28 spare cells (the ``EDGE`` flop among them, run ``a1_eco``),
+and the status read path keeps 60 ps of slack.
 
 Spare cells are about 2% of the instances, a mix of gates and scan flops, in
 groups on a grid of at most 25 um (Manhattan distance from every instance to the

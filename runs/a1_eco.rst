@@ -115,6 +115,9 @@ Not run or not passed
 =====================
 
 - ``make a1-equivalence``: the equivalence checker ends undecided (exit 2).
+  Run ``a1_equivalence`` found the cause (registers that the resynthesis
+  names differently, and ``EDGE`` in a spare flop) and proved the netlist
+  with renamed hints.
   On the signed-off layout it did the same in modes replace and settled,
   with the reset named, with the synthesized patched RTL as the golden, and
   with the EDGE flop renamed as in the RTL; a netlist with change A alone
