@@ -28,9 +28,9 @@ drawn again and committed with that change.
      - signal wires on M3 to M7 after detailed routing, drawn by
        ``make route-pictures``
 
-The present pictures come from the layout of run ``signoff_pass`` in
-``runs/``, built at commit be08b95 from the W = 8 netlist of the frozen RTL
-(34,919 instances): a die of 222.318 x 182.520 um and a core of 217.998 x
-178.200 um at 50.0% utilization before placement. ``routed.png`` shows the
-pass-through wires down the corridor, the nets that cross the west survivor
-column, and the densest routing in the survivor channel.
+The present pictures come from the A0 layout of run ``signoff_final_a0`` in
+``runs/``, built at commit 1ed205f by ``make signoff`` from a clean checkout:
+a die of 232.740 x 174.420 um and a core of 228.420 x 170.100 um at 50.0%
+utilization before placement. ``routed.png`` shows the pass-through wires
+down the corridor and the densest routing in the survivor channel. A1 changes
+only wires, so its pictures would differ from these only in a few nets.
