@@ -61,10 +61,11 @@ of a synthesis row is the synthesis tool's estimate of the laid-out design
 (wires, clock tree and port buffers), since the plain report of the netlist
 leaves high-fanout nets unbuffered.
 
-``signoff.csv`` is written by ``signoff run signoff/turmeric_idr.toml
---record`` and holds the figures of the last recorded whole run
-(``signoff_pass``), which the sign-off command's record check compares
-later runs with.
+``signoff.csv`` is written by ``signoff run --record`` on each
+configuration and holds the figures of the last recorded whole runs of A0
+and A1 (``signoff_final_a0`` and ``signoff_final_a1``, by ``make signoff
+SIGNOFF_FLAGS=--record``), which the sign-off command's record check
+compares later runs with.
 
 Whole sign-off records
 ======================

@@ -44,3 +44,5 @@ clock_trunk_tap24,987751e,final,8,49411,,7235,6722.5,13981.0,67.1,0,22.4,5,0,"ta
 clock_trunk_final,4fa3dec,final,8,47946,,7235,6589.3,13981.0,66.1,0,23.1,2,0,"clock gates ICGx3; sign-off of timing passes: setup +77.5 ps, hold +20.9 ps, clock skew 25.2 ps, port skew 8.4 ps"
 a1_eco,dc4af76,final,8,49376,,7235,6932.0,13981.0,59.4,0,23.7,,0,"ECO of changes A and B on the A0 layout of a3dbe2c: 27 and 28 spares, no cell added, moved or resized, 142 nets rerouted of which 11 untouched by the change; sign-off design, bench, logic and timing pass but for frozen layer/M1 (vias compared by net; GDS at M1 and below unchanged); the equivalence checker ends undecided"
 a1_equivalence,1eb24be,final,8,,,7235,,,65.9,0,23.1,,0,"A1 ECO on A0 rebuilt at 1eb24be, with the final timing of clock_trunk_final; the equivalence checker, guided by the patched RTL's synthesis stages renamed to the ECO's registers, proves A1 equal to the patched RTL (16 s) and A0's placed and final netlists equal to the RTL (16 and 14 s); copies of A1 with one fault each fail (exit 1)"
+signoff_final_a0,1ed205f,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff from a clean checkout: SIGNOFF PASS, 28 checks passed; own checks pass"
+signoff_final_a1,1ed205f,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff, A1 ECO: SIGNOFF OPEN, 28 passed, frozen layer/M1 open (fault of the command); own checks pass"
