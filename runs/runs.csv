@@ -46,3 +46,5 @@ a1_eco,dc4af76,final,8,49376,,7235,6932.0,13981.0,59.4,0,23.7,,0,"ECO of changes
 a1_equivalence,1eb24be,final,8,,,7235,,,65.9,0,23.1,,0,"A1 ECO on A0 rebuilt at 1eb24be, with the final timing of clock_trunk_final; the equivalence checker, guided by the patched RTL's synthesis stages renamed to the ECO's registers, proves A1 equal to the patched RTL (16 s) and A0's placed and final netlists equal to the RTL (16 and 14 s); copies of A1 with one fault each fail (exit 1)"
 signoff_final_a0,1ed205f,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff from a clean checkout: SIGNOFF PASS, 28 checks passed; own checks pass"
 signoff_final_a1,1ed205f,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff, A1 ECO: SIGNOFF OPEN, 28 passed, frozen layer/M1 open (fault of the command); own checks pass"
+release_a0,d578ad7,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on the layout of signoff_final: SIGNOFF PASS, 29 checks passed"
+release_a1,d578ad7,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on A1: SIGNOFF FAIL on frozen layer/M1 alone (fault of the command), 29 passed"
