@@ -99,7 +99,8 @@ mutants:
 # build/signoff/$(DESIGN)/ and build/signoff/$(DESIGN)_a1/, and its misses
 # stand in signoff/pending.
 SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check equivalence-final checks \
-  a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-unit a1-unit-bad a1-checks
+  a1-count a1-count-bad a1-layers a1-layers-bad a1-masks a1-masks-bad a1-except-probe a1-equivalence \
+  a1-unit a1-unit-bad a1-checks
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1
 SIGNOFF_FLAGS ?=
 

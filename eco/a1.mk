@@ -42,17 +42,50 @@ $(A1_NETLIST): $(A1_DIR)/design.json
 	( cd $(A1_DIR) && $(call synthesize,synth) ) || { tail -20 $(A1_DIR)/synth/synth.log; exit 1; }
 
 # ECO stage
-$(STAMPS)/a1_eco.sha: $(A0_ODB) FORCE
-	@$(call content_stamp,$(A0_ODB) flow/eco.tcl $(FLOW_COMMON) $(FLOW_LATE) $(CONSTRAINTS))
+# Four steps, in a1/eco and then a1/final:
+# - flow/eco.tcl edits A0's final database and writes the patched layout,
+#   in which the touched nets have no wires;
+# - flow/eco_route.tcl routes the touched nets in a scratch session, with
+#   every other net held as a special net, on the layers that it names;
+# - flow/eco_splice.py puts their wires into the patched layout and lists
+#   the nets whose V1 cuts changed (frozen_except.txt);
+# - flow/eco_final.tcl writes the database, DEF, netlist, constraints and
+#   SPEF of a1/final, with the timing of the changed paths.
+# The routing session must end with no violation.
+A1_ECO := $(A1_DIR)/eco
+A1_ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl
 
+$(STAMPS)/a1_eco.sha: $(A0_ODB) FORCE
+	@$(call content_stamp,$(A0_ODB) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef $(A1_ECO_SCRIPTS) \
+	  $(FLOW_COMMON) $(FLOW_LATE) $(CONSTRAINTS))
+
+# The GDS of a1/final stays: its own stamp holds the DEF's content, from
+# which make decides on a new GDS after this recipe.
 $(A1_ODB): $(STAMPS)/a1_eco.sha
-	rm -rf $(A1_FINAL)
-	mkdir -p $(A1_FINAL)
-	$(LAYOUT_TOOL) -log $(A1_FINAL)/run.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(A1_FINAL)/run.log; exit 1; }
-	grep -E "^(eco|a1/final):" $(A1_FINAL)/run.log
+	rm -rf $(A1_ECO)
+	mkdir -p $(A1_FINAL) $(A1_ECO)
+	find $(A1_FINAL) -mindepth 1 ! -name $(DESIGN).gds -delete
+	$(LAYOUT_TOOL) -log $(A1_ECO)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(A1_ECO)/eco.log; exit 1; }
+	grep -E "^eco:" $(A1_ECO)/eco.log
+	$(LAYOUT_TOOL) -log $(A1_ECO)/route.log flow/eco_route.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(A1_ECO)/route.log; exit 1; }
+	grep -E "^eco_route:" $(A1_ECO)/route.log
+	grep "Number of violations" $(A1_ECO)/route.log | tail -1
+	test -f $(A1_ECO)/route/drc.rpt && test ! -s $(A1_ECO)/route/drc.rpt || \
+	  { echo "a1: the ECO's routing left violations"; head -20 $(A1_ECO)/route/drc.rpt; exit 1; }
+	python3 flow/eco_splice.py $(FINAL_DIR)/$(DESIGN).def $(A1_ECO)/patched.def $(A1_ECO)/route/routed.def \
+	  $(A1_ECO)/touched_nets.txt $(A1_ECO)/spliced.def $(A1_ECO)/frozen_except.txt $(A1_ECO)/masks.txt
+	$(LAYOUT_TOOL) -log $(A1_FINAL)/run.log flow/eco_final.tcl > /dev/null 2>&1 || { tail -20 $(A1_FINAL)/run.log; exit 1; }
+	cp $(A1_ECO)/touched_nets.txt $(A1_ECO)/registers.txt $(A1_ECO)/frozen_except.txt $(A1_ECO)/masks.txt $(A1_FINAL)/
+	grep -E "^a1/final:" $(A1_FINAL)/run.log
 	grep -E "^final: [a-z]+ corner, worst" $(BUILD)/final/run.log
 
-$(addprefix $(A1_FINAL)/$(DESIGN).,def v spef sdc): $(A1_ODB)
+$(addprefix $(A1_FINAL)/$(DESIGN).,def v spef sdc) $(A1_FINAL)/frozen_except.txt $(A1_FINAL)/masks.txt: $(A1_ODB)
+
+# The nets of frozen_except.txt into the [frozen] table of the A1
+# configuration, whose committed list must name the same nets
+a1-frozen-except: $(A1_ODB)
+	tclsh flow/frozen_except.tcl $(A1_FINAL)/frozen_except.txt signoff/$(DESIGN)_a1.toml
 
 # The GDS of $(A1_FINAL) comes from the layout stages' rule for a final
 # folder (flow/views.mk).
@@ -90,7 +123,9 @@ a1-count-bad: $(A1_COUNT_DIR)/a0.cells $(A1_COUNT_DIR)/a1.cells
 # 95, as the kit's KLayout layer map numbers them.
 A1_FREE_LAYERS := 20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90,95
 
-$(A1_DIR)/layer_compare.txt: $(FINAL_GDS) $(A1_GDS) scripts/layer_compare.py
+A1_LAYER_REPORT ?= $(A1_DIR)/layer_compare.txt
+
+$(A1_LAYER_REPORT): $(FINAL_GDS) $(A1_GDS) scripts/layer_compare.py
 	$(PYTHON_EXE) scripts/layer_compare.py $(FINAL_GDS) $(A1_GDS) $(A1_FREE_LAYERS) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	mv $@.new $@
 	tail -1 $@
@@ -136,12 +171,13 @@ a1-power-sources: $(call stage_checkpoint,pdn)
 # Sign-off of A1 with its own configuration
 A1_SIGNOFF_BUILD := $(patsubst build/%,%,$(BUILD))
 
-.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-power-sources a1-signoff
+.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-power-sources a1-signoff \
+  a1-frozen-except a1-masks a1-masks-bad
 a1-sources: $(A1_DIR)/design.json
 a1-synth: $(A1_NETLIST)
 a1: $(A1_GDS)
 a1-count: $(A1_COUNT_DIR)/report.txt
-a1-layers: $(A1_DIR)/layer_compare.txt
+a1-layers: $(A1_LAYER_REPORT)
 a1-equivalence: $(A1_DIR)/equivalence.passed
 
 a1-signoff: a1 a1-synth a1-count a1-layers a1-equivalence
@@ -149,3 +185,33 @@ a1-signoff: a1 a1-synth a1-count a1-layers a1-equivalence
 	  status=$$?; tail -3 $(A1_DIR)/signoff.log; exit $$status
 
 include tests/unit/unit.mk
+
+# Changed masks
+# A0's and A1's GDS compared mask by mask above M1: the list of masks that
+# differ is the respin's cost. None may differ but those on which the
+# touched nets have wiring in A0 or A1 (masks.txt of the ECO stage).
+$(A1_DIR)/mask_compare.txt: $(FINAL_GDS) $(A1_GDS) $(A1_FINAL)/masks.txt scripts/mask_compare.py
+	$(PYTHON_EXE) scripts/mask_compare.py $(FINAL_GDS) $(A1_GDS) $$(cat $(A1_FINAL)/masks.txt) > $@.new 2>&1 || \
+	  { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+	tail -2 $@
+
+# The comparison must fail on a copy of the A1 GDS with a shape added on a
+# mask that the change may not alter
+a1-masks-bad: $(FINAL_GDS) $(A1_GDS) $(A1_FINAL)/masks.txt
+	PYTHON_EXE=$(PYTHON_EXE) tests/eco/mask_compare_bad.sh $(FINAL_GDS) $(A1_GDS) $$(cat $(A1_FINAL)/masks.txt) \
+	  $(A1_DIR)/mask_compare_bad
+
+a1-masks: $(A1_DIR)/mask_compare.txt
+
+# Width of the frozen exception
+# On copies of A1's final DEF, one M1 wire is added to a net outside the
+# exception list and the same wire to a listed net. The sign-off command's
+# frozen check must fail on the first; on the second, make a1-layers must
+# fail on the copy's GDS. Both outcomes, and what the command said of the
+# listed net, land in $(A1_DIR)/except_probe/report.txt.
+a1-except-probe: $(A1_ODB) $(FINAL_GDS)
+	PYTHON_EXE=$(PYTHON_EXE) MAKE="$(MAKE)" tests/eco/except_probe.sh $(A1_FINAL)/$(DESIGN).def \
+	  $(A1_FINAL)/frozen_except.txt signoff/$(DESIGN)_a1.toml $(A1_SIGNOFF_BUILD) $(A1_DIR)/except_probe
+
+.PHONY: a1-except-probe

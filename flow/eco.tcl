@@ -1,18 +1,17 @@
-# Revision A1: changes A and B wired into A0's spare cells on its final database
+# Revision A1: changes A and B wired into A0's spare cells on its final
+# database
+# This session makes the edits and writes the patched layout, in which the
+# nets that the edits touch have lost their wires and every other net keeps
+# A0's. flow/eco_route.tcl routes the touched nets with the others held,
+# flow/eco_splice.py puts their wires into the patched layout, and
+# flow/eco_final.tcl writes a1/final from it.
 
-source [file dirname [info script]]/corners.tcl
-set corners {slow typical fast}
-load_corners final $corners
+source [file dirname [info script]]/load.tcl
+load_stage final
 
 set block [ord::get_db_block]
-set a1_dir $build_dir/a1/final
-file mkdir $a1_dir
-
-# The incremental router follows every edit from here on
-set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
-global_route -start_incremental
+set eco_dir $build_dir/a1/eco
+file mkdir $eco_dir
 
 # Free spares
 # A spare is free while every data input sits on its group's tie-low net.
@@ -69,9 +68,9 @@ set realizations {
 }
 
 # Edits
-# Every net that gains or loses a pin is kept for rerouting, and every new
-# net of a change starts with the change's prefix, by which the gate count
-# tells the changes apart.
+# Every net that gains or loses a pin is kept for routing, and every new net
+# of a change starts with the change's prefix, by which the gate count tells
+# the changes apart.
 set touched {}
 set used {}
 
@@ -329,11 +328,12 @@ connect $read_pin $read_data
 
 puts "eco: [dict size $used] spare cells used, [dict size $touched] nets touched"
 
-# Routing of the touched nets
-# Their wires are taken off and the incremental router gives them new
-# guides. Signal routing starts at M2: on M1, only the vias onto rewired pins
-# change their net.
-set touched_file [open $a1_dir/touched_nets.txt w]
+# Patched layout
+# The touched nets lose their wires here, so that the routing session routes
+# them anew: the router would take a kept wire up again all the same (a
+# trial that kept the wires of the nets that only gained pins gave back 3 to
+# 23 of their A0 segments). Every other net keeps A0's wires.
+set touched_file [open $eco_dir/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   puts $touched_file $name
@@ -342,40 +342,23 @@ foreach name [lsort [dict keys $touched]] {
   }
 }
 close $touched_file
-global_route -end_incremental -congestion_report_file $a1_dir/congestion.rpt
-detailed_route -output_drc $a1_dir/drc.rpt -verbose 1
+write_def $eco_dir/patched.def
 
-# Layout files, as the final stage writes them
-write_db $a1_dir/$design.odb
-write_def $a1_dir/$design.def
-write_verilog $a1_dir/$design.v
-write_sdc $a1_dir/$design.sdc
+# Placement status of every instance
+# A DEF holds PLACED and FIXED only, so the status of each instance that
+# A0's database marks otherwise (LOCKED taps, for one) is kept for
+# flow/eco_final.tcl, which reads the layout back from DEF.
+set status_file [open $eco_dir/placement_status.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    puts $status_file [list [$inst getName] [$inst getPlacementStatus]]
+  }
+}
+close $status_file
 
 # Registers that A1 adds, by RTL name and instance
 # The equivalence check pairs each with its register in the patched RTL,
 # since a spare keeps its own instance name.
-set registers_file [open $a1_dir/registers.txt w]
+set registers_file [open $eco_dir/registers.txt w]
 puts $registers_file "u_ring.u_registers.status_edge [$edge_flop getName]"
 close $registers_file
-
-# Extracted timing at every corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $a1_dir/$design.spef
-read_spef $a1_dir/$design.spef
-report_stage a1/final $corners
-
-# Margins of the changed paths
-# The read channel's inputs and the status read path must keep 60 ps of
-# setup slack at the slow corner.
-proc path_slack {min_max corner selection} {
-  set path [lindex [find_timing_paths -path_delay $min_max -corner $corner {*}$selection] 0]
-  return [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
-}
-foreach {label selection} [list \
-  "read-channel inputs" [list -from [get_ports rc_*]] \
-  "dropout inputs" [list -from [get_ports rc_dropout]] \
-  "EDGE flop" [list -through [get_nets a1_edge_next]] \
-  "STATUS read of EDGE" [list -through [get_nets a1_edge_read_data]]] {
-  puts "a1/final: $label, setup slack [path_slack max slow $selection] ps at the slow corner,\
-    hold slack [path_slack min fast $selection] ps at the fast corner"
-}

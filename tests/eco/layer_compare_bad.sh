@@ -10,27 +10,8 @@ python=${PYTHON_EXE:-python3}
 rm -rf "$work"
 mkdir -p "$work"
 
-"$python" - "$changed" "$work" <<'PYTHON'
-import sys
-import klayout.db as db
-
-changed, work = sys.argv[1:3]
-layout = db.Layout()
-layout.read(changed)
-top = layout.top_cell()
-top.shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 400, 400))
-layout.write(f"{work}/m1_shape.gds")
-
-layout = db.Layout()
-layout.read(changed)
-top = layout.top_cell()
-for inst in top.each_inst():
-    if not inst.cell.name.startswith("VIA_") and not inst.cell.name.startswith("fakeram"):
-        inst.transform(db.Trans(db.Vector(int(round(0.054 / layout.dbu)), 0)))
-        print(f"layer_compare_bad: moved {inst.cell.name} by one site")
-        break
-layout.write(f"{work}/moved_cell.gds")
-PYTHON
+"$python" tests/eco/plant_gds.py "$changed" "$work/m1_shape.gds" rect 19 0
+"$python" tests/eco/plant_gds.py "$changed" "$work/moved_cell.gds" move
 
 failed=0
 for entry in "m1_shape:layer 19/0 differs" "moved_cell:placed cells differ"; do
