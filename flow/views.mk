@@ -17,6 +17,11 @@ VIEW_SCRIPTS := flow/views.tcl flow/view_constraints.tcl $(FLOW_COMMON) $(FLOW_L
 # A copy is rewritten only when its content differs.
 copy_view = mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 
+# $(call strip_writer,FILES)
+# The layout tool heads each file that it writes with its own name and
+# build; the views, which the repository also holds (views/), lose that line.
+strip_writer = sed -i -e '1{/generated-by:/d}' $(1)
+
 # $(call revision_views,REVISION,FINAL_FOLDER)
 define revision_views
 $(STAMPS)/views_$(1).sha: $(2)/$(DESIGN).odb $(KIT_STAMP) FORCE
@@ -28,12 +33,14 @@ $(BUILD)/views/$(1)/$(DESIGN)_%.sdc: $(STAMPS)/views_$(1).sha
 	SDC_FILE=constraints/$$*.sdc VIEW_STAGE=$(patsubst $(BUILD)/%,%,$(2)) VIEW_OUTPUT=$$@ \
 	  $(LAYOUT_TOOL) -log $(BUILD)/views/$(1).work/$$*.log flow/view_constraints.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/views/$(1).work/$$*.log; exit 1; }
+	$$(call strip_writer,$$@)
 
 # Liberty of each corner, a session each, from the functional constraints
 $(BUILD)/views/$(1)/$(DESIGN)_%.lib: $(BUILD)/views/$(1)/$(DESIGN)_func.sdc
 	VIEW_CORNER=$$(VIEW_CORNER_$$*) VIEW_STAGE=$(patsubst $(BUILD)/%,%,$(2)) VIEW_DIR=$(BUILD)/views/$(1) VIEW_WORK=$(BUILD)/views/$(1).work \
 	  $(LAYOUT_TOOL) -log $(BUILD)/views/$(1).work/$$*.log flow/views.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/views/$(1).work/$$*.log; exit 1; }
+	$$(call strip_writer,$$@ $$(if $$(filter SS,$$*),$(BUILD)/views/$(1)/$(DESIGN).lef))
 
 # The slow corner's session writes the LEF abstract too
 $(BUILD)/views/$(1)/$(DESIGN).lef: $(BUILD)/views/$(1)/$(DESIGN)_SS.lib
@@ -85,3 +92,21 @@ A1_VIEWS := $(if $(wildcard eco/a1.mk),views-a1 pin-order-compare)
 .PHONY: views pin-order-compare pin-order-bad
 views: views-a0 $(A1_VIEWS)
 	@echo "views: $(if $(A1_VIEWS),A0 and A1 in $(BUILD)/views,A0 in $(BUILD)/views/a0; A1 waits for eco/a1.mk)"
+
+# Views in the repository
+# views/a0 and views/a1 hold each revision's abstract views: the LEF, the
+# Liberty of each corner, the SDC of each mode and the pin order. They are
+# copies of the views that make views builds, put there by make
+# views-commit; views/README.rst names the commit whose layout gave them,
+# and each sign-off configuration compares them with the views of a new
+# build ([[rebuilt]]).
+COMMITTED_VIEWS := $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
+  $(DESIGN)_pins.csv $(DESIGN)_pins.tcl
+
+.PHONY: views-commit
+views-commit: views
+	for revision in a0 a1; do \
+	  mkdir -p views/$$revision; \
+	  for view in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$revision/$$view views/$$revision/$$view; done; \
+	done
+	@echo "views-commit: $(words $(COMMITTED_VIEWS)) views of A0 and A1 copied to views/"
