@@ -138,6 +138,30 @@ what = "unread_input"
 names = ["rc_dropout"]
 reason = "the read channel's dropout pin has no function in A0; change A of A1 gates the confidence bits with it"
 
+# Views in the repository
+# The abstract views of A0 that views/a0 holds must equal those that make
+# views has just built from this layout (flow/views.mk); Liberty figures may
+# differ by 1%.
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built = "build/$build/views/a0/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built = "build/$build/views/a0/*.lib"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built = "build/$build/views/a0/*.sdc"
+
+[[rebuilt]]
+committed = "views/a0/*_pins.csv"
+built = "build/$build/views/a0/*_pins.csv"
+
+[[rebuilt]]
+committed = "views/a0/*_pins.tcl"
+built = "build/$build/views/a0/*_pins.tcl"
+
 # Bump sites of the power grid, written by 'make power-sources' from
 # build/turmeric_idr/pdn/power_sources.toml (flow/pdn.tcl)
 [power]
