@@ -209,8 +209,9 @@ a1-masks: $(A1_DIR)/mask_compare.txt
 # exception list and the same wire to a listed net. The sign-off command's
 # frozen check must fail on the first; on the second, make a1-layers must
 # fail on the copy's GDS. Both outcomes, and what the command said of the
-# listed net, land in $(A1_DIR)/except_probe/report.txt.
-a1-except-probe: $(A1_ODB) $(FINAL_GDS)
+# listed net, land in $(A1_DIR)/except_probe/report.txt. The configuration
+# names the patched sources and netlist, which must exist for its runs.
+a1-except-probe: $(A1_ODB) $(FINAL_GDS) $(A1_DIR)/design.json $(A1_NETLIST)
 	PYTHON_EXE=$(PYTHON_EXE) MAKE="$(MAKE)" tests/eco/except_probe.sh $(A1_FINAL)/$(DESIGN).def \
 	  $(A1_FINAL)/frozen_except.txt signoff/$(DESIGN)_a1.toml $(A1_SIGNOFF_BUILD) $(A1_DIR)/except_probe
 

@@ -21,7 +21,7 @@ file mkdir $route_dir
 # - M2-M4: clean, -1.8 ps, 366 ps; with gates beside their tightest A0
 #   input, the address decode gathered by place and a repeater on the event,
 #   +61.6 ps, but the sign-off command read 510 ps of slew on the output of
-#   reg_write_data[8], a flop of the smallest drive with 61 um to a spare;
+#   reg_write_data[8], a flop of the smallest drive with 98 um to a spare;
 # - M2-M5: clean, -38.2 ps, 354 ps;
 # - M2-M6: clean, +66.0 ps, no pin over the 320 ps limit.
 # M6, the first horizontal layer above the SRAMs' blockage with the lower

@@ -39,23 +39,23 @@ its inputs):
 .. list-table::
    :header-rows: 1
 
-   * - layers
+   * - layers (row)
      - routing
      - setup slack, slow corner
      - worst slew on the ECO's own nets
-   * - M2-M3
+   * - M2-M3 (``a1_layers_m2m3``)
      - 0 violations
      - -31.3 ps
      - 416 ps, the event's wire (limit 320)
-   * - M2-M4
+   * - M2-M4 (``a1_layers_m2m4``)
      - 0 violations
      - -1.8 ps
      - 366 ps, the event's wire
-   * - M2-M5
+   * - M2-M5 (``a1_layers_m2m5``)
      - 0 violations
      - -38.2 ps
      - 354 ps, the event's wire
-   * - M2-M6
+   * - M2-M6 (``a1_layers_m2m6``)
      - 0 violations
      - +66.0 ps
      - no pin of the block over 320 ps; worst on a touched net 268.4 ps
@@ -65,22 +65,27 @@ the zero-test gate of address bits 0 and 2 stood at the centroid of the two
 flops, 38 um east of bit 0, and the flop's output (an SDFHx1) went from 6.7
 to 25.6 fF. Three changes to the stage were tried to keep M2 to M4:
 
-1. Each gate beside the driver of its A0 input with the least setup slack,
+1. (``a1_layers_m2m4_slack``) Each gate beside the driver of its A0 input
+   with the least setup slack,
    the address decode gathered by place (bits 3, 4 and 6, then 0; bits 2
    and 5, then 7 with the valid bit), and a second buffer halfway along the
    event's wire. Flow timing +61.6 ps, worst slew on the ECO's own nets
    313 ps. The sign-off command's ``slack`` passed (setup +77.2 ps, hold
    +20.9 ps), but ``electrical`` failed on four pins of the output of
    ``reg_write_data[8]``, up to 510 ps: that flop, of the smallest drive,
-   now reached a NOR2 61 um away, beside ``reg_write`` (out folder
+   now reached a NOR2 98 um away, beside ``reg_write`` (out folder
    ``probe/a1_m24``).
-2. The same with the write-enable gate at the centroid of its two flops:
+2. (``a1_layers_m2m4_centroid``) The same with the write-enable gate at
+   the centroid of its two flops:
    five pins over the limit, 431 ps at the gate's input.
-3. The two halves of the address decode ended in NAND2 gates beside bit 0
+3. (``a1_layers_m2m4_nand``) The two halves of the address decode ended in
+   NAND2 gates beside bit 0
    (the AND2 spares there serve change A): the AOI22x1 that took the
    40 um wire reached 453 ps, and setup fell to -242.7 ps.
 
-The same stage on M2 to M5 left nine pins over the limit. M6 is the first
+The stage of the second attempt on M2 to M5 left nine pins over the limit
+(``a1_layers_m2m5_slack``). None of the three changes is kept in
+``flow/eco.tcl``. M6 is the first
 horizontal layer above the SRAMs' blockage (M1 to M4) with the lower
 resistance of the upper metals, and on M2 to M6 the stage as it was met
 every limit, so the stage keeps its gate placement and routes on M2 to M6.

@@ -48,3 +48,11 @@ signoff_final_a0,1ed205f,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0
 signoff_final_a1,1ed205f,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff, A1 ECO: SIGNOFF OPEN, 28 passed, frozen layer/M1 open (fault of the command); own checks pass"
 release_a0,d578ad7,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on the layout of signoff_final: SIGNOFF PASS, 29 checks passed"
 release_a1,d578ad7,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on A1: SIGNOFF FAIL on frozen layer/M1 alone (fault of the command), 29 passed"
+a1_layers_m2m3,c1b37bb,final,8,,,,,,-31.3,,23.1,,0,"A1 ECO with every other net held, touched nets on M2-M3 (ECO_LAYERS): routes clean; 416 ps slew on the event's wire"
+a1_layers_m2m4,c1b37bb,final,8,,,,,,-1.8,,23.1,,0,"as a1_layers_m2m3 on M2-M4: 366 ps slew on the event's wire"
+a1_layers_m2m5,c1b37bb,final,8,,,,,,-38.2,,23.1,,0,"as a1_layers_m2m3 on M2-M5: 354 ps slew on the event's wire"
+a1_layers_m2m6,c1b37bb,final,8,,,,,,66.0,,23.1,,0,"as a1_layers_m2m3 on M2-M6, adopted: no pin over the slew limit; frozen nets_rerouted 131"
+a1_layers_m2m4_slack,c1b37bb,final,8,,,,,,61.6,,23.1,,0,"M2-M4 with a trial stage not kept (gates beside their tightest A0 input, decode by place, event repeater): sign-off slack +77.2 ps, electrical failed, 510 ps slew on reg_write_data[8] output"
+a1_layers_m2m4_centroid,c1b37bb,final,8,,,,,,30.8,,23.1,,0,"as a1_layers_m2m4_slack with the write gate at its inputs' centroid: 5 pins over the slew limit, 431 ps"
+a1_layers_m2m4_nand,c1b37bb,final,8,,,,,,-242.7,,23.1,,0,"as a1_layers_m2m4_slack with NAND2 ends of the address decode beside bit 0: 453 ps slew on the AOI22x1 that took the 40 um wire"
+a1_layers_m2m5_slack,c1b37bb,final,8,,,,,,11.2,,23.1,,0,"the stage of a1_layers_m2m4_centroid on M2-M5: 9 pins over the slew limit"
