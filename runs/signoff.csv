@@ -25,11 +25,11 @@ turmeric_idr_a1,core_area_um2,37246.8
 turmeric_idr_a1,die_area_um2,40594.5
 turmeric_idr_a1,excepted_endpoints,324
 turmeric_idr_a1,exceptions,18
-turmeric_idr_a1,hold_slack_ns,0.020861
+turmeric_idr_a1,hold_slack_ns,0.020864
 turmeric_idr_a1,max_delays_ns,1.111
 turmeric_idr_a1,period_ns,1.111
-turmeric_idr_a1,power_mw,55.4626
-turmeric_idr_a1,setup_slack_ns,0.077456
+turmeric_idr_a1,power_mw,55.4665
+turmeric_idr_a1,setup_slack_ns,0.077548
 turmeric_idr_a1,synth_cells,35251
 turmeric_idr_a1,timed_endpoints,32212
-turmeric_idr_a1,wire_length_um,425085
+turmeric_idr_a1,wire_length_um,425065
