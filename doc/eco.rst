@@ -7,7 +7,8 @@ after netlist freeze (``doc/plan.rst``, Late changes): change A writes a beat
 with ``rc_dropout`` set at confidence 0, and change B adds the sticky
 ``EDGE`` bit to ``STATUS``. Every instance, the clock tree, and M1 and below
 stay as in A0. The changes are wired into spare cells that A0 placed for
-them, and only the nets that they touch are routed again.
+them, and only the nets that they touch are routed again: every other net
+keeps A0's wiring.
 
 The RTL of A0 stays frozen in ``rtl/``, so make can always rebuild A0's
 database. A1 is a script on that database plus patches:
@@ -22,13 +23,24 @@ database. A1 is a script on that database plus patches:
    * - ``eco/tb.patch``
      - the A1 testbench and reference model selection, against ``tb/``
    * - ``flow/eco.tcl``
-     - the ECO stage: opens A0's final database, rewires spares, routes the
-       touched nets and writes ``a1/final/``
+     - the ECO stage's edits: opens A0's final database, rewires spares and
+       writes the patched layout without the touched nets' wires
+   * - ``flow/eco_route.tcl``
+     - routes the touched nets in a scratch session in which every other
+       net is held as special wiring
+   * - ``flow/eco_splice.py``
+     - puts the touched nets' wiring into the patched layout, and lists the
+       nets whose V1 cuts changed and the masks that the change may alter
+   * - ``flow/eco_final.tcl``
+     - writes ``a1/final/`` from the spliced layout, with its timing
+   * - ``flow/frozen_except.tcl``
+     - copies the list of nets whose V1 cuts changed into the A1
+       configuration's ``[frozen]`` table
    * - ``eco/a1.mk``
      - make rules for everything below
    * - ``signoff/turmeric_idr_a1.toml``
      - the A1 sign-off configuration, with the same limits as A0 and a
-       ``[frozen]`` table
+       ``[frozen]`` table with its exception list
 
 Building A1
 ===========
@@ -45,6 +57,9 @@ All results land in ``a1/`` under the build folder.
        patches and writes a ``design.json`` that names the copies
    * - ``make a1``
      - runs the ECO stage on A0's ``final/`` database and writes the GDS
+   * - ``make a1-frozen-except``
+     - copies the ECO stage's list of nets whose V1 cuts changed into the
+       ``[frozen]`` table of ``signoff/turmeric_idr_a1.toml``
    * - ``make a1-synth``
      - synthesizes the patched RTL; sign-off compares the ECO's netlist with it
    * - ``make a1-count``
@@ -55,12 +70,20 @@ All results land in ``a1/`` under the build folder.
    * - ``make a1-layers``
      - compares A0's and A1's GDS layer by layer and fails on any difference
        at M1 or below, or on a placed cell that differs
+   * - ``make a1-masks``
+     - compares A0's and A1's GDS mask by mask above M1, lists the masks
+       that differ, and fails if one differs on which no touched net has
+       wiring in A0 or A1
+   * - ``make a1-except-probe``
+     - plants an M1 wire on a net outside the exception list and on a
+       listed net, in copies of A1's DEF, and runs the sign-off command's
+       ``frozen`` check and ``make a1-layers`` on them
    * - ``make a1-equivalence``
      - proves the ECO's netlist equal to the patched RTL with the equivalence
        checker, in functional mode as for A0, guided by the patched RTL's
        synthesis stages renamed to the ECO's registers
-   * - ``make a1-count-bad``, ``make a1-layers-bad``
-     - run the two checks on copies with one fault each, which must fail
+   * - ``make a1-count-bad``, ``make a1-layers-bad``, ``make a1-masks-bad``
+     - run the three checks on copies with one fault each, which must fail
    * - ``make a1-power-sources``
      - copies the power grid's bump sites into the A1 configuration, as
        ``make power-sources`` does for A0's
@@ -88,10 +111,10 @@ scan flop with QN only, so the logic reads registers inverted.
 
 The edit disconnects spare inputs from the tie-low net and connects them to
 the logic, and moves the D pin of each receiving register to the new gate.
-The global router runs incrementally from before the first edit, the wires
-of every touched net are destroyed, and the detailed router routes them from
-M2 up. Spares and the dropout tap are ``dont_touch`` in A0; the mark is
-lifted for each edit and put back.
+Spares and the dropout tap are ``dont_touch`` in A0; the mark is lifted for
+each edit and put back. Every net that gains or loses a pin is a touched
+net (131 of them), and loses its wiring; the stage writes the patched
+layout as DEF, and the routing below takes over.
 
 Change A
 --------
@@ -152,11 +175,92 @@ so the chain order does not change. Its QN is both the chain's next scan input a
 ``EDGE`` that the logic reads. The flop has no reset, so the core reset
 clears it through D, as synthesis does for the other status bits.
 
+Routing with every other net held
+=================================
+
+A metal-only respin is checked again and its masks cut again for what it
+touches, so the ECO keeps every net that it does not touch exactly as A0
+has it. An incremental detailed route moves neighbours to clear its
+violations: in run ``signoff_final_a1`` it rerouted 91 nets besides the 131
+touched ones. The stage therefore routes in a scratch session
+(``flow/eco_route.tcl``), as ``signoff help closing`` (ECOs) describes: it
+reads the patched DEF, turns each of the 49,482 other signal nets into a
+special net whose special wiring is its own 957,055 shapes (segments as
+rectangles, vias as vias), and routes the 131 touched nets, which both
+routers see as the only regular nets. The held shapes are fixed obstacles
+to them. ``flow/eco_splice.py`` then takes only the touched nets' entries
+from the scratch layout into the patched DEF, and ``flow/eco_final.tcl``
+reads the result back, puts back the LOCKED status that A0's database
+gives 6,316 instances, taps and SRAMs (a DEF holds only PLACED and FIXED),
+and writes ``a1/final/``.
+The routing session must end with no violation, or ``make a1`` stops.
+
+A trial that kept the A0 wiring of the nets that only gained pins, for the
+router to add branches to, lost it all the same: the router took those
+nets up and kept 3 to 23 of their A0 segments. Every touched net is
+therefore routed whole.
+
+Routing layers
+--------------
+
+Each routing layer that the ECO's wires use is a mask that the respin cuts
+again, so the touched nets route on the lowest range on which they route
+clean and keep their timing and slew, not on the flow's M2 to M7. The spares
+are chosen first so that no gate has an SRAM between it and its anchor
+(above); the event of change B still passes the survivor SRAMs. Trials on
+A0's layout (``runs/a1_layers.rst``), with the flow's own timing at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - setup slack
+     - worst slew on the ECO's own nets
+   * - M2-M3
+     - -31.3 ps
+     - 416 ps on the event's wire (limit 320 ps)
+   * - M2-M4
+     - -1.8 ps
+     - 366 ps on the event's wire
+   * - M2-M5
+     - -38.2 ps
+     - 354 ps on the event's wire
+   * - M2-M6
+     - +66.0 ps
+     - no pin of the block over the limit
+
+Every range routed with no violation. On M2 to M4 the gate that tests
+address bits 0 and 2 stood at the centroid of the two flops, 38 um east of
+bit 0, and that flop's output, of the smallest drive, went from 6.7 to
+25.6 fF: the register reads behind it went from 206 ps of slack in A0 to
+the block's worst path, -1.8 ps. Three attempts to keep M2 to M4 (gates beside their
+tightest A0 input with the address decode gathered by place and a repeater
+on the event; the same with the write gate at its inputs' centroid; NAND
+ends of the decode beside bit 0) each left pins over the slew limit, one of
+them in the sign-off command's own ``electrical`` check (510 ps on the
+output of ``reg_write_data[8]``). M6 is the first horizontal layer above the
+SRAMs' blockage (M1 to M4) with the lower resistance of the upper metals,
+and the ECO routes on M2 to M6.
+
+Changed masks
+-------------
+
+``make a1-masks`` XORs A0's and A1's GDS mask by mask above M1 (drawn and
+pin shapes of each layer). On the layout of run ``signoff_1_1_a1``, 12 of
+the 17 masks differ: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. V6
+and M7 differ although the ECO draws nothing on them: three touched nets
+had wiring on M7 in A0, which the ECO takes up with the rest of their
+wiring. M8, V8, M9, V7 and V9 are the same. The check fails if a mask
+differs on which no touched net has wiring in A0 or in A1, and
+``make a1-masks-bad`` shows it failing on a copy with one M8 rectangle.
+``make a1-layers`` finds every layer at M1 and below the same.
+
 Spare cells used
 ================
 
-From ``make a1-count`` in run ``a1_eco`` (``runs/a1_eco.rst``), on the 4:3
-A0 layout:
+From ``make a1-count`` in ``make signoff`` of run ``signoff_1_1``
+(``runs/signoff_1_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -183,55 +287,105 @@ changed an output.
 Timing
 ======
 
-The flow's own extracted timing of the ECO stage, beside A0's final stage
-of the same build (run ``a1_eco``):
+The flow's own extracted timing of the ECO stage at the slow corner for
+setup and the fast corner for hold (``a1/final/run.log``, run
+``signoff_1_1``), and the sign-off command's figures of both revisions:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - A0
-     - A1
-   * - worst setup slack, slow corner
-     - +59.4 ps
-     - +59.4 ps
-   * - worst hold slack, fast corner
-     - +23.8 ps
-     - +23.7 ps
-   * - read-channel inputs, setup at the slow corner
-     - +310.9 ps
-     - +130.8 ps
-   * - read-channel inputs, hold at the fast corner
-     - +25.5 ps
-     - +27.5 ps
-   * - ``STATUS`` read of bit 8, setup at the slow corner
-     - +365.1 ps
-     - +252.8 ps
-   * - ``EDGE`` flop D, setup at the slow corner
+     - A1, flow
+     - A0, sign-off
+     - A1, sign-off
+   * - worst setup slack
+     - +66.0 ps
+     - +77.5 ps
+     - +77.5 ps
+   * - worst hold slack
+     - +23.1 ps
+     - +20.9 ps
+     - +20.9 ps
+   * - read-channel inputs, setup
+     - +81.8 ps
      -
-     - +383.0 ps
+     -
+   * - ``rc_dropout``, setup
+     - +123.2 ps
+     -
+     -
+   * - ``STATUS`` read of bit 8, setup
+     - +165.4 ps
+     -
+     -
+   * - ``EDGE`` flop D, setup
+     - +347.3 ps
+     -
+     -
+   * - worst slew on a touched net
+     - 268.4 ps
+     -
+     -
 
-The read-channel paths and the status read path keep well over the 60 ps
-that the plan reserves. The worst paths of the block are A0's own, and the
-ECO changes them by less than 0.2 ps.
+The read-channel paths and the status read path keep more than the 60 ps
+that the plan reserves: ``make a1-checks`` runs ``make clock-report`` on
+A1, which gives the read-channel inputs +86.4 ps (``rc_soft``, +311.9 ps in
+A0), ``rc_dropout`` +127.8 ps and the ``STATUS`` read +165.4 ps (+257.3 ps
+in A0). The read-channel margin was +145.9 ps with the router's M2 to M7 in
+release 1.0. Its worst path now is bit 28 of ``port_soft``, whose clamp
+(an OAI21x1) and whose AND (an AO22x1 spare) each drive about 10 fF of wire
+to and from the spare at the slow corner. The worst paths of the block are
+A0's own.
 
 Checks of the metal-only rule
 =============================
 
 The sign-off configuration's ``[frozen]`` table starts from A0's final DEF
 and keeps placement, base layers, clock tree, pins, pin order, outline and
-ports, and the wires and vias on M1. In run ``a1_eco`` its figures are 0
-cells added, removed, resized or moved, and 142 nets rerouted: the 131 that
-the ECO touched, and 11 that the detailed router moved to clear the 20
-violations of its first pass. None of them is a clock net.
+ports, and the wires and vias on M1. Its item ``layer/M1`` counts a via with
+the metal below it, as the command documents ``layers`` ("wires, vias and
+fill on them"), so every V1 cut (VIA12) whose net or place changed is a
+change of M1. A rewired pin on M1 can only be reached through a V1 cut of
+its new net, and V1 lies above the frozen M1: these cuts are the
+difference that the respin is allowed. The table's ``except`` list names
+the nets that carry them, as the command prints them, and nothing else:
 
-Its item ``layer/M1`` fails with 124 changes, all of them V1 vias: the
-command compares the vias on M1 net by net, and every spare pin that leaves
-the tie-low net takes its via to the new net, in most places at the very
-same spot. The M1 mask itself does not change. ``make a1-layers`` XORs every
-GDS layer at M1 and below (M1, V0 and the cells' own layers, 21 in all) and
-finds no difference, and every placed cell is the same. This item is listed
-in ``signoff/pending`` as a fault of the command.
+- ``flow/eco_splice.py`` compares the V1 cuts of A0's and A1's DEF place by
+  place. A cut is named by the net that held its place in A0, or by its A1
+  net where the place is new, which is how the command names its changes
+  (on A1's former layout it named 121 of the 131 touched nets, the other
+  10 only gaining cuts where a tie-low net had one). The script fails if
+  such a net is not a touched net. On the held-net layout it lists 122 of
+  the 131 touched nets.
+- ``make a1-frozen-except`` (``flow/frozen_except.tcl``) copies the list
+  into the configuration between marker comments that say it is generated,
+  by which script and why a net is on it. No pattern is used.
+- The command's own ``listed`` item fails on a name that matches no
+  change, and ``layer/M1`` on a change of a net outside the list.
+
+The exception is taken by net name, so it would also pass an M1 wire of a
+listed net. ``make a1-layers``, the GDS XOR of every layer at M1 and below
+with every placed cell compared, stands for those wires and runs in ``make
+signoff``. ``make a1-except-probe`` shows both sides on copies of A1's DEF
+(run ``signoff_1_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted
+     - sign-off ``frozen``
+     - ``make a1-layers``
+   * - one M1 wire, 0.27 um, on ``_00001_``, outside the list
+     - ``layer/M1`` fails: "1 changes: _00001_ (wire new at 111.213 7.641)"
+     -
+   * - the same wire on the listed ``_03318_``
+     - ``layer/M1`` passes (0 changes)
+     - fails: "layer 19/0 differs in 2 places"
+
+With the list, the ``frozen`` check passes every item (run
+``signoff_1_1_a1``): cells added, removed, resized and moved 0, and
+``nets_rerouted`` 131, the ECO's own 131 nets. None is a clock
+net.
 
 Equivalence
 ===========
@@ -294,9 +448,17 @@ the same job:
 What is not covered
 ===================
 
-- The detailed router still moves neighbours: 11 untouched nets changed.
-  Holding every other net as special wiring while the changed nets are
-  routed was not tried.
-- The A1 bench (``eco/tb.patch``) passes its 12 runs on the patched RTL in
-  the sign-off command. Its runs on the ECO's netlist (gate simulation),
-  coverage and mutants of A1 have not been run.
+- The sign-off command's gate simulation (``gatesim``) runs the A1 bench on
+  the synthesized patched RTL (``files.synth``), not on the ECO's netlist.
+  The ECO's netlist rests on the equivalence checker's proof
+  (``make a1-equivalence``) and on the command's ``rtl`` and ``equiv``
+  checks, which compare it with the patched RTL. The command's coverage and
+  mutants of A1 run on the patched RTL (99.1% of lines, 98.2% of branches,
+  mutants 28 of 30 and 20 of 20 in run ``signoff_1_1_a1``).
+- 12 of the 17 masks above M1 change. V6 and M7 change only because three
+  touched nets lose their A0 wiring there; a route that kept the wiring of
+  the nets that only gain pins was not found (the router takes such wiring
+  up).
+- The ``[frozen]`` exception is taken by net name and would also pass an M1
+  wire of a listed net; ``make a1-layers`` stands for those wires, as
+  above.

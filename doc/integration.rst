@@ -15,6 +15,15 @@ builds from each revision's routed database: A0's from ``final/`` into
 both under the build folder. ``make views-a0`` or ``make views-a1`` builds one
 revision alone. Every file carries the design's name, ``turmeric_idr``.
 
+The abstract views, which an integrator reads first, are also in the
+repository: the LEF, the three Liberty models, the SDC of each mode and the
+pin order of each revision stand in ``views/a0/`` and ``views/a1/``
+(``views/README.rst`` names the commit that they come from). Each sign-off
+configuration compares its revision's committed files with the ones that a
+new build has just written (the command's ``rebuilt`` check), so they cannot
+drift from the layout. The GDS, the SPEF files and the netlist, 60 to 70 MB
+each, are only built by ``make views``.
+
 .. list-table::
    :header-rows: 1
 
@@ -87,8 +96,10 @@ stage exists, and fails if they differ.
 Changes in A1
 =============
 
-A1 adds, removes and moves no pin, and its pin order file equals A0's. Two
-things change:
+A1 adds, removes and moves no pin, and its pin order file equals A0's. Its
+GDS differs from A0's on 12 of the 17 masks above M1 (V1, M2 to M7 and the
+vias between them) and on none at M1 or below (``make a1-masks``, ``make
+a1-layers``, ``doc/eco.rst``). Two things change in function:
 
 .. list-table::
    :header-rows: 1

@@ -56,3 +56,7 @@ a1_layers_m2m4_slack,c1b37bb,final,8,,,,,,61.6,,23.1,,0,"M2-M4 with a trial stag
 a1_layers_m2m4_centroid,c1b37bb,final,8,,,,,,30.8,,23.1,,0,"as a1_layers_m2m4_slack with the write gate at its inputs' centroid: 5 pins over the slew limit, 431 ps"
 a1_layers_m2m4_nand,c1b37bb,final,8,,,,,,-242.7,,23.1,,0,"as a1_layers_m2m4_slack with NAND2 ends of the address decode beside bit 0: 453 ps slew on the AOI22x1 that took the 40 um wire"
 a1_layers_m2m5_slack,c1b37bb,final,8,,,,,,11.2,,23.1,,0,"the stage of a1_layers_m2m4_centroid on M2-M5: 9 pins over the slew limit"
+signoff_1_1_a0,c9a5cb1,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff from a clean checkout: SIGNOFF PASS, 29 checks passed (rebuilt among them); own checks pass; same layout as signoff_final_a0"
+signoff_1_1_a1,c9a5cb1,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff, A1 ECO with every other net held: SIGNOFF PASS, 30 passed; frozen passes with 122 nets excepted, nets_rerouted 131; own checks pass"
+release_1_1_a0,a97403e,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on the layout of signoff_1_1: SIGNOFF PASS, 30 checks passed (record among them)"
+release_1_1_a1,a97403e,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on A1: SIGNOFF PASS, 31 checks passed; frozen passes with 122 nets excepted, nets_rerouted 131"
