@@ -94,7 +94,8 @@ mutants:
 
 # Whole sign-off: every stage to the GDS and the hand-off views of A0 and
 # A1, the project's own checks on both layouts, then every check of the
-# sign-off command on each revision, one run at a time. Each step runs to its
+# sign-off command on each revision, one run at a time, and last the checks
+# that read its output. Each step runs to its
 # end whatever the others gave. The command's reports land in
 # build/signoff/$(DESIGN)/ and build/signoff/$(DESIGN)_a1/, and its misses
 # stand in signoff/pending.
@@ -103,6 +104,11 @@ SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check equivalenc
   a1-unit a1-unit-bad a1-checks
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1
 SIGNOFF_FLAGS ?=
+# Checks that read the sign-off command's output, run after it: hold buffers
+# by class, power by group, the hold correlation, and A1's hold at FF on the
+# paths that it changes, each with its bad input
+SIGNOFF_AFTER_CHECKS := hold-buffers hold-buffers-bad power-groups power-groups-bad hold-correlation \
+  hold-correlation-bad a1-hold a1-hold-bad
 
 signoff: all
 	@status=0; \
@@ -114,6 +120,10 @@ signoff: all
 	  echo "== signoff run $$config"; \
 	  signoff run signoff/$$config.toml -D build=$(patsubst build/%,%,$(BUILD)) $(SIGNOFF_FLAGS) > $(BUILD)/$$config.signoff.log 2>&1 || status=1; \
 	  tail -3 $(BUILD)/$$config.signoff.log; \
+	done; \
+	for step in $(SIGNOFF_AFTER_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -216,3 +216,23 @@ a1-except-probe: $(A1_ODB) $(FINAL_GDS) $(A1_DIR)/design.json $(A1_NETLIST)
 	  $(A1_FINAL)/frozen_except.txt signoff/$(DESIGN)_a1.toml $(A1_SIGNOFF_BUILD) $(A1_DIR)/except_probe
 
 .PHONY: a1-except-probe
+
+# Hold at FF on the paths that A1 changes
+# Reads the output of a whole sign-off run of each revision (make signoff),
+# the clock pins that A0's hold repair gave the reserve, and the ECO stage's
+# rerouted nets and spare flops. It fails where A1's hold at FF is below zero
+# on one of these paths, and notes any path that lost more than the reserve.
+A0_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+A1_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_a1
+A1_HOLD_RESERVE := $(shell sed -n 's/^set eco_hold_reserve \([0-9.]*\)$$/\1/p' flow/corners.tcl)
+A1_HOLD_INPUTS = $(BUILD)/grt/reserve_pins.txt $(A1_ECO) $(A1_FINAL)/$(DESIGN).def $(A0_SIGNOFF_OUT) \
+  $(A1_SIGNOFF_OUT) $(A1_HOLD_RESERVE)
+
+a1-hold: $(A1_ODB)
+	python3 scripts/eco_hold.py $(A1_HOLD_INPUTS) > $(A1_DIR)/eco_hold.txt 2>&1; \
+	  status=$$?; cat $(A1_DIR)/eco_hold.txt; exit $$status
+
+a1-hold-bad: $(A1_ODB)
+	tests/eco/eco_hold_bad.sh $(A1_DIR)/eco_hold_bad $(A1_HOLD_INPUTS)
+
+.PHONY: a1-hold a1-hold-bad

@@ -86,8 +86,8 @@ set share [expr {100.0 * $spare_count / [llength $logic]}]
 note [format "%d spare cells (%d scan flops) in %d groups, %.2f%% of %d instances" \
   $spare_count $spare_flops [dict size $groups] $share [llength $logic]]
 note "spare cells by type: [lsort -stride 2 -index 0 $masters]"
-if {$share < 1.5 || $share > 3.0} {
-  fail spares [format "spare cells are %.2f%% of the instances, not about 2%%" $share]
+if {$share < 2.0 || $share > 3.0} {
+  fail spares [format "spare cells are %.2f%% of the instances, outside 2.0 to 3.0%%" $share]
 }
 
 # Reach
@@ -145,7 +145,7 @@ if {[llength $beyond] > 0} {
 # Spare flops on the clock tree and the chains
 # The clock pin is followed back through the tree's buffers and inverters to
 # its port, and no clock gate may lie on the way. SE must reach scan_en
-# through buffers, and SI must be driven.
+# through buffers, SI must be driven, and QN must go on along a chain.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -176,6 +176,33 @@ proc trace_back {net} {
   }
   return [list "" $gated]
 }
+# A scan output goes on, through buffers and inverters (hold buffers among
+# them), to a flop's SI or a scan-out gate.
+proc reaches_chain {net} {
+  set work [list $net]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+        return 1
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend work [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
 set leaves [dict create]
 dict for {group members} $groups {
   foreach inst $members {
@@ -195,6 +222,9 @@ dict for {group members} $groups {
     set scan_input [[$inst findITerm SI] getNet]
     if {$scan_input eq "NULL" || ([driver_of $scan_input] eq "" && [llength [$scan_input getBTerms]] == 0)} {
       fail spares "spare flop $name has no driven SI"
+    }
+    if {![reaches_chain [[$inst findITerm QN] getNet]]} {
+      fail spares "spare flop $name: its QN reaches no scan input or scan-out gate"
     }
   }
 }

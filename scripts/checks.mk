@@ -1,7 +1,8 @@
 # Project checks beside the sign-off command
 
 CHECKS_DIR := $(BUILD)/checks
-CHAIN_REPORT := $(BUILD)/scan_stitch/chains.txt
+CHAIN_REPORT := $(BUILD)/cts/chains.txt
+$(CHAIN_REPORT): $(call stage_checkpoint,cts)
 
 # The final stage writes its netlist and DEF beside its database. A check
 # given another input depends on that file instead.
@@ -136,3 +137,40 @@ a1-checks: a1 a1-sources
 	  TARGETS_DEF=$(A1_FINAL)/$(DESIGN).def TARGETS_INPUT=$(A1_ODB) CLOCK_REPORT_STAGE=a1/final
 
 .PHONY: a1-checks
+
+# Hold buffers by class, power by group and the hold correlation
+# They read the final netlist, the hold repairs' records and the output of a
+# whole sign-off run, by default this build's. To read another build without
+# rebuilding it, name its netlist as HOLD_INPUT and its folders on the
+# command line, for example BUILD=... SIGNOFF_OUT=... HOLD_INPUT=... CHECKS_DIR=...
+HOLD_RECORDS ?= $(BUILD)/cts/hold_buffers.txt $(BUILD)/grt/hold_buffers.txt
+HOLD_ESTIMATE ?= $(BUILD)/grt/hold_estimate_fast.tsv
+HOLD_INPUT ?= $(FINAL_CHECKPOINT)
+HOLD_DIR ?= $(CHECKS_DIR)/hold
+
+# SIGNOFF_OUT has no global default, so that run-record still asks for it.
+power-groups power-groups-bad hold-correlation hold-correlation-bad: SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: hold-buffers hold-buffers-bad power-groups power-groups-bad hold-correlation hold-correlation-bad
+
+hold-buffers: $(HOLD_INPUT)
+	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) --records $(HOLD_RECORDS) --out $(HOLD_DIR)
+
+hold-buffers-bad: $(HOLD_INPUT)
+	tests/checks/hold_buffers_bad.sh $(FINAL_NETLIST) $(CHECKS_DIR)/hold_buffers_bad $(HOLD_RECORDS)
+
+power-groups: hold-buffers
+	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_OUT) \
+	  --hold-buffers $(HOLD_DIR)/hold_buffers.tsv --out $(HOLD_DIR)
+
+power-groups-bad: hold-buffers
+	tests/checks/power_groups_bad.sh $(FINAL_NETLIST) $(SIGNOFF_OUT) $(HOLD_DIR)/hold_buffers.tsv \
+	  $(CHECKS_DIR)/power_groups_bad
+
+hold-correlation: $(HOLD_INPUT)
+	python3 scripts/hold_correlation.py --netlist $(FINAL_NETLIST) --records $(HOLD_RECORDS) \
+	  --estimate $(HOLD_ESTIMATE) --signoff $(SIGNOFF_OUT) --out $(HOLD_DIR)
+
+hold-correlation-bad: $(HOLD_INPUT)
+	tests/checks/hold_correlation_bad.sh $(FINAL_NETLIST) $(HOLD_ESTIMATE) $(SIGNOFF_OUT) \
+	  $(CHECKS_DIR)/hold_correlation_bad $(HOLD_RECORDS)

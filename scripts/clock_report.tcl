@@ -128,6 +128,31 @@ if {[llength $taps] == 0} {
   line "no trunk taps in this layout"
 }
 
+# SRAM clocks
+# The tree clocks each SRAM ahead of the registers on purpose, so that the
+# SRAM inputs need less hold padding. The offset is the clock's mean register
+# arrival less the SRAM clock pin's arrival.
+line ""
+line "Clock arrival at the SRAM clock pins and their offset ahead of the mean register arrival (ps)"
+line [format "%-36s %s" SRAM [join [lmap corner $corners {format "%8s %8s" $corner offset}] " "]]
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [sta::db_to_sta_pin [$inst findITerm clk]]
+  set columns {}
+  foreach corner $corners {
+    set value [arrival $pin $corner clk]
+    lappend columns [format "%8.1f %8.1f" $value [expr {[dict get $means clk $corner] - $value}]]
+  }
+  line [format "%-36s %s" [$inst getName] [join $columns " "]]
+  incr sram_count
+}
+if {$sram_count == 0} {
+  fail "no SRAM clock pin found"
+}
+
 # Port registers
 # The registers that an interface's inputs reach and its outputs come from,
 # and how far their arrival lies from their clock's mean arrival.

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The target check must fail on DEFs with one fault each: half the logic
-# cells turned SLVT, and the spare flops renamed out of their groups
+# cells turned SLVT, the spare flops renamed out of their groups, and one
+# spare flop's scan input or scan output taken off its net
 set -euo pipefail
 def=$1
 work=$2
@@ -26,8 +27,15 @@ fi
 sed 's/.*/s\/\\<&\\>\/renamed_&\/g/' "$work/spare_flops.txt" > "$work/rename.sed"
 sed -f "$work/rename.sed" "$def" > "$work/no_spare_flop.def"
 
+# The first spare flop's scan input, and its scan output, taken off their nets
+first_flop=$(head -1 "$work/spare_flops.txt")
+sed "s/( $first_flop SI )//" "$def" > "$work/no_scan_in.def"
+sed "s/( $first_flop QN )//" "$def" > "$work/no_scan_out.def"
+
 failed=0
-for entry in "slvt:FAIL slvt:" "no_spare_flop:FAIL spares: group [0-9]+ holds [0-9]+ gates and 0 scan flops"; do
+for entry in "slvt:FAIL slvt:" "no_spare_flop:FAIL spares: group [0-9]+ holds [0-9]+ gates and 0 scan flops" \
+    "no_scan_in:FAIL spares: spare flop $first_flop has no driven SI" \
+    "no_scan_out:FAIL spares: spare flop $first_flop: its QN reaches no scan input"; do
   case=${entry%%:*}
   expected=${entry#*:}
   if cmp -s "$def" "$work/$case.def"; then
