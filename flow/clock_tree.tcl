@@ -9,7 +9,8 @@ set_dont_use $dont_use_cells
 # SRAM clock pins off clk
 # The tree builder would give the twelve SRAMs a macro tree of their own,
 # clocked well apart from the registers that feed and read them. They are
-# taken off clk here and hung on the register tree once it stands.
+# taken off clk here and hung on SRAM branches of the trunk once the trees
+# stand.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -253,6 +254,62 @@ dict for {name net} $taps {
   odb::dbNet_destroy $tree_net
 }
 
+# SRAM branches
+# Derated, the typical-only SRAM views ask for about 55 ps of hold at their
+# inputs, whose paths keep over 360 ps of setup at the slow corner, so the
+# SRAM clock pins are scheduled ahead of the registers. Each column with
+# SRAMs gets SRAM branches, BUFx16f buffers driven from the trunk net that
+# feeds its tap: one for the SRAMs north of the trunk and one for those south
+# of it, each in the tap's column at the mean height of its SRAMs' clock
+# pins. Beside the tap, the north branch of the input column gave its far
+# pin 60.8 ps of slew at the typical corner (pass 6). A branch skips the tap's pads, the tap and the
+# tree's levels below it, so its SRAMs are clocked ahead of the column's
+# registers by what those take less the branch's own delay. The branches
+# stand before the taps are balanced, so that the balance sees their load:
+# hung on after it, they made the input tap 16 ps late at the slow corner
+# (pass 3 of release 1.2). Hung behind the pads, the input column's SRAMs
+# came only 20 to 37 ps ahead (pass 5). Hung on the tap itself, the SRAM
+# buffers' wires gave the tap nets up to 73 ps of clock slew at the typical
+# corner, and one branch for a column's seven SRAMs gave its far pins 65 ps.
+set sram_branch_cell BUFx16f_ASAP7_75t_L
+set sram_branches [dict create]
+proc sram_branch_name {sram} {
+  global columns trunk_y
+  set box [[$sram findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {name left right tap_x} $columns {
+    if {$x >= $left && $x < $right} {
+      return [list $name [expr {$y > $trunk_y ? "north" : "south"}]]
+    }
+  }
+  error "clock_tree: the clock pin of [$sram getName] stands in no column"
+}
+set branch_pins [dict create]
+foreach sram $srams {
+  lassign [sram_branch_name $sram] column half
+  set box [[$sram findITerm clk] getBBox]
+  dict lappend branch_pins [list $column $half] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+dict for {key pin_ys} $branch_pins {
+  lassign $key column half
+  set name clock_sram_${column}_$half
+  set tap [[dict get $taps $column] getFirstDriverInst]
+  lassign [$tap getLocation] x y
+  set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$pin_ys]] / [llength $pin_ys])}]
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_cell] $name]
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect [[$tap findITerm A] getNet]
+  set branch_net [odb::dbNet_create $block ${name}_net]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  dict set sram_branches $name $branch_net
+  puts [format "clock_tree: SRAM branch %s at (%.1f, %.1f) um, on the trunk net of tap %s, for %d SRAMs" $name \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $column [llength $pin_ys]]
+}
+estimate_parasitics -placement
+
 # Taps balanced by delay
 # Each column's tree has a depth of its own (the registers below the taps
 # came 219 to 287 ps after the edge at the slow corner), so the latest tap
@@ -366,12 +423,12 @@ estimate_parasitics -placement
 set_dont_touch [concat [lmap inst $trunk_cells {$inst getName}] \
   [lmap inst $trunk_cells {[[$inst findITerm Y] getNet] getName}]]
 
-# SRAMs on the register tree
-# Each SRAM gets a buffer of its own, driven from the same net as the leaf
-# buffer nearest to its clock pin, so it is clocked at a register leaf's
-# latency. Leaves behind a clock gate are passed over. An SRAM clock pin
-# loads 25 fF, as much as fifty register clock pins, and a copy of the leaf's
-# cell gave it 84 ps of slew at the slow corner, so the buffer is a BUFx12f.
+# SRAM clock buffers
+# Each SRAM gets a buffer of its own beside its clock pin, driven from its
+# SRAM branch. The leaf buffer nearest to the pin, behind no clock gate, is
+# kept as the SRAM's reference for the offset below. An SRAM clock pin loads
+# 25 fF, as much as fifty register clock pins, and a copy of a leaf's cell
+# gave it 84 ps of slew at the slow corner, so the buffer is a BUFx12f.
 set sram_clock_cell BUFx12f_ASAP7_75t_L
 proc ungated_leaf_drivers {clock_port} {
   set drivers {}
@@ -392,6 +449,7 @@ proc ungated_leaf_drivers {clock_port} {
 set leaves [ungated_leaf_drivers clk]
 puts "clock_tree: [llength $leaves] ungated leaf buffers on clk"
 set hung 0
+set sram_hangs {}
 foreach sram $srams {
   set pin_box [[$sram findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -407,16 +465,18 @@ foreach sram $srams {
     }
   }
   lassign $best leaf_buffer parent_net
+  lassign [sram_branch_name $sram] column half
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] "sram_clock_$hung"]
-  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm A] connect [dict get $sram_branches clock_sram_${column}_$half]
   set sram_net [odb::dbNet_create $block "sram_clock_net_$hung"]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   [$sram findITerm clk] connect $sram_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock_tree: %s beside %s, %.1f um away" [$sram getName] \
-    [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  puts [format "clock_tree: %s on branch clock_sram_%s_%s, beside leaf %s, %.1f um away" [$sram getName] \
+    $column $half [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  lappend sram_hangs [list $buffer $sram $leaf_buffer]
   incr hung
 }
 global_connect
@@ -429,10 +489,43 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# SRAM clocks ahead of the registers
+# Each SRAM clock pin against the mean early arrival of the registers on the
+# leaf nearest to it, at the fast corner on placement estimates. The stage
+# stops where an SRAM is less than sram_clock_offset (ps) ahead, which the
+# branches exceed on this floorplan; make clock-report gives the offsets on
+# the final layout.
+set sram_clock_offset 20.0
+proc early_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_min_rise]
+}
+foreach hang $sram_hangs {
+  lassign $hang buffer sram leaf_buffer
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$leaf_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sum [expr {$sum + [early_arrival $iterm]}]
+      incr count
+    }
+  }
+  set offset [expr {$sum / $count - [early_arrival [$sram findITerm clk]]}]
+  puts [format "clock_tree: %s %.1f ps ahead of its leaf at the fast corner" [$sram getName] $offset]
+  if {$offset < $sram_clock_offset} {
+    error "clock_tree: [$sram getName] is $offset ps ahead of its leaf, under $sram_clock_offset ps"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Scan chains in leaf order
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair at the slow and fast corners
 repair_slew_and_load
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup_recorded cts $setup_margin
+repair_hold_recorded cts $hold_margin
 
 restore_regions $regions
 detailed_placement

@@ -23,15 +23,188 @@ proc repair_slew_and_load {} {
 }
 
 # Repair margins
-# The repairs after the tree and on the global routes both aim this far past
-# zero. With a hold margin of 15 ps every scan link between two leaves ended
-# at 13 to 15 ps, extraction then took up to 7 ps off the estimate, and the
-# metal-only changes of A1 can add no hold buffer of their own. With setup
-# margins of 15 and 10 ps the repairs stopped short on the paths from the
-# BMU into the ACS metric loop, which came out 41 ps at the slow corner on
-# the 4:3 outline, and 40 ps gave 76 ps.
+# With setup margins of 15 and 10 ps the repairs stopped short on the paths
+# from the BMU into the ACS metric loop, which came out 41 ps at the slow
+# corner on the 4:3 outline, and 40 ps gave 76 ps.
+# The hold margin covers what extraction takes off the repair's estimate at
+# the fast corner: the loss, estimate less sign-off slack, measured over every
+# hold endpoint by make hold-correlation, bare and buffered links apart. The
+# loss grows with a path's delay and wire, so it matters where the repaired
+# endpoints end, estimated below 40 ps: there it was at most 9.7 ps on release
+# 1.2's first full pass (margin 15 ps, sign-off of its A0 with slack,
+# clocks, electrical and placement) and 9.0 ps on its third; above 40 ps
+# every band's worst loss stays below its lower edge (29.4 ps at most, on
+# SRAM data inputs estimated over 100 ps). The margin is 9.7 ps and a guard
+# of 3 ps. Release 1.1 repaired to 30 ps and carried 8,413 hold buffers.
 set setup_margin 40
-set hold_margin 30
+set hold_margin 13
+
+# Hold reserve on the paths that A1 changes
+# A1 reroutes the output nets of these registers whole and rewires the data
+# inputs of the last two groups (flow/eco.tcl), and it can add no hold
+# buffer. Every register that they feed, directly or through logic, is
+# repaired to eco_hold_reserve (ps) above the margin, by a larger hold
+# uncertainty on its clock pin while the repair runs (both clocks have 8 ps).
+# Release 1.1's A1 moved no endpoint's hold at the fast corner by more than
+# 1.5 ps against its A0 (sign-off runs signoff_1_1_a0 and signoff_1_1_a1), so
+# 5 ps covers a rerouted net three times over; make a1-hold reports A1's hold
+# on these paths against it.
+set eco_hold_reserve 5.0
+set clock_hold_uncertainty 8.0
+set eco_tapped_registers {
+  u_surv.word[109] u_surv.word[110] u_surv.word[112] u_surv.word[113]
+  u_surv.word[193] u_surv.word[194] u_surv.word[196] u_surv.word[197]
+  u_surv.trace_state[0] u_surv.trace_state[1] u_surv.trace_state[2] u_surv.trace_state[3]
+  u_surv.trace_state[30] u_surv.trace_state[31] u_surv.trace_state[32] u_surv.trace_state[33]
+  u_surv.word_valid u_core_reset_sync.sync_second
+  u_ring.u_registers.reg_valid u_ring.u_registers.reg_write u_ring.u_registers.reg_write_data[8]
+  u_ring.u_registers.reg_address[0] u_ring.u_registers.reg_address[1] u_ring.u_registers.reg_address[2]
+  u_ring.u_registers.reg_address[3] u_ring.u_registers.reg_address[4] u_ring.u_registers.reg_address[5]
+  u_ring.u_registers.reg_address[6] u_ring.u_registers.reg_address[7]
+}
+set eco_rewired_registers {u_ring.u_registers.own_read_data[8]}
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {$bit % 4 != 3} {
+    lappend eco_rewired_registers "u_ibuf.port_soft\[$bit\]"
+  }
+}
+
+# Clock pins of the registers and SRAMs that A1's changes reach through at
+# most eco_reserve_levels cells. Longer paths keep far more hold than the
+# reserve.
+set eco_reserve_levels 2
+proc eco_reserve_pins {} {
+  global eco_tapped_registers eco_rewired_registers eco_reserve_levels
+  set wanted [dict create]
+  foreach name [concat $eco_tapped_registers $eco_rewired_registers] {
+    dict set wanted $name 1
+  }
+  set outputs {}
+  set clock_pins [dict create]
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^([^$]+)\$} [$inst getName] -> rtl_name]} {
+      continue
+    }
+    set rtl_name [string map {\\ {}} $rtl_name]
+    if {![dict exists $wanted $rtl_name]} {
+      continue
+    }
+    incr found
+    if {$rtl_name in $eco_tapped_registers} {
+      lappend outputs [[$inst findITerm QN] getNet]
+    } else {
+      dict set clock_pins [$inst getName] [sta::db_to_sta_pin [$inst findITerm CLK]]
+    }
+  }
+  if {$found != [dict size $wanted]} {
+    error "eco_reserve_pins: $found of the [dict size $wanted] registers that A1 changes found"
+  }
+  set seen [dict create]
+  for {set level 0} {$level <= $eco_reserve_levels} {incr level} {
+    set nets $outputs
+    set outputs {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set clock_iterm NULL
+        foreach clock_pin {CLK clk} {
+          if {[$inst findITerm $clock_pin] ne "NULL"} {
+            set clock_iterm [$inst findITerm $clock_pin]
+          }
+        }
+        if {$clock_iterm ne "NULL"} {
+          dict set clock_pins [$inst getName] [sta::db_to_sta_pin $clock_iterm]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend outputs [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+# Repairs with a record of their hold cells
+# Each repair appends the hold cells that it adds to hold_buffers.txt in its
+# stage's folder, one name a line, and the count by class
+# (scripts/hold_buffers.py) knows a hold buffer by this record alone. The
+# hold repair's record is every cell that it adds. The setup repair also
+# mends the hold misses that its own moves leave, and of the cells that it
+# adds, those carry the repair's hold prefix in their names.
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc record_hold_cells {stage before pattern} {
+  global build_dir
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]] && [regexp $pattern [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set path $build_dir/$stage/hold_buffers.txt
+  set fresh [expr {![file exists $path]}]
+  set record [open $path a]
+  if {$fresh} {
+    puts $record "# Cells added by the hold repairs of stage $stage, written by flow/corners.tcl"
+  }
+  foreach name $added {
+    puts $record $name
+  }
+  close $record
+  return [llength $added]
+}
+
+proc repair_setup_recorded {stage margin} {
+  set before [cell_names]
+  repair_timing -setup -setup_margin $margin
+  puts "repair_setup: [record_hold_cells $stage $before {^hold[0-9]+$}] hold cells added at $stage"
+}
+
+proc repair_hold_recorded {stage margin} {
+  global build_dir eco_hold_reserve clock_hold_uncertainty
+  set before [cell_names]
+  set reserved [eco_reserve_pins]
+  set listing [open $build_dir/$stage/reserve_pins.txt w]
+  puts $listing "# Clock pins that keep the hold reserve of A1's paths at stage $stage, written by flow/corners.tcl"
+  foreach pin $reserved {
+    puts $listing [get_full_name $pin]
+  }
+  close $listing
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_hold_reserve}] $reserved
+  puts "repair_hold: [llength $reserved] clock pins keep a reserve of $eco_hold_reserve ps"
+  repair_timing -hold -hold_margin $margin
+  unset_clock_uncertainty -hold $reserved
+  puts "repair_hold: [record_hold_cells $stage $before {}] cells added at $stage with a margin of $margin ps"
+}
+
+# Estimated hold slack of every endpoint at one corner, in ps, for the
+# correlation with sign-off's extracted slack (scripts/hold_correlation.py)
+proc write_hold_estimate {stage corner} {
+  global build_dir
+  set out [open $build_dir/$stage/hold_estimate_$corner.tsv w]
+  puts $out "# Estimated hold slack (ps) of each endpoint at the $corner corner after stage $stage, written by flow/corners.tcl"
+  set count 0
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+    puts $out [format "%s\t%.3f" [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+    incr count
+  }
+  close $out
+  puts "write_hold_estimate: $count endpoints at the $corner corner after $stage"
+}
 
 # Liberty by corner
 # The SRAMs have a typical view only, which every corner reads; the

@@ -24,8 +24,8 @@ report_stage grt {slow fast}
 global_route -start_incremental
 set regions [lift_regions]
 repair_slew_and_load
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup_recorded grt $setup_margin
+repair_hold_recorded grt $hold_margin
 
 # Hold buffers can land on nets with several SRAM inputs (a BUFx2 drove
 # 40 fF to 326 ps), so slew and load are repaired once more.
@@ -42,5 +42,6 @@ check_antennas -report_file $build_dir/grt/antenna.rpt
 
 estimate_parasitics -global_routing
 report_stage grt {slow fast}
+write_hold_estimate grt fast
 save_stage grt
 write_guides $build_dir/grt/$design.guide

@@ -54,21 +54,9 @@ proc remove_unloaded {net} {
 }
 
 # Flops by clock domain
-set core_flops {}
-set ring_flops {}
-foreach clock {clk ring_clk} {
-  foreach cell [all_registers -clock $clock -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {$clock eq "clk"} {
-      lappend core_flops $inst
-    } else {
-      lappend ring_flops $inst
-    }
-  }
-}
+source [file dirname [info script]]/scan_flops.tcl
+set core_flops [scan_flops_of clk]
+set ring_flops [scan_flops_of ring_clk]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -88,7 +88,18 @@ set place_density 0.62
 set scan_chains 16
 set ring_chain 15
 
+# Scan order after the tree
+# A link into a leaf that arrives up to scan_leaf_tolerance (ps) later than
+# its own still holds about 25 ps bare at the fast corner. Links between
+# leaves stay within scan_link_reach (um) where they can, because each one
+# loads its flop's functional output.
+set scan_leaf_tolerance 10.0
+set scan_link_reach 20.0
+
 # Spares
 # A lattice pitch of 20 um leaves 5 um of the 25 um reach to legalization.
+# The spares are sized for the final instance count, which the tree and the
+# repairs raise well above the placed count.
 set spare_pitch 20.0
 set spare_share 0.02
+set final_instances 45600

@@ -86,14 +86,14 @@ for {set y [expr {[$core yMin] + $pitch / 4}]} {$y < [$core yMax]} {incr y [expr
   lappend sites [list $port_register_x $y]
 }
 
-# Group size from the instance share
-set instance_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
-    incr instance_count
-  }
-}
-set scale [expr {$spare_share * $instance_count / double([llength $sites] * $recipe_size)}]
+# Spare count from the expected final instance count
+# The tree, the port buffers and the repairs come after this stage, so the
+# share is taken of the final count. The copies beyond whole recipes go one
+# a group, spread evenly over the lattice, each a recipe cell in turn.
+set spare_target [expr {int(ceil($spare_share * $final_instances))}]
+set copies [expr {max(1, $spare_target / ([llength $sites] * $recipe_size))}]
+set extra [expr {max(0, $spare_target - $copies * [llength $sites] * $recipe_size)}]
+set masters [dict keys $recipe]
 
 # Spare cells
 # Gate inputs and flop data go to the group's tie cell. Flops hang on clk
@@ -108,27 +108,33 @@ foreach site $sites {
   $tie setPlacementStatus PLACED
   set tie_net [odb::dbNet_create $block "spare_${group}_low"]
   [$tie findITerm L] connect $tie_net
-  set index 0
+  set cells {}
   foreach {master count} $recipe {
-    for {set copy 0} {$copy < max(1, round($count * $scale))} {incr copy} {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "spare_${group}_$index"]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        switch [$mterm getName] {
-          CLK {$iterm connect $clock_net}
-          SE {$iterm connect $scan_enable}
-          SI {}
-          default {$iterm connect $tie_net}
-        }
+    lappend cells {*}[lrepeat [expr {$count * $copies}] $master]
+  }
+  set groups [llength $sites]
+  if {$extra * ($group + 1) / $groups > $extra * $group / $groups} {
+    lappend cells [lindex $masters [expr {($extra * $group / $groups) % [llength $masters]}]]
+  }
+  set index 0
+  foreach master $cells {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "spare_${group}_$index"]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
       }
-      $inst setLocation [expr {$x + ($index % 4) * 1500}] [expr {$y + ($index / 4) * 270}]
-      $inst setPlacementStatus PLACED
-      incr index
-      incr spare_count
+      switch [$mterm getName] {
+        CLK {$iterm connect $clock_net}
+        SE {$iterm connect $scan_enable}
+        SI {}
+        default {$iterm connect $tie_net}
+      }
     }
+    $inst setLocation [expr {$x + ($index % 4) * 1500}] [expr {$y + ($index / 4) * 270}]
+    $inst setPlacementStatus PLACED
+    incr index
+    incr spare_count
   }
   incr group
 }
@@ -154,8 +160,8 @@ $buffered_net setDoNotTouch 1
 
 global_connect
 join_regions
-puts [format "spares: %d groups, %d cells (%.2f%% of %d instances), recipe scaled by %.2f" \
-  $group $spare_count [expr {100.0 * $spare_count / $instance_count}] $instance_count $scale]
+puts [format "spares: %d groups, %d cells, %.2f%% of %d expected final instances" \
+  $group $spare_count [expr {100.0 * $spare_count / $final_instances}] $final_instances]
 
 # Spare gates keep their cells through every repair; spare flops stay free,
 # since a fixed flop stops the clock tree builder.

@@ -48,7 +48,7 @@ $(eval $(call layout_stage,taps,taps,$(call stage_checkpoint,scan_swap)))
 $(eval $(call layout_stage,pdn,pdn,$(call stage_checkpoint,taps)))
 $(eval $(call layout_stage,global_place,global_place,$(call stage_checkpoint,pdn)))
 $(eval $(call layout_stage,spares,spares,$(call stage_checkpoint,global_place)))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,$(call stage_checkpoint,spares)))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(call stage_checkpoint,spares) flow/scan_flops.tcl))
 $(eval $(call layout_stage,place,detail_place,$(call stage_checkpoint,scan_stitch)))
 
 $(FLOW_DEF) $(FLOW_NETLIST): $(call stage_checkpoint,place)
@@ -57,7 +57,7 @@ $(FLOW_DEF) $(FLOW_NETLIST): $(call stage_checkpoint,place)
 # Detailed routing reads the global router's guides beside its checkpoint.
 FLOW_LATE := flow/corners.tcl $(LAYOUT_HOOKS)
 ROUTE_GUIDES := $(BUILD)/grt/$(DESIGN).guide
-$(eval $(call layout_stage,cts,clock_tree,$(call stage_checkpoint,place) $(FLOW_LATE)))
+$(eval $(call layout_stage,cts,clock_tree,$(call stage_checkpoint,place) $(FLOW_LATE) flow/scan_order.tcl flow/scan_flops.tcl))
 $(eval $(call layout_stage,grt,global_route,$(call stage_checkpoint,cts) $(FLOW_LATE)))
 $(ROUTE_GUIDES): $(call stage_checkpoint,grt)
 $(eval $(call layout_stage,fill,fill,$(call stage_checkpoint,grt) $(FLOW_LATE)))

@@ -130,7 +130,7 @@ reason = "response, loaded with the acknowledge and held until the request falls
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again in clock leaf order after the clock tree; the RTL ties scan_out low"
 
 # A0 pins without function
 [[allow]]
