@@ -4,9 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, and
 again later for the soft-value, queue and missed-mark cases (R15 to R17),
-for the 4:3 outline (R18 to R24) and for the metal-only respin's frozen
-check (R25). Each
-finding below was shown with a concrete failing case. The table keeps the case,
+for the 4:3 outline (R18 to R24), for the metal-only respin's frozen
+check (R25) and for the hold and area recovery of release 1.2 (R26 to
+R30). Each finding below was shown with a concrete failing case. The table keeps the case,
 its severity, what the specification does about it, and the bench run or flow
 check that shows the fix. Bench runs are named by their plusargs
 (``signoff run signoff/turmeric_idr.toml --only bench``).
@@ -237,3 +237,70 @@ check that shows the fix. Bench runs are named by their plusargs
      - sign-off ``frozen`` in run ``signoff_1_1_a1`` (``layer/M1`` and
        ``listed`` pass); ``make a1-except-probe``: an M1 wire outside the
        list fails ``layer/M1``, one on a listed net fails ``make a1-layers``
+   * - R26
+     - Release 1.1 took a tap's or clock gate's branch as a clock leaf for
+       the scan order. The taps agree within about 5 ps, while the register
+       arrivals below them spread over about 19 ps at FF, so the worst scan
+       link (``spare_66_8`` to ``spare_67_8``, 22 ps of skew, +20.9 ps)
+       lay inside one such leaf and kept its skew, and 4,464 of release
+       1.1's 8,413 hold buffers sat on scan links.
+     - high
+     - A leaf is the net of a last clock buffer or of a clock gate's
+       output. The chains are stitched again after the tree, leaves in
+       order of their early arrival at FF, flops by location within a leaf,
+       a leaf-crossing link only to a leaf no more than 10 ps later
+       (``flow/scan_order.tcl``).
+     - hold buffers by class before and after (``make hold-buffers``),
+       scan-link hold at FF, scan flush and equivalence on the new order:
+       ``runs/signoff_1_2.rst``
+   * - R27
+     - The loss from the repair's estimate to extracted slack has ranged
+       from 7 to 11 ps between layouts, and leaf order leaves most links
+       bare: a link repaired to +9 ps that loses 11 ps fails at -2 ps in
+       both modes.
+     - high
+     - The loss is measured on release 1.2's first full pass over every
+       hold endpoint, bare and buffered links apart and by the estimate's
+       band (``make hold-correlation``), and the margin is the worst loss
+       where the repaired endpoints end (estimated below 40 ps) plus a
+       guard: 9.7 + 3 = 13 ps (``flow/corners.tcl``, ``doc/plan.rst``
+       "Clocking"). The check fails where a band above 40 ps loses as much
+       as its own lower edge.
+     - correlation table and sign-off hold at FF in ``func`` and
+       ``scan_shift``: ``runs/signoff_1_2.rst``
+   * - R28
+     - Release 1.1 kept its hold reserve on the spare flops' D pins (tied
+       low in A0) and the port register (where A1 adds a gate, which only
+       adds hold), while A1 reroutes whole the traced-state, word,
+       register-bus and synchronizer nets that carry scan links, and
+       creates short paths into its spare flops.
+     - high
+     - A reserve of 5 ps above the margin on the clock pins that the
+       output nets of the registers that the ECO taps reach within two
+       levels, and of the registers whose inputs it rewires; the ECO stage
+       runs unchanged on each candidate A0, and A1 is timed at FF before
+       that A0 is adopted.
+     - ``make a1-hold``: A1's hold at FF on the reserve set, the loads of
+       the rerouted nets and the new paths into spare flops, against the
+       reserve (``runs/hold_recovery.rst``, ``runs/signoff_1_2.rst``)
+   * - R29
+     - Spares were sized from the placed count (891 cells); with half the
+       hold buffers the block has about 45,600 instances and the spares
+       would be 1.96%.
+     - medium
+     - The groups are sized from the expected final instance count
+       (``final_instances`` = 45,600, 912 cells), and the targets check
+       fails below 2.0% of the final instances.
+     - ``make targets-check`` on the final layout (2.0 to 3.0%, every
+       instance within 25 um, spare flops on ungated leaves and chains)
+   * - R30
+     - Every scan flop of the kit drives its link from its functional QN,
+       so a long leaf-crossing link loads a functional net (about
+       0.17 fF/um), and setup repair on the ACS metric paths (+77.5 ps in
+       release 1.1) would add buffers back.
+     - medium
+     - A crossing link goes to the latest leaf within 20 um that arrives
+       no more than 10 ps later, else to the nearest such leaf; the
+       corridor's north and south stages never follow one another.
+     - setup at SS, worst paths and cell counts before and after:
+       ``runs/signoff_1_2.rst``

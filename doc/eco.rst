@@ -445,6 +445,95 @@ the same job:
      - not equivalent (exit 1), ``ring_out`` in frame 642
      - 172 s
 
+A1 on the recovered A0 (release 1.2)
+====================================
+
+Release 1.2 rebuilt A0 with the hold and area recovery (``doc/plan.rst``,
+"Clocking"), and the ECO stage ran on it unchanged: the same scripts and
+patches cut A1 from the new final database. The sections above give release
+1.1's figures where they name its runs; these are release 1.2's, from
+``make signoff`` of run ``signoff_1_2``::
+
+  eco: 912 free spare cells
+  eco: 55 spare cells used, 131 nets touched
+  eco_route: 42623 nets held with 906881 shapes, 131 nets to route on M2-M6
+  eco_splice: 436 V1 cuts changed on 127 of the 131 touched nets (147827 cuts in A0, 147882 in A1)
+  eco_splice: the touched nets have wiring on 12 masks above M1 in A0 or A1: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+  spare_count: change A: 27 spare cells, 24 receiving pins
+  spare_count: change B: 28 spare cells, 1 receiving pins
+  layer_compare: PASS, 137842 placed cells and 21 frozen layers equal
+  mask_compare: 12 of 17 masks above M1 differ: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+  except_probe: outside: frozen layer/M1 fail 1 changes: _00001_ (wire new at 104.571 6.939)
+  except_probe: listed: frozen layer/M1 pass 0 changes
+  except_probe: listed: make a1-layers failed: layer_compare: FAIL layer 19/0 differs in 3 places, first at (55.062, 52.290) (54.900, 52.290) (55.116, 52.290)
+
+The generated exception lists 127 nets (122 in release 1.1), ``make
+a1-frozen-except`` wrote them into ``signoff/turmeric_idr_a1.toml``, and
+the equivalence proof of the ECO's netlist and the unit test of the
+``STATUS`` register passed. The flow's own timing of the A1 stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``a1/final/run.log``)
+     - release 1.2
+     - release 1.1
+   * - worst setup slack at SS
+     - +71.6 ps
+     - +66.0 ps
+   * - worst hold slack at FF
+     - +9.6 ps
+     - +23.1 ps
+   * - read-channel inputs, setup at SS
+     - +104.2 ps
+     - +81.8 ps
+   * - ``rc_dropout``, setup at SS
+     - +142.7 ps
+     - +123.2 ps
+   * - ``STATUS`` read of bit 8, setup at SS
+     - +143.3 ps
+     - +165.4 ps
+   * - ``EDGE`` flop D, setup at SS; hold at FF
+     - +329.7 ps; +77.4 ps
+     - +347.3 ps
+   * - worst slew on a touched net
+     - 277.8 ps
+     - 268.4 ps
+
+A1 cannot add a hold buffer, so A0 keeps a reserve of 5 ps above the
+13 ps margin on the paths that A1 changes (``eco_hold_reserve`` in
+``flow/corners.tcl``). ``make a1-hold`` reads the sign-off output of both
+revisions and gives A1's hold at FF on them, in both modes alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - A0 least (ps)
+     - A1 least (ps)
+     - worst change (ps)
+   * - reserve set of A0 (clock pins within two levels of the tapped and
+       rewired registers)
+     - 213
+     - +18.9
+     - +23.2
+     - -0.4 (``reg_valid/SI``)
+   * - loads of the rerouted nets
+     - 56
+     - +18.9
+     - +30.4
+     - +1.7
+   * - new paths into spare flops
+     - 2
+     - +24.2
+     - +24.1
+     - -0.1 (``spare_24_8/SI``)
+
+No endpoint lost more than 0.4 ps, against a reserve of 5 ps; the check
+fails where A1's hold on one of these paths is below zero. Release 1.1's A1
+is a respin of release 1.1's A0 (commit a97403e) only.
+
 What is not covered
 ===================
 

@@ -519,9 +519,33 @@ Scan and clock gating
 Every flop but the first stage of each synchronizer is a scan flop. There are 16
 chains (``scan_in[15:0]``, ``scan_out[15:0]``): chains 0 to 14 hold the core
 flops, chain 15 the ``ring_clk`` flops. Chains are stitched by location after
-global placement and no chain ends on a synchronizer's first stage. In RTL the
+global placement, so that the tree builder sees the scan links, and again in
+clock leaf order once the tree stands (``flow/scan_order.tcl``). The first
+stage of a synchronizer is no scan flop, so no chain ends on one. In RTL the
 scan outputs are tied low. In ``scan_shift`` both clocks run at 100 MHz with
 ``scan_en`` at 1.
+
+A leaf is the net of a last clock buffer or of a clock gate's output: the
+taps agree within about 5 ps, while the register arrivals below them spread
+over about 19 ps at the fast corner, so it is the leaf that sets a scan
+link's skew. Leaves are ordered by their mean early arrival at the fast
+corner, and the flops of a leaf by location, each next the nearest left. The
+order starts at the latest leaf. After a leaf it goes on to the latest leaf
+within 20 um that arrives no more than 10 ps after it
+(``scan_leaf_tolerance`` and ``scan_link_reach`` in ``flow/settings.tcl``),
+else to the nearest such leaf, so that a link that crosses leaves runs from a
+later leaf to an earlier one or one within 10 ps of it. Every scan flop of
+the kit drives its link from its functional QN pin, and a link of 20 um adds
+about 3.4 fF to a functional net, hence the reach. The corridor's north and
+south pass-through stages never follow one another. A leaf that only later
+ones are left to reach would go in afterwards where it adds least length
+between an earlier and a later leaf, and a link that could be placed nowhere
+would take a lockup latch; neither happens on this layout (run
+``signoff_1_2``: 329 links cross leaves, 16 of them longer than 20 um). The one order is cut into the 15 core chains, 472 or 473
+flops each and ports taken west to east, and the ring flops form chain 15.
+Spare flops stay on their ungated leaves and on the chains. The stage stops
+on a link between the corridor's two stages or to a leaf more than 10 ps
+later.
 
 Clock gates are ICG cells behind the ``idr_clock_gate`` wrapper, with the test
 enable on ``scan_en``. They gate the input staging of each track, each known-bit
@@ -551,7 +575,11 @@ and the status read path keeps 60 ps of slack.
 Spare cells are about 2% of the instances, a mix of gates and scan flops, in
 groups on a grid of at most 25 um (Manhattan distance from every instance to the
 nearest group), denser at the input port register. Spare flops hang only on
-ungated ``clk`` leaves and join the scan chains.
+ungated ``clk`` leaves and join the scan chains. The groups are sized from
+the expected final instance count (``final_instances`` in
+``flow/settings.tcl``, 45,600), not from the count at placement, which the
+tree and the hold repair raise: 2% of it is 912 cells, and the layout targets
+check fails below 2.0% of the final instances.
 
 Revision A1
 ===========
@@ -760,9 +788,26 @@ target on placement estimates. The clock gates' branches are built before
 the taps' trees, so that each tap's tree balances them against its ungated
 registers. The gates are ICGx3 in the layout: the RTL's ICGx1 drove the
 first wire of its branch at 113 ps of slew after routing, and its registers
-came up to 30 ps late. The SRAM clock pins hang on register leaf nets after
-the trees, each through a BUFx12f of its own, because the tree builder would
-otherwise give them a tree apart from the registers that feed and read them.
+came up to 30 ps late. The tree builder would give the SRAMs a tree apart
+from the registers that feed and read them, so their clock pins are taken
+off ``clk`` and each gets a BUFx12f of its own beside it, on an SRAM branch.
+
+Derated, the typical-only SRAM views ask for about 55 ps of hold at their
+inputs, and the paths into them keep over 360 ps of setup at the slow
+corner, so the SRAM clock pins are scheduled ahead of the registers that
+write them. Each SRAM column has two SRAM branches, BUFx16f buffers driven
+from the trunk net in front of its tap's pads, one for the SRAMs north of
+the trunk and one for those south of it, each at the mean height of its
+SRAMs' clock pins. A branch skips the pads, the tap and the tree levels
+below the tap. The branches stand before the taps are balanced, so the
+balance sees their load, and the clock-tree stage stops if an SRAM clock pin
+is less than 20 ps ahead of the registers on its nearest leaf at the fast
+corner (``sram_clock_offset`` in ``flow/clock_tree.tcl``).
+``make clock-report`` gives each SRAM's offset on the final layout: 43 to
+63 ps at FF and 80 to 102 ps at SS (run ``signoff_1_2``). The offset costs
+setup on the paths into the SRAMs and hold on the paths out of them, which
+keep about 196 ps of hold less the offset; both are timed at sign-off. What
+the offset leaves is padded by the hold repair in front of the SRAM pins.
 
 .. list-table:: Clock figures of run ``clock_trunk_final`` (``make clock-report``)
    :header-rows: 1
@@ -794,17 +839,42 @@ otherwise give them a tree apart from the registers that feed and read them.
 
 At sign-off the same layout read a clock skew of 25.2 ps, a port skew of
 8.4 ps and 35.5 ps of clock slew at TT, with setup at +77.5 ps at SS and hold
-at +20.9 ps at FF.
+at +20.9 ps at FF. Release 1.2's layout, with the SRAM branches, reads a
+clock skew of 29.6 ps, a port skew of 14.2 ps and 41.2 ps of clock slew at
+TT, with setup at +94.9 ps and hold at +7.9 ps (run ``signoff_1_2_a0``):
+the branches load the trunk nets in front of the taps, and after routing
+the input column's registers come about 7 ps after the other taps' at SS.
 
-Hold repair aims 30 ps past zero at the fast corner, after the tree and on
-the global routes. A scan link from one leaf to another sees 20 to 28 ps of
-skew against about 37 ps of clock-to-output, so without padding such links
-stand near 10 to 20 ps. Extraction takes up to 9 ps off the estimates, and
-A1 can add no hold buffer of its own, so A0 keeps about 20 ps at FF for the
-paths that A1's rerouted nets and spare gates touch. A margin of 15 ps left
-+12.8 ps at sign-off. A margin of 30 ps costs about 4,500 more hold buffers,
-most on scan links, and left +20.9 ps. Setup repair aims 40 ps past zero in
-both stages.
+Hold repair aims 13 ps past zero at the fast corner, after the tree and on
+the global routes (``hold_margin`` in ``flow/corners.tcl``). The margin
+covers what extraction takes off the repair's estimate: ``make
+hold-correlation`` compares, over every hold endpoint, the estimate after
+global routing with sign-off's extracted slack at FF, bare and buffered
+links apart. The loss grows with a path's delay and wire, so the margin must
+cover it where the repaired endpoints end, estimated below 40 ps: there it
+was at most 9.7 ps on the first full pass of release 1.2 (margin 15 ps), and
+the margin is that loss and a guard of 3 ps. Above 40 ps every band's worst
+loss stays below the band's lower edge, and the check fails where it does
+not. The run ``signoff_1_2`` measured it again on the adopted layout
+(``runs/signoff_1_2.rst``): at most 6.3 ps below 20 ps, where the repaired
+endpoints lie, but 12.5 ps at one endpoint estimated at 34.6 ps, which kept
++22.1 ps. The guard is therefore thin on this layout, and the README lists
+it as open.
+Release 1.1 aimed 30 ps past zero on every path and carried 8,413 hold
+buffers, most of them on scan links and at the SRAM inputs.
+
+A1 can add no hold buffer of its own, so a reserve of 5 ps above the margin
+is kept only on the paths that A1 can change (``eco_hold_reserve``): the
+clock pins of every register that the output nets of the ECO's tapped
+registers reach within two levels of logic, and of the registers whose data
+inputs it rewires, get 5 ps more hold uncertainty while the repair runs.
+The paths that the ECO creates into its spare flops do not exist in A0,
+whose spare flops take a tied input, so no repair can reserve on them; they
+start at spare gates and registers a few um away and are measured in A1.
+Release 1.1's A1 moved no endpoint's hold at FF by more than 1.5 ps against
+its A0. ``make a1-hold`` reports A1's hold at FF on the reserve set, the
+loads of the rerouted nets and the new paths into the spare flops, and fails
+below zero. Setup repair aims 40 ps past zero in both stages.
 
 The read-channel inputs and the status read path keep the 60 ps of setup
 slack at the slow corner that the late changes need. ``make clock-report``
@@ -824,7 +894,11 @@ measures them on the final layout and fails under 60 ps.
    * - read data into the ring response
      - 730.8
 
-``rc_dropout`` has no path in A0, since nothing reads it.
+``rc_dropout`` has no path in A0, since nothing reads it. On release 1.2's
+layout the read-channel inputs keep +314.6 ps and the status read into
+``own_read_data`` +207.6 ps; on A1, +107.1 ps, ``rc_dropout`` +145.6 ps and
+the status read +143.3 ps (``make clock-report`` and ``make a1-checks`` in
+run ``signoff_1_2``).
 
 Power
 =====

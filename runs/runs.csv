@@ -60,3 +60,13 @@ signoff_1_1_a0,c9a5cb1,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"
 signoff_1_1_a1,c9a5cb1,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"make signoff, A1 ECO with every other net held: SIGNOFF PASS, 30 passed; frozen passes with 122 nets excepted, nets_rerouted 131; own checks pass"
 release_1_1_a0,a97403e,final,8,47946,34889,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on the layout of signoff_1_1: SIGNOFF PASS, 30 checks passed (record among them)"
 release_1_1_a1,a97403e,final,8,47946,,7235,6589.3,13981.0,77.5,0,20.9,1,0,"signoff run --release on A1: SIGNOFF PASS, 31 checks passed; frozen passes with 122 nets excepted, nets_rerouted 131"
+release_1_1_baseline,a97403e,final,8,47946,,7235,6589.3,13981.0,,,,,,"release 1.1 with the recording-only patch: the same final DEF; 8,413 hold buffers by class; power_mw 55.459 (--only power)"
+recovery_p1,43fe54e,final,8,41491,,,,13981.0,58.0,0,13.0,,0,"uncommitted: margin 15 ps, leaf order with one lockup latch, SRAM buffers on tap nets; about 2,025 hold buffers; sign-off hold +12.3 ps; SRAM clock slew 96 ps at TT; loss below 40 ps at most 9.7 ps, margin set to 13 ps"
+recovery_p2,43fe54e,final,8,,,,6088.0,13981.0,52.2,0,6.5,,0,"uncommitted: margin 13 ps, one SRAM branch per column; 2,021 hold buffers; 65.3 ps of clock slew at TT on the branch's far pin"
+recovery_p3,43fe54e,final,8,,,,6071.0,13981.0,81.5,0,13.1,,0,"uncommitted: north and south SRAM branches hung on after the tap balance; 1,721 hold buffers; five sign-off checks pass, power_mw 55.262, sign-off setup +94.1 ps and hold +13.0 ps; input tap 16 ps late at SS"
+recovery_p4,43fe54e,final,8,,,,,13981.0,,,,,,"uncommitted: tap pads picked again after the branches; taps within 8.8 ps; rejected"
+recovery_p5,43fe54e,cts,8,,,,,13981.0,,,,,,"uncommitted: branches before the tap balance, moved behind the pads; an SRAM 19.8 ps ahead, under the 20 ps floor; stopped"
+recovery_p6,43fe54e,final,8,,,,6055.7,13981.0,76.1,0,6.4,,0,"uncommitted: branches on the trunk net in front of the pads, beside the tap; 1,242 hold buffers; 60.8 ps of clock slew at TT"
+recovery_p7,43fe54e,final,8,41252,,,6071.0,13981.0,72.1,0,9.6,,0,"uncommitted, adopted (8600048): branches at their SRAMs' mean height; 1,413 hold buffers; five sign-off checks pass, power_mw 55.296, sign-off setup +94.9 ps and hold +7.9 ps; A1 hold +7.8 ps"
+signoff_1_2_a0,c80e84b,final,8,41113,34889,7237,6071.0,13981.0,94.9,0,7.9,3,0,"make signoff from a clean checkout: SIGNOFF PASS, 29 checks passed (rebuilt among them); own checks pass; 1,413 hold buffers, power_mw 55.296; same layout as recovery_p7"
+signoff_1_2_a1,c80e84b,final,8,41113,,7237,6071.0,13981.0,94.4,0,7.8,3,0,"make signoff, A1 cut again on the recovered A0: SIGNOFF PASS, 30 passed; frozen passes with 127 nets excepted, nets_rerouted 131; own checks pass"
