@@ -6,7 +6,7 @@ import math
 import os
 import sys
 
-from netlist import KIT_DIR, Design, InputError, read_body, read_lines, read_records, write_report
+from netlist import KIT_DIR, Design, InputError, read_lines, read_records, read_rows, write_report
 
 # Kinds of line in the sign-off timing tables; only slack lines are read
 TABLE_KINDS = {"call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port",
@@ -27,18 +27,7 @@ def fail(message):
 
 
 def read_estimate(path):
-    slacks = {}
-    for number, line in read_body(path, "#"):
-        fields = line.split("\t")
-        try:
-            if len(fields) != 2 or not fields[0]:
-                raise ValueError
-            slack = float(fields[1])
-        except ValueError:
-            raise InputError(f"{path}:{number}: unparsed line '{line[:80]}'")
-        if fields[0] in slacks:
-            raise InputError(f"{path}:{number}: endpoint {fields[0]} appears twice")
-        slacks[fields[0]] = slack
+    slacks = {name: value for name, (_, value) in read_rows(path, "#", 2, 1).items()}
     if not slacks:
         raise InputError(f"{path} holds no endpoint")
     return slacks

@@ -35,6 +35,24 @@ def read_body(path, heading):
     return list(enumerate(lines[1:], 2))
 
 
+def read_rows(path, heading, width, value_index):
+    """Rows of a tab-separated file after its heading, keyed by their first
+    field: (fields, the number in field value_index)."""
+    rows = {}
+    for number, line in read_body(path, heading):
+        fields = line.split("\t")
+        try:
+            if len(fields) != width or not fields[0]:
+                raise ValueError
+            value = float(fields[value_index])
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed line '{line[:80]}'")
+        if fields[0] in rows:
+            raise InputError(f"{path}:{number}: {fields[0]} appears twice")
+        rows[fields[0]] = (fields, value)
+    return rows
+
+
 def write_report(folder, name, lines):
     print("\n".join(lines))
     os.makedirs(folder, exist_ok=True)

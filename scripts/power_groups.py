@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-from netlist import KIT_DIR, Design, InputError, read_body, write_report
+from netlist import KIT_DIR, Design, InputError, read_body, read_rows, write_report
 
 CLOCK_PORTS = ("clk", "ring_clk")
 TOLERANCE_MW = 0.01
@@ -44,19 +44,8 @@ def clock_network(design):
 
 def read_instances(path):
     """Power in mW and the cell of each instance of power/instances.tsv."""
-    rows = {}
-    for number, line in read_body(path, "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"):
-        fields = line.split("\t")
-        try:
-            if len(fields) != 6:
-                raise ValueError
-            total = float(fields[5])
-        except ValueError:
-            raise InputError(f"{path}:{number}: unparsed line '{line[:80]}'")
-        if fields[0] in rows:
-            raise InputError(f"{path}:{number}: instance {fields[0]} appears twice")
-        rows[fields[0]] = (fields[1], total * 1e3)
-    return rows
+    heading = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    return {name: (fields[1], total * 1e3) for name, (fields, total) in read_rows(path, heading, 6, 5).items()}
 
 
 def main():
