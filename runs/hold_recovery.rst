@@ -10,8 +10,8 @@ by the sign-off command's ``slack``, ``clocks``, ``electrical``,
 ``placement`` and ``power`` checks, each run with its own output folder,
 and by A1 cut on them with the unchanged ECO stage and timed at FF. The
 first pass ran on an earlier machine, whose build folder and output were
-lost when it was replaced; its figures are those that its session took
-down, and the later passes do not rest on them except for the margin.
+lost when it was replaced; its figures are those that were noted while it
+ran, and the later passes do not rest on them except for the margin.
 
 Hold buffers are counted by ``scripts/hold_buffers.py`` from the repairs'
 records (the first pass recorded only the hold repair's cells, so its count

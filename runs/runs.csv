@@ -70,3 +70,5 @@ recovery_p6,43fe54e,final,8,,,,6055.7,13981.0,76.1,0,6.4,,0,"uncommitted: branch
 recovery_p7,43fe54e,final,8,41252,,,6071.0,13981.0,72.1,0,9.6,,0,"uncommitted, adopted (8600048): branches at their SRAMs' mean height; 1,413 hold buffers; five sign-off checks pass, power_mw 55.296, sign-off setup +94.9 ps and hold +7.9 ps; A1 hold +7.8 ps"
 signoff_1_2_a0,c80e84b,final,8,41113,34889,7237,6071.0,13981.0,94.9,0,7.9,3,0,"make signoff from a clean checkout: SIGNOFF PASS, 29 checks passed (rebuilt among them); own checks pass; 1,413 hold buffers, power_mw 55.296; same layout as recovery_p7"
 signoff_1_2_a1,c80e84b,final,8,41113,,7237,6071.0,13981.0,94.4,0,7.8,3,0,"make signoff, A1 cut again on the recovered A0: SIGNOFF PASS, 30 passed; frozen passes with 127 nets excepted, nets_rerouted 131; own checks pass"
+release_1_2_a0,7fdfa60,final,8,41113,34889,7237,6071.0,13981.0,94.9,0,7.9,3,0,"signoff run --release on the layout of signoff_1_2: SIGNOFF PASS, 30 checks passed (record among them)"
+release_1_2_a1,7fdfa60,final,8,41113,,7237,6071.0,13981.0,94.4,0,7.8,3,0,"signoff run --release on A1: SIGNOFF PASS, 31 checks passed; frozen passes with 127 nets excepted, nets_rerouted 131"

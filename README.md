@@ -18,8 +18,8 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.2 is the commit that recorded the figures of `signoff_1_2` in
-`runs/signoff.csv`.** It recovers the hold over-fix of
+**Release 1.2 is commit 7fdfa60**, the commit that recorded the figures of
+`signoff_1_2` in `runs/signoff.csv`. It recovers the hold over-fix of
 release 1.1 at its causes (`doc/plan.rst`, "Scan and clock gating" and
 "Clocking"; review findings R26 to R30 in `doc/design_review.rst`): the scan
 chains are stitched again in clock leaf order after the tree, the SRAM clock
@@ -35,15 +35,20 @@ unchanged ECO stage.
 c80e84b, with an empty build folder, ended in **SIGNOFF PASS** for A0 (run
 `signoff_1_2_a0`) and for A1, the metal-only respin (run `signoff_1_2_a1`),
 and every project check passed on both layouts (`runs/signoff_1_2.rst`).
-The release runs, `signoff run --release` on that commit and the same
-layouts, each with its own output folder, are recorded in
-`runs/release_1_2.rst`. `signoff/pending` is empty.
+On commit 7fdfa60 and the same layouts, `signoff run --release` gave
+SIGNOFF PASS for A0 (run `release_1_2_a0`, 30 checks passed, the record
+among them) and for A1 (run `release_1_2_a1`, 31 passed), each with its own
+output folder (`runs/release_1_2.rst`). `signoff/pending` is empty. The
+commits after 7fdfa60 change only documents, records and the scripts that
+read the command's output.
 
 Release 1.1 is commit a97403e (runs `signoff_1_1` and `release_1_1`). It
-stays buildable from that commit: `make signoff` on a clean checkout of it
-builds its own A0 and cuts its A1 from that A0, so release 1.1's A1 is a
-respin of release 1.1's A0 only, and release 1.2's A1 of release 1.2's A0;
-the two releases' layouts are not mixed. Release 1.0 is commit d578ad7
+stays buildable from that commit, whose make builds its own A0 and cuts its
+A1 from that A0: a clean clone of a97403e, with only the recording change
+of `runs/excerpts/release_1_1_records.patch`, built again the same final
+DEF as `signoff_1_1` (`runs/release_1_1_baseline.rst`). Release 1.1's A1 is
+a respin of release 1.1's A0 only, and release 1.2's A1 of release 1.2's
+A0; the two releases' layouts are not mixed. Release 1.0 is commit d578ad7
 (`runs/release_1_0.rst`).
 
 A1's `frozen` check keeps placement, base layers, clock tree, pins, pin
@@ -62,7 +67,7 @@ Figures of release 1.2 come from commit c80e84b (runs `signoff_1_2_a0`,
 of release 1.1 from commit c9a5cb1 (runs `signoff_1_1_a0`, `signoff_1_1_a1`)
 unless the row says otherwise.
 
-| target (requirements, issue of release 1.2) | A0, release 1.2 | A1, release 1.2 | release 1.1 (A0; A1) | run |
+| target (requirements and the targets of release 1.2) | A0, release 1.2 | A1, release 1.2 | release 1.1 (A0; A1) | run |
 |---|---|---|---|---|
 | core clock 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup slack +94.9 ps (func, SS) | +94.4 ps | +77.5 ps; +77.5 ps | signoff_1_2_a0, signoff_1_2_a1 |
 | hold at FF, 8 ps uncertainty, at or above 0 in func and scan_shift | +7.9 ps in both modes | +7.8 ps in both modes | +20.9 ps; +20.9 ps | signoff_1_2_a0, signoff_1_2_a1 |
