@@ -282,7 +282,7 @@ check that shows the fix. Bench runs are named by their plusargs
        that A0 is adopted.
      - ``make a1-hold``: A1's hold at FF on the reserve set, the loads of
        the rerouted nets and the new paths into spare flops, against the
-       reserve (``runs/hold_recovery.rst``, ``runs/signoff_1_2.rst``)
+       reserve (``runs/recovery.rst``, ``runs/signoff_1_2.rst``)
    * - R29
      - Spares were sized from the placed count (891 cells); with half the
        hold buffers the block has about 45,600 instances and the spares

@@ -3,7 +3,7 @@ Whole sign-off of A0 and A1 at c80e84b
 ==========================================
 
 This run brings the hold and area recovery of release 1.2 together
-(``runs/hold_recovery.rst``): scan chains stitched again in clock leaf
+(``runs/recovery.rst``): scan chains stitched again in clock leaf
 order, SRAM branches of the trunk, the 13 ps hold margin with its reserve
 on the paths that A1 changes, spare groups sized from the final count, A1
 cut again on the recovered A0 by the unchanged ECO stage, and the views of

@@ -1,8 +1,9 @@
-======================================
+========================================
 Hold and area recovery: the trial passes
-======================================
+========================================
 
-Seven passes of the layout from the tree to the final stage, on the working
+Seven passes of the layout from the tree to the final stage (rows
+``recovery_p1`` to ``recovery_p7`` of ``runs.csv``), on the working
 tree of commit 43fe54e before the changes were committed (8600048 holds the
 seventh). Each was judged at the tree and global-route stages from the
 repairs' counts and the clock figures, and the candidates that got that far

@@ -100,7 +100,7 @@ carries 8,413 (`runs/release_1_1_baseline.rst`), so the bound of half is
 
 The equivalence checker also proves A0's placed and final netlists equal to
 the RTL. The hold correlation that set the margin, and its measurement on
-this layout, are in `runs/hold_recovery.rst` and `runs/signoff_1_2.rst`.
+this layout, are in `runs/recovery.rst` and `runs/signoff_1_2.rst`.
 
 Hand-off views: the LEF, Liberty at SS, TT and FF, the SDC of each mode and
 the pin order of each revision are committed in [views/](views/README.rst)
@@ -148,7 +148,7 @@ Open:
   20 ps, where every endpoint that the repair brought to the margin lies,
   lost at most 6.3 ps, and the least hold at FF is +7.9 ps; an endpoint
   repaired to the margin that lost 12.5 ps would keep +0.5 ps
-  (`runs/hold_recovery.rst`).
+  (`runs/recovery.rst`).
 - 1,260 of the 1,413 hold buffers pad the input ports, mostly the 289-bit
   pass-through, as the input hold budgets of `doc/interface.rst` ask; no
   scan order or SRAM clock changes them. Clock skew (29.6 ps), port skew
