@@ -51,6 +51,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Constraints of the 900 MHz grade
+# The netlist maps for 900 MHz, as in release 1.2, and the layout closes the
+# 1 GHz grade by threshold, clock skew and placement.
+set ::env(GRADE) 900mhz
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Clock gates stay as instantiated, also one that would always be open.
