@@ -1,9 +1,10 @@
 # Clock domain crossings and asynchronous resets
 
 # clk and ring_clk are asynchronous, so no clock relation times these paths.
-# Each one is bounded at one clk period, the shorter clock, which keeps the
-# wire into a synchronizer short. Hold has no meaning on them.
-set crossing_bound 1111
+# Each one is bounded at the functional period of clk, the shorter clock, in
+# every mode, which keeps the wire into a synchronizer short. Hold has no
+# meaning on them.
+set crossing_bound $core_period
 
 # Core reset
 # rst_n gets a nominal input delay on clk only so that its path starts from a

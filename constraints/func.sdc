@@ -1,7 +1,9 @@
 # Turmeric-IDR functional mode, in ps and fF
 # Read from the project's root, like every file that it sources.
 
-set clk_period 1111
+source constraints/grades.sdc
+
+set clk_period $core_period
 source constraints/clk.sdc
 set ring_clk_period 20000
 source constraints/ring_clk.sdc

@@ -1,5 +1,8 @@
 # Turmeric-IDR scan shift mode, in ps and fF
-# Read from the project's root, like every file that it sources.
+# Read from the project's root, like every file that it sources. The
+# functional ports keep the budgets of the grade that GRADE names.
+
+source constraints/grades.sdc
 
 set clk_period 10000
 source constraints/clk.sdc

@@ -32,6 +32,11 @@ $(A1_DIR)/design.json: $(STAMPS)/a1_sources.sha
 
 $(A1_RTL_SOURCES): $(A1_DIR)/design.json
 
+# The same at 1 GHz, for the configuration of that grade
+$(A1_DIR)/grade_1ghz/design.json: $(A1_DIR)/design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $(GRADE_1GHZ_PERIOD) $@
+
 # Synthesis of the patched RTL
 # It is no part of the layout, which stays A0's: sign-off compares the ECO's
 # netlist with it. The synthesis script reads rtl/ and constraints/ from the
@@ -85,7 +90,7 @@ $(addprefix $(A1_FINAL)/$(DESIGN).,def v spef sdc) $(A1_FINAL)/frozen_except.txt
 # The nets of frozen_except.txt into the [frozen] table of the A1
 # configuration, whose committed list must name the same nets
 a1-frozen-except: $(A1_ODB)
-	tclsh flow/frozen_except.tcl $(A1_FINAL)/frozen_except.txt signoff/$(DESIGN)_a1.toml
+	tclsh flow/frozen_except.tcl $(A1_FINAL)/frozen_except.txt signoff/revision_a1.toml
 
 # The GDS of $(A1_FINAL) comes from the layout stages' rule for a final
 # folder (flow/views.mk).
@@ -163,15 +168,10 @@ $(A1_DIR)/equivalence.passed: $(STAMPS)/a1_equivalence.sha
 	{ echo $(A1_FINAL)/$(DESIGN).v; tail -1 $(A1_EQUIV_DIR)/run.log; } > $@
 	cat $@
 
-# Bump sites of the power grid into the A1 configuration, which shares A0's
-# grid
-a1-power-sources: $(call stage_checkpoint,pdn)
-	tclsh flow/power_sources.tcl $(BUILD)/pdn/power_sources.toml signoff/$(DESIGN)_a1.toml
-
 # Sign-off of A1 with its own configuration
 A1_SIGNOFF_BUILD := $(patsubst build/%,%,$(BUILD))
 
-.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-power-sources a1-signoff \
+.PHONY: a1 a1-sources a1-synth a1-count a1-count-bad a1-layers a1-layers-bad a1-equivalence a1-signoff \
   a1-frozen-except a1-masks a1-masks-bad
 a1-sources: $(A1_DIR)/design.json
 a1-synth: $(A1_NETLIST)

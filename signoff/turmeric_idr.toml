@@ -1,175 +1,7 @@
-include = "signoff/turmeric_idr.limits.toml"
+include = ["signoff/turmeric_idr.limits.toml", "signoff/block.toml", "signoff/grade_900mhz.toml", "signoff/revision_a0.toml"]
+# Revision A0 at 900 MHz
 design = "design.json"
 
 # Build folder under build/, as the Makefile's BUILD names it
 [vars]
 build = "turmeric_idr"
-
-[files]
-synth = "build/$build/synth/turmeric_idr.v"
-def = "build/$build/final/turmeric_idr.def"
-gds = "build/$build/final/turmeric_idr.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-# Port environment, as constraints/environment.sdc sets it
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6
-
-# Scan ports
-# The specification gives them no budget, so each gets half the period of its
-# chain's clock, in both modes.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.5555]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.5555]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["scan_shift"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["scan_shift"]
-output_ns = [0.0, 5.0]
-
-# Functional ports in scan shift keep their functional budgets
-[[timing.port]]
-name = "rc_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "c1_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name = "pt_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 0.61]
-output_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = "ring_in"
-modes = ["scan_shift"]
-input_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = "ring_out"
-modes = ["scan_shift"]
-output_ns = [0.0, 8.0]
-
-# SRAMs of the kit
-[[macro]]
-name = "fakeram7_256x32"
-
-[[macro]]
-name = "fakeram7_256x256"
-
-# Clock domain crossings
-# Scan shift is not searched for crossings, since it only shifts the chains,
-# which keep core and ring_clk flops apart.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "active-low asynchronous resets from outside pins, each into a two-flop synchronizer in its own clock domain (u_core_reset_sync, u_ring_reset_sync); ring_rst_n also into a synchronizer in clk (u_ring.u_ring_state_sync) that keeps ring requests out of the core while the ring side is in reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_frame.request$*"]
-to = ["u_ring.u_request_sync.sync_first*"]
-modes = ["func"]
-reason = "four-phase request from the ring frame engine into clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_registers.acknowledge$*"]
-to = ["u_ring.u_acknowledge_sync.sync_first*"]
-modes = ["func"]
-reason = "four-phase acknowledge from the core register side into ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.sync_second*"]
-to = ["u_ring.u_core_reset_sync.sync_first*"]
-modes = ["func"]
-reason = "the synchronized core reset, into ring_clk, so that the frame engine refuses accesses while the core is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_frame.request_write*", "u_ring.u_frame.request_address*", "u_ring.u_frame.request_data*"]
-modes = ["func"]
-reason = "address, data and write flag, loaded with the request and held until the acknowledge returns; the core side loads them only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_registers.response_refused*", "u_ring.u_registers.response_data*"]
-modes = ["func"]
-reason = "response, loaded with the acknowledge and held until the request falls; the ring side loads it only on the synchronized acknowledge"
-
-# Scan is added by the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again in clock leaf order after the clock tree; the RTL ties scan_out low"
-
-# A0 pins without function
-[[allow]]
-what = "unread_input"
-names = ["rc_dropout"]
-reason = "the read channel's dropout pin has no function in A0; change A of A1 gates the confidence bits with it"
-
-# Views in the repository
-# The abstract views of A0 that views/a0 holds must equal those that make
-# views has just built from this layout (flow/views.mk); Liberty figures may
-# differ by 1%.
-[[rebuilt]]
-committed = "views/a0/*.lef"
-built = "build/$build/views/a0/*.lef"
-
-[[rebuilt]]
-committed = "views/a0/*.lib"
-built = "build/$build/views/a0/*.lib"
-
-[[rebuilt]]
-committed = "views/a0/*.sdc"
-built = "build/$build/views/a0/*.sdc"
-
-[[rebuilt]]
-committed = "views/a0/*_pins.csv"
-built = "build/$build/views/a0/*_pins.csv"
-
-[[rebuilt]]
-committed = "views/a0/*_pins.tcl"
-built = "build/$build/views/a0/*_pins.tcl"
-
-# Bump sites of the power grid, written by 'make power-sources' from
-# build/turmeric_idr/pdn/power_sources.toml (flow/pdn.tcl)
-[power]
-sources.VDD = [["M9", 12.160, 14.660], ["M9", 12.160, 64.660], ["M9", 12.160, 114.660], ["M9", 12.160, 164.660], ["M9", 68.160, 14.660], ["M9", 68.160, 64.660], ["M9", 68.160, 114.660], ["M9", 68.160, 164.660], ["M9", 116.160, 14.660], ["M9", 116.160, 64.660], ["M9", 116.160, 114.660], ["M9", 116.160, 164.660], ["M9", 164.160, 14.660], ["M9", 164.160, 64.660], ["M9", 164.160, 114.660], ["M9", 164.160, 164.660], ["M9", 212.160, 14.660], ["M9", 212.160, 64.660], ["M9", 212.160, 114.660], ["M9", 212.160, 164.660]]
-sources.VSS = [["M9", 40.160, 39.660], ["M9", 40.160, 89.660], ["M9", 40.160, 139.660], ["M9", 88.160, 39.660], ["M9", 88.160, 89.660], ["M9", 88.160, 139.660], ["M9", 136.160, 39.660], ["M9", 136.160, 89.660], ["M9", 136.160, 139.660], ["M9", 192.160, 39.660], ["M9", 192.160, 89.660], ["M9", 192.160, 139.660]]
-
-# Share of the static drop
-# The controller's grid takes 0.5% of the 3% per rail, so the block keeps to 2.5%.
-[[goal]]
-figure = "ir_drop_pct"
-max = 2.5

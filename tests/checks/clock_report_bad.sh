@@ -7,8 +7,10 @@ work=$2
 rm -rf "$work"
 mkdir -p "$work"
 
-# Read-channel inputs 300 ps later, on the final database
-sed 's/-max 500 /-max 800 /' constraints/read_channel.sdc > "$work/read_channel.sdc"
+# Read-channel inputs 300 ps later than the grade's budget, on the final
+# database
+sed 's/-max $read_channel_budget /-max [expr {$read_channel_budget + 300}] /' constraints/read_channel.sdc \
+  > "$work/read_channel.sdc"
 sed "s|source constraints/read_channel.sdc|source $work/read_channel.sdc|" constraints/func.sdc > "$work/budget.sdc"
 
 # Status and read-data registers renamed, on the tree's database

@@ -92,9 +92,18 @@ print(items[0]["status"], items[0].get("text", ""))
 PYTHON
 }
 
+# The configuration takes its files from the revision file that it includes,
+# so each case gets a copy of both.
+revision=$(grep -o '"signoff/revision_[a-z0-9]*\.toml"' "$config" | tr -d '"')
+if [ -z "$revision" ]; then
+  echo "except_probe: FAIL $config includes no revision file" | tee -a "$report"
+  exit 1
+fi
+
 status=0
 for case in outside listed; do
-  sed -e "s#^def = .*#def = \"$work/$case.def\"#" "$config" > "$work/$case.toml"
+  sed -e "s#^def = .*#def = \"$work/$case.def\"#" "$revision" > "$work/$case.revision.toml"
+  sed -e "s#\"$revision\"#\"$work/$case.revision.toml\"#" "$config" > "$work/$case.toml"
   signoff run "$work/$case.toml" -D build="$build_var" --only frozen --out "$work/frozen_$case" > "$work/frozen_$case.log" 2>&1
   item=$(frozen_item "$work/frozen_$case/report.json" 2>&1) || { echo "except_probe: $case: $item" >> "$report"; status=1; continue; }
   echo "except_probe: $case: frozen layer/M1 $item" >> "$report"
