@@ -362,6 +362,20 @@ proc pad_tap {name} {
   $tap_input connect $pad_net
 }
 
+# Useful skew
+# A column's registers may be clocked later than the others by column_skew
+# (ps). For the ACS column, the paths from the BMU's metric registers into
+# the path metrics gain it, the ACS recursion keeps zero skew inside the
+# column, and the decisions into the survivor memory pay for it.
+set column_skew [dict create acs $acs_clock_skew]
+proc tap_target {name} {
+  global target column_skew
+  if {[dict exists $column_skew $name]} {
+    return [expr {$target + [dict get $column_skew $name]}]
+  }
+  return $target
+}
+
 set tap_registers [dict create]
 dict for {name net} $taps {
   dict set tap_registers $name [clock_sinks_below $net]
@@ -369,7 +383,7 @@ dict for {name net} $taps {
 set latency [tap_latencies]
 set target [tcl::mathfunc::max {*}[dict values $latency]]
 dict for {name value} $latency {
-  set pads [expr {round(($target - $value) / $pad_delay)}]
+  set pads [expr {round(([tap_target $name] - $value) / $pad_delay)}]
   for {set pad 0} {$pad < $pads} {incr pad} {
     pad_tap $name
   }
@@ -379,13 +393,13 @@ estimate_parasitics -placement
 # Sizes of a tap's pads picked in turn; returns the tap's latency less the
 # target.
 proc tune_chain {name} {
-  global tap_registers target pad_sizes
-  set best_error [expr {[mean_arrival [dict get $tap_registers $name]] - $target}]
+  global tap_registers pad_sizes
+  set best_error [expr {[mean_arrival [dict get $tap_registers $name]] - [tap_target $name]}]
   foreach inst [lrange [chain_of $name] 1 end] {
     set best_error inf
     foreach size $pad_sizes {
       $inst swapMaster [[ord::get_db] findMaster $size]
-      set error [expr {[mean_arrival [dict get $tap_registers $name]] - $target}]
+      set error [expr {[mean_arrival [dict get $tap_registers $name]] - [tap_target $name]}]
       if {abs($error) < abs($best_error)} {
         set best_error $error
         set best_size $size
@@ -410,9 +424,9 @@ dict for {name net} $taps {
 }
 set balanced [tap_latencies]
 dict for {name value} $latency {
-  puts [format "clock_tree: tap %s %d registers, %.1f ps, %d pads, %.1f ps at the slow corner" $name \
-    [llength [dict get $tap_registers $name]] $value [expr {[llength [chain_of $name]] - 1}] \
-    [dict get $balanced $name]]
+  puts [format "clock_tree: tap %s %d registers, %.1f ps, %d pads, %.1f ps at the slow corner, aim %.1f ps" \
+    $name [llength [dict get $tap_registers $name]] $value [expr {[llength [chain_of $name]] - 1}] \
+    [dict get $balanced $name] [tap_target $name]]
 }
 puts [format "clock_tree: taps within %.1f ps" \
   [expr {[tcl::mathfunc::max {*}[dict values $balanced]] - [tcl::mathfunc::min {*}[dict values $balanced]]}]]
@@ -534,4 +548,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage cts {slow fast}
+write_setup_estimate cts
 save_stage cts

@@ -206,6 +206,24 @@ proc write_hold_estimate {stage corner} {
   puts "write_hold_estimate: $count endpoints at the $corner corner after $stage"
 }
 
+# Estimated setup slack of every endpoint at the slow corner, with the start
+# of its worst path, in the layout of a sign-off timing table
+# (scripts/setup_classes.py reads both)
+proc write_setup_estimate {stage} {
+  global build_dir
+  set out [open $build_dir/$stage/setup_estimate.tsv w]
+  puts $out "# Estimated setup slack (ns) of each endpoint after stage $stage, written by flow/corners.tcl"
+  set count 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $end startpoint]]
+    puts $out [format "slack\tmax\tsetup\t0\t%.6f\t%s\t%s" [expr {[$end slack] * 1e9}] \
+      [get_full_name [$end pin]] $start]
+    incr count
+  }
+  close $out
+  puts "write_setup_estimate: $count endpoints after $stage"
+}
+
 # Liberty by corner
 # The SRAMs have a typical view only, which every corner reads; the
 # constraints widen its delays and checks.

@@ -1,6 +1,7 @@
 # Detailed placement and placed timing
 
-source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/vt_swap.tcl
 load_stage scan_stitch
 
 set_dont_use $dont_use_cells
@@ -11,6 +12,11 @@ estimate_parasitics -placement
 # for its buffer tree.
 repair_design -case_ports
 join_regions
+
+# Threshold voltage
+swap_named_slvt flow/slvt_instances.txt
+swap_failing_paths place $setup_margin
+report_vt_share
 
 detailed_placement
 optimize_mirroring
@@ -30,9 +36,11 @@ report_tns >> $reports/timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format end >> $reports/timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $reports/timing.rpt
 report_design_area > $reports/area.rpt
+write_setup_estimate place
 
 # Late-change margins
 # Change A lands on the read-channel input paths and change B on the status
-# read, and both need 60 ps of setup slack there.
+# read. Each group needs what the ECO took from it on release 1.2's layout
+# plus a guard, which the clock report checks on the final layout.
 report_checks -path_delay max -from [get_ports {rc_*}] -format end >> $reports/timing.rpt
 report_checks -path_delay max -from [get_cells u_ring.u_registers.status*] -format end >> $reports/timing.rpt

@@ -43,5 +43,6 @@ check_antennas -report_file $build_dir/grt/antenna.rpt
 estimate_parasitics -global_routing
 report_stage grt {slow fast}
 write_hold_estimate grt fast
+write_setup_estimate grt
 save_stage grt
 write_guides $build_dir/grt/$design.guide

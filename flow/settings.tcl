@@ -4,6 +4,14 @@ set design turmeric_idr
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+
+# Speed grade of the constraints
+# The layout closes the 1 GHz grade, whose port budgets are all tighter than
+# the 900 MHz grade's and whose hold constraints are the same, so one
+# database serves both grades.
+if {![info exists ::env(GRADE)]} {
+  set ::env(GRADE) 1ghz
+}
 set thread_count 8
 
 # Kit
@@ -77,12 +85,20 @@ set sram_grid_halo 0.54
 set tap_distance 25
 
 # Placement
-# Repair keeps to the cells that synthesis may use, scan twins and SLVT
-# added. A density of 0.62 keeps the ACS slices and the BMU window compact
-# while leaving over a third of their area to the repair buffers and the
-# clock tree that follow.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
+# Repair keeps to the cells that synthesis may use and their scan twins, and
+# SLVT goes only to named instances (flow/vt_swap.tcl). A density of 0.62
+# keeps the ACS slices and the BMU window compact while leaving over a third
+# of their area to the repair buffers and the clock tree that follow.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* *_ASAP7_75t_SL}
 set place_density 0.62
+
+# Clock tree
+# The ACS column may be clocked later than the other columns by
+# acs_clock_skew (ps), as useful skew (flow/clock_tree.tcl). It stays at
+# zero: at 20 ps the tree's stage lost 111 ps on a BMU normal metric into
+# the ACS, because the column also holds BMU registers, which then launched
+# later into ACS registers of the next column (runs/release_1_3.rst).
+set acs_clock_skew 0.0
 
 # Scan
 set scan_chains 16

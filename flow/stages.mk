@@ -49,7 +49,7 @@ $(eval $(call layout_stage,pdn,pdn,$(call stage_checkpoint,taps)))
 $(eval $(call layout_stage,global_place,global_place,$(call stage_checkpoint,pdn)))
 $(eval $(call layout_stage,spares,spares,$(call stage_checkpoint,global_place)))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(call stage_checkpoint,spares) flow/scan_flops.tcl))
-$(eval $(call layout_stage,place,detail_place,$(call stage_checkpoint,scan_stitch)))
+$(eval $(call layout_stage,place,detail_place,$(call stage_checkpoint,scan_stitch) flow/corners.tcl $(LAYOUT_HOOKS) flow/vt_swap.tcl flow/slvt_instances.txt))
 
 $(FLOW_DEF) $(FLOW_NETLIST): $(call stage_checkpoint,place)
 
@@ -98,7 +98,7 @@ gds: $(FINAL_GDS)
 
 # Bump sites of the power grid into the sign-off configuration
 power-sources: $(call stage_checkpoint,pdn)
-	tclsh flow/power_sources.tcl $(BUILD)/pdn/power_sources.toml signoff/$(DESIGN).toml
+	tclsh flow/power_sources.tcl $(BUILD)/pdn/power_sources.toml signoff/block.toml
 
 # Floorplan and scan check on the placed design
 floorplan-check: $(FLOW_DEF)
