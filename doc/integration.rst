@@ -39,23 +39,34 @@ each, are only built by ``make views``.
        the chip routes nothing across the block.
    * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, each written in a session of its own corner from the
-       functional constraints without port drivers, so the neighbour's
-       driver is counted once. Exceptions with ``-through`` or ``-to`` are
-       left out of the models, which makes them pessimistic there.
+       1 GHz functional constraints without port drivers, so the
+       neighbour's driver is counted once. The arcs do not depend on the
+       port budgets, so the models serve both grades. Exceptions with
+       ``-through`` or ``-to`` are left out of the models, which makes them
+       pessimistic there.
    * - ``.v``
      - routed netlist with scan, spare cells, taps and fill
    * - ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics of the routed design. The kit has one set of
        extraction rules, so the three files hold the same extraction.
    * - ``_func.sdc``, ``_scan_shift.sdc``
-     - the constraints of each mode as the timer reads them on the routed
-       design. Port budgets count from a register clock pin near the mean
-       clock arrival (``-reference_pin``), as sign-off judges them.
+     - the constraints of each mode at 900 MHz as the timer reads them on
+       the routed design. Port budgets count from a register clock pin near
+       the mean clock arrival (``-reference_pin``), as sign-off judges them.
+   * - ``_1ghz_func.sdc``, ``_1ghz_scan_shift.sdc``
+     - the same at 1 GHz, with ``clk`` at 1.0 ns and the port budgets at the
+       same shares of the period
    * - ``_pins.csv``, ``_pins.tcl``
      - the pin order (below)
 
 Paths that touch an SRAM rest on its typical-only timing view in every
 model, so their figures are estimates.
+
+The 900 MHz and 1 GHz grades are one layout, closed at 1 GHz, with the
+outline, pins and pin order of release 1.2. Either grade therefore drops
+into the same slot of the controller's floorplan. ``make lef-compare`` checks
+the LEF and the pin order of A0 and A1 against release 1.2's
+(``views/release_1_2/``) and fails on any difference.
 
 Pin order
 =========

@@ -7,6 +7,7 @@
 
 A1_FINAL_DIR := $(BUILD)/a1/final
 VIEW_MODES := func scan_shift
+VIEW_MODES_1GHZ := $(VIEW_MODES:%=1ghz_%)
 VIEW_CORNERS := SS TT FF
 VIEW_CORNER_SS := slow
 VIEW_CORNER_TT := typical
@@ -22,22 +23,34 @@ copy_view = mkdir -p $(@D) && { cmp -s $(1) $@ || cp $(1) $@; }
 # build; the views, which the repository also holds (views/), lose that line.
 strip_writer = sed -i -e '1{/generated-by:/d}' $(1)
 
+# $(call write_mode_sdc,REVISION,FINAL_FOLDER,MODE,GRADE)
+write_mode_sdc = mkdir -p $(BUILD)/views/$(1) $(BUILD)/views/$(1).work && \
+  GRADE=$(4) SDC_FILE=constraints/$(3).sdc VIEW_STAGE=$(patsubst $(BUILD)/%,%,$(2)) VIEW_OUTPUT=$@ \
+  $(LAYOUT_TOOL) -log $(BUILD)/views/$(1).work/$(4)_$(3).log flow/view_constraints.tcl > /dev/null 2>&1 || \
+  { tail -20 $(BUILD)/views/$(1).work/$(4)_$(3).log; exit 1; }
+
 # $(call revision_views,REVISION,FINAL_FOLDER)
 define revision_views
 $(STAMPS)/views_$(1).sha: $(2)/$(DESIGN).odb $(KIT_STAMP) FORCE
 	@$$(call layout_stamp,$(2)/$(DESIGN).odb $(2)/$(DESIGN).spef $(CONSTRAINTS) $(VIEW_SCRIPTS) $(KIT_STAMP))
 
-# Constraints of each mode, written on the routed database
-$(BUILD)/views/$(1)/$(DESIGN)_%.sdc: $(STAMPS)/views_$(1).sha
-	mkdir -p $(BUILD)/views/$(1) $(BUILD)/views/$(1).work
-	SDC_FILE=constraints/$$*.sdc VIEW_STAGE=$(patsubst $(BUILD)/%,%,$(2)) VIEW_OUTPUT=$$@ \
-	  $(LAYOUT_TOOL) -log $(BUILD)/views/$(1).work/$$*.log flow/view_constraints.tcl > /dev/null 2>&1 || \
-	  { tail -20 $(BUILD)/views/$(1).work/$$*.log; exit 1; }
+# Constraints of each mode and grade, written on the routed database
+# The 900 MHz views keep the names of release 1.2. Static pattern rules keep
+# the 1 GHz names out of the 900 MHz rule, whose pattern also matches them.
+$(VIEW_MODES:%=$(BUILD)/views/$(1)/$(DESIGN)_%.sdc): $(BUILD)/views/$(1)/$(DESIGN)_%.sdc: $(STAMPS)/views_$(1).sha
+	$$(call write_mode_sdc,$(1),$(2),$$*,900mhz)
 	$$(call strip_writer,$$@)
 
-# Liberty of each corner, a session each, from the functional constraints
-$(BUILD)/views/$(1)/$(DESIGN)_%.lib: $(BUILD)/views/$(1)/$(DESIGN)_func.sdc
-	VIEW_CORNER=$$(VIEW_CORNER_$$*) VIEW_STAGE=$(patsubst $(BUILD)/%,%,$(2)) VIEW_DIR=$(BUILD)/views/$(1) VIEW_WORK=$(BUILD)/views/$(1).work \
+$(VIEW_MODES:%=$(BUILD)/views/$(1)/$(DESIGN)_1ghz_%.sdc): $(BUILD)/views/$(1)/$(DESIGN)_1ghz_%.sdc: $(STAMPS)/views_$(1).sha
+	$$(call write_mode_sdc,$(1),$(2),$$*,1ghz)
+	$$(call strip_writer,$$@)
+
+# Liberty of each corner, a session each, from the 1 GHz functional view
+# The layout is closed at 1 GHz, and the model's arcs do not depend on the
+# port budgets, so one set serves both grades.
+$(BUILD)/views/$(1)/$(DESIGN)_%.lib: $(BUILD)/views/$(1)/$(DESIGN)_1ghz_func.sdc
+	VIEW_CORNER=$$(VIEW_CORNER_$$*) VIEW_STAGE=$(patsubst $(BUILD)/%,%,$(2)) VIEW_DIR=$(BUILD)/views/$(1) \
+	  VIEW_WORK=$(BUILD)/views/$(1).work VIEW_SDC=$$< \
 	  $(LAYOUT_TOOL) -log $(BUILD)/views/$(1).work/$$*.log flow/views.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/views/$(1).work/$$*.log; exit 1; }
 	$$(call strip_writer,$$@ $$(if $$(filter SS,$$*),$(BUILD)/views/$(1)/$(DESIGN).lef))
@@ -66,7 +79,7 @@ $(BUILD)/views/$(1)/$(DESIGN)_pins.csv $(BUILD)/views/$(1)/$(DESIGN)_pins.tcl &:
 	python3 scripts/pin_order.py $(2)/$(DESIGN).def $(BUILD)/views/$(1)/$(DESIGN)_pins
 
 VIEWS_$(1) := $(addprefix $(BUILD)/views/$(1)/$(DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) \
-  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc) _pins.csv _pins.tcl)
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc) $(VIEW_MODES_1GHZ:%=_%.sdc) _pins.csv _pins.tcl)
 
 .PHONY: views-$(1)
 views-$(1): $$(VIEWS_$(1))
@@ -89,7 +102,42 @@ pin-order-bad: $(FLOW_DEF)
 # A1 joins once its ECO stage exists.
 A1_VIEWS := $(if $(wildcard eco/a1.mk),views-a1 pin-order-compare)
 
-.PHONY: views pin-order-compare pin-order-bad
+# Outline, pins and pin order against release 1.2
+# Either grade must drop into release 1.2's slot of the controller's
+# floorplan, so the LEF of A0 and of A1 and their pin order must equal
+# release 1.2's, copied to views/release_1_2 by make lef-reference. Views
+# that exist are read as they stand: their rules would rebuild the layout
+# after any change of the constraints, and make views keeps them current.
+LEF_REFERENCE_COMMIT := 7fdfa60
+LEF_REFERENCE_DIR := views/release_1_2
+LEF_REFERENCE := $(LEF_REFERENCE_DIR)/$(DESIGN).lef $(LEF_REFERENCE_DIR)/$(DESIGN)_pins.csv
+built_abstract = $(BUILD)/views/$(1)/$(DESIGN).lef $(BUILD)/views/$(1)/$(DESIGN)_pins.csv
+missing_views = $(filter-out $(wildcard $(1)),$(1))
+
+lef-compare: $(call missing_views,$(call built_abstract,a0) $(call built_abstract,a1))
+	@status=0; \
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(call built_abstract,a0) A0 || status=1; \
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(call built_abstract,a1) A1 || status=1; \
+	exit $$status
+
+# The comparison must fail on a copy of A0's LEF with a pin moved and on a
+# copy of its pin order with two pins swapped
+lef-compare-bad: $(call missing_views,$(call built_abstract,a0))
+	tests/checks/lef_compare_bad.sh $(LEF_REFERENCE) $(call built_abstract,a0) $(BUILD)/lef_compare_bad
+
+# Release 1.2's A1 has the same LEF pins and pin order as its A0, so A0's
+# copies serve both revisions.
+LEF_REFERENCE_WORK := $(BUILD)/lef_reference
+lef-reference:
+	mkdir -p $(LEF_REFERENCE_DIR) $(LEF_REFERENCE_WORK)
+	for view in $(DESIGN).lef $(DESIGN)_pins.csv; do \
+	  git show $(LEF_REFERENCE_COMMIT):views/a0/$$view > $(LEF_REFERENCE_DIR)/$$view && \
+	  git show $(LEF_REFERENCE_COMMIT):views/a1/$$view > $(LEF_REFERENCE_WORK)/a1_$$view || exit 1; \
+	done
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(addprefix $(LEF_REFERENCE_WORK)/a1_,$(notdir $(LEF_REFERENCE))) \
+	  "A1 of release 1.2"
+
+.PHONY: views pin-order-compare pin-order-bad lef-compare lef-compare-bad lef-reference
 views: views-a0 $(A1_VIEWS)
 	@echo "views: $(if $(A1_VIEWS),A0 and A1 in $(BUILD)/views,A0 in $(BUILD)/views/a0; A1 waits for eco/a1.mk)"
 
@@ -101,7 +149,7 @@ views: views-a0 $(A1_VIEWS)
 # and each sign-off configuration compares them with the views of a new
 # build ([[rebuilt]]).
 COMMITTED_VIEWS := $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
-  $(DESIGN)_pins.csv $(DESIGN)_pins.tcl
+  $(VIEW_MODES_1GHZ:%=$(DESIGN)_%.sdc) $(DESIGN)_pins.csv $(DESIGN)_pins.tcl
 
 .PHONY: views-commit
 views-commit: views

@@ -14,7 +14,7 @@ file mkdir $work_dir
 # Functional constraints without drivers on the ports
 # A model timed with the port drivers counts the clock port's driver into
 # every arc, which the block's neighbour then counts again.
-set mode_sdc $views_dir/${design}_func.sdc
+set mode_sdc $::env(VIEW_SDC)
 set source [open $mode_sdc]
 set sdc_file $work_dir/model_$tag.sdc
 set target [open $sdc_file w]
