@@ -22,7 +22,7 @@ include tools/tools.mk
 -include flow/stages.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence equivalence-final early bench coverage mutants signoff place-check ci ci-steps FORCE
+.PHONY: grade-designs all synth equivalence equivalence-final early bench coverage mutants signoff place-check ci ci-steps FORCE
 
 all: synth $(FLOW_TARGETS) equivalence early
 
@@ -101,16 +101,17 @@ mutants:
 # stand in signoff/pending.
 SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check equivalence-final checks \
   a1-count a1-count-bad a1-layers a1-layers-bad a1-masks a1-masks-bad a1-except-probe a1-equivalence \
-  a1-unit a1-unit-bad a1-checks
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1
+  a1-unit a1-unit-bad a1-checks a1-reserve-bad lef-compare lef-compare-bad
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_1ghz $(DESIGN)_1ghz_a1
 SIGNOFF_FLAGS ?=
 # Checks that read the sign-off command's output, run after it: hold buffers
-# by class, power by group, the hold correlation, and A1's hold at FF on the
-# paths that it changes, each with its bad input
+# by class, power by group, the hold correlation, A1's hold at FF on the
+# paths that it changes and the threshold voltage shares, each with its bad
+# input, and power by group at 1 GHz
 SIGNOFF_AFTER_CHECKS := hold-buffers hold-buffers-bad power-groups power-groups-bad hold-correlation \
-  hold-correlation-bad a1-hold a1-hold-bad
+  hold-correlation-bad a1-hold a1-hold-bad vt-share vt-share-bad power-groups-1ghz
 
-signoff: all
+signoff: all grade-designs
 	@status=0; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "== $$step"; \
@@ -126,6 +127,16 @@ signoff: all
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	exit $$status
+
+# Design descriptions of the 1 GHz grade
+# The configurations of the 1 GHz grade read a copy of each revision's
+# design description with clk at 1.0 ns.
+GRADE_1GHZ_PERIOD := 1.0
+GRADE_DESIGNS = $(BUILD)/grade_1ghz/design.json $(A1_DIR)/grade_1ghz/design.json
+
+$(BUILD)/grade_1ghz/design.json: design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $(GRADE_1GHZ_PERIOD) $@
 
 # Placement checks
 # The placed design must have no unconstrained endpoint, no constraint that
@@ -159,3 +170,5 @@ FORCE:
 include scripts/checks.mk
 
 include eco/a1.mk
+
+grade-designs: $(GRADE_DESIGNS)

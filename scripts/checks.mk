@@ -109,32 +109,50 @@ checks:
 
 # Clock report
 # Insertion delay, skew and the clock arrival at each interface's port
-# registers per corner, and the setup reserve of the read-channel inputs and
-# the status read path at the slow corner. It reads the final database, or
-# with CLOCK_REPORT_STAGE=cts the tree's database on placement estimates,
-# and writes clock_report.txt beside it.
+# registers per corner, and the setup reserve of the late changes at the slow
+# corner. It reads the final database, or with CLOCK_REPORT_STAGE=cts the
+# tree's database on placement estimates, and writes clock_report.txt beside
+# it. A stage under a1/ is timed as the ECO's database, against A0's report.
 CLOCK_REPORT_STAGE ?= final
 CLOCK_REPORT_DIR := $(BUILD)/$(CLOCK_REPORT_STAGE)
 
-.PHONY: clock-report clock-report-bad
+# $(call clock_report,STAGE)
+clock_report = CLOCK_REPORT_STAGE=$(1) $(LAYOUT_TOOL) -log $(BUILD)/$(1)/clock_report.log scripts/clock_report.tcl \
+  > /dev/null 2>&1
+
+.PHONY: clock-report clock-report-bad a1-clock-report a1-reserve-bad
 
 clock-report: $(CLOCK_REPORT_DIR)/$(DESIGN).odb
-	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(LAYOUT_TOOL) -log $(CLOCK_REPORT_DIR)/clock_report.log \
-	  scripts/clock_report.tcl > /dev/null 2>&1; \
+	$(call clock_report,$(CLOCK_REPORT_STAGE)); \
 	  status=$$?; grep "^clock_report:" $(CLOCK_REPORT_DIR)/clock_report.log; exit $$status
 
 clock-report-bad: $(FINAL_CHECKPOINT) $(BUILD)/cts/$(DESIGN).odb
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/clock_report_bad.sh $(BUILD) $(BUILD)/checks/clock_report_bad
 
+# A1's reserve report
+# The ECO's own database, against A0's report, which is written again first
+# so that both are timed at the same grade. A0's own reserves are judged by
+# make clock-report, so A0's exit status is not this target's.
+a1-clock-report: $(BUILD)/a1/final/$(DESIGN).odb $(FINAL_CHECKPOINT)
+	$(call clock_report,final); \
+	  grep "^clock_report: [0-9]* failures" $(BUILD)/final/clock_report.log | sed "s/^clock_report:/A0's report:/"
+	$(call clock_report,a1/final); \
+	  status=$$?; grep "^clock_report:" $(BUILD)/a1/final/clock_report.log; exit $$status
+
+# A1's reserve report given A0's database as A1's must fail
+a1-reserve-bad: $(FINAL_CHECKPOINT)
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/a1_reserve_bad.sh $(FINAL_CHECKPOINT) $(CHECKS_DIR)/a1_reserve_bad
+
 # The same checks on the A1 layout and its patched RTL
-# The chains keep A0's order, so the stitching report serves A1 too.
-A1_CHECK_STEPS := scan-flush xcheck xcheck-netlist targets-check clock-report
+# The chains keep A0's order, so the stitching report serves A1 too. The
+# reserve report has a target of its own, whose recipe names A1's stage.
+A1_CHECK_STEPS := scan-flush xcheck xcheck-netlist targets-check a1-clock-report
 
 a1-checks: a1 a1-sources
 	@$(MAKE) --no-print-directory checks CHECK_STEPS="$(A1_CHECK_STEPS)" CHECKS_DIR=$(A1_DIR)/checks \
 	  SCAN_NETLIST=$(A1_FINAL)/$(DESIGN).v SCAN_INPUT=$(A1_ODB) \
 	  XCHECK_SOURCES="$(A1_RTL_SOURCES)" XCHECK_NETLIST=$(A1_FINAL)/$(DESIGN).v \
-	  TARGETS_DEF=$(A1_FINAL)/$(DESIGN).def TARGETS_INPUT=$(A1_ODB) CLOCK_REPORT_STAGE=a1/final
+	  TARGETS_DEF=$(A1_FINAL)/$(DESIGN).def TARGETS_INPUT=$(A1_ODB)
 
 .PHONY: a1-checks
 
@@ -163,6 +181,14 @@ power-groups: hold-buffers
 	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_OUT) \
 	  --hold-buffers $(HOLD_DIR)/hold_buffers.tsv --out $(HOLD_DIR)
 
+# The same at 1 GHz, from the sign-off run of that grade
+power-groups-1ghz: hold-buffers
+	mkdir -p $(HOLD_DIR)/1ghz
+	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff build/signoff/$(DESIGN)_1ghz \
+	  --hold-buffers $(HOLD_DIR)/hold_buffers.tsv --out $(HOLD_DIR)/1ghz
+
+.PHONY: power-groups-1ghz
+
 power-groups-bad: hold-buffers
 	tests/checks/power_groups_bad.sh $(FINAL_NETLIST) $(SIGNOFF_OUT) $(HOLD_DIR)/hold_buffers.tsv \
 	  $(CHECKS_DIR)/power_groups_bad
@@ -174,3 +200,24 @@ hold-correlation: $(HOLD_INPUT)
 hold-correlation-bad: $(HOLD_INPUT)
 	tests/checks/hold_correlation_bad.sh $(FINAL_NETLIST) $(HOLD_ESTIMATE) $(SIGNOFF_OUT) \
 	  $(CHECKS_DIR)/hold_correlation_bad $(HOLD_RECORDS)
+
+# Threshold-voltage shares by unit
+# Instances and RVT, LVT and SLVT shares of each unit and of each class of
+# cells that the layout adds, SLVT only on the instances that the list names
+# and at most 32% of the instances, and leakage by threshold class from the
+# instance power of a sign-off run. The script takes the netlist of the
+# placement or clock tree stage as well.
+VT_SHARE_LIST ?= flow/slvt_instances.txt
+VT_SHARE_NETLIST ?= $(FINAL_NETLIST)
+VT_SHARE_INPUT ?= $(FINAL_CHECKPOINT)
+
+vt-share vt-share-bad: SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: vt-share vt-share-bad
+
+vt-share: $(VT_SHARE_INPUT) $(VT_SHARE_LIST)
+	python3 scripts/vt_share.py --netlist $(VT_SHARE_NETLIST) --signoff $(SIGNOFF_OUT) \
+	  --slvt-list $(VT_SHARE_LIST) --out $(CHECKS_DIR)/vt_share/final
+
+vt-share-bad: $(VT_SHARE_INPUT) $(VT_SHARE_LIST)
+	tests/checks/vt_share_bad.sh $(VT_SHARE_NETLIST) $(VT_SHARE_LIST) $(SIGNOFF_OUT) $(CHECKS_DIR)/vt_share_bad

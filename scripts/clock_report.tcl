@@ -2,6 +2,8 @@
 
 source flow/corners.tcl
 set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "final"}]
+# A stage under a1/ is the ECO's database
+set revision [expr {[string match a1/* $stage] ? "A1" : "A0"}]
 set database [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "$build_dir/$stage/$design.odb"}]
 set report_file [expr {[info exists ::env(CLOCK_REPORT_FILE)] ? $::env(CLOCK_REPORT_FILE) : "$build_dir/$stage/clock_report.txt"}]
 if {[info exists ::env(CLOCK_REPORT_SDC)]} {
@@ -40,7 +42,7 @@ proc fail {text} {
   line "FAIL $text"
 }
 
-line "$database with $sdc_file"
+line "Timed $database ($revision) with $sdc_file at grade $::env(GRADE)"
 
 # Register arrivals
 # A register's arrival is the rising clock edge at its clock pin, midway
@@ -223,19 +225,46 @@ foreach corner $corners {
   line [format "%-8s %6.1f at %s" $corner $worst $worst_pin]
 }
 
-# Setup reserve at the slow corner
-# The read-channel inputs and the status read path must keep this much setup
-# slack, so that the spare gates of the metal-only changes fit on them.
-# A group with no path fails, except rc_dropout, which nothing reads in A0.
-set setup_reserve 60.0
-proc worst_setup {args} {
-  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack {*}$args]
-  if {[llength $ends] == 0} {
-    return ""
+# Setup reserve of the late changes at the slow corner
+# The metal-only ECO adds delay to the paths that it changes, so A0 must keep
+# on each group the most that the unchanged ECO took from one endpoint of it,
+# plus a guard. The guard is 30 ps, because the
+# status read's worst path lost 91.9 ps to the ECO on release 1.1's layout and
+# 64.3 ps on release 1.2's, so the cost moves by up to 27.6 ps from one A0 to
+# the next. A1's report times the ECO's own database and needs the guard left
+# on every group.
+set eco_guard 30.0
+
+# ECO cost of each group (ps) and the run that measured it
+# Run a1_1_3 cut A1 on release 1.3's A0 and timed both with this report at
+# 1ghz (make a1-clock-report). On release 1.2's layout (run reserve_1_2) the
+# costs were 207.5 ps on rc_soft, 124.6 on bit 8, 46.2 on the other bits and
+# 37.6 on the status register. Bit 8 of the read data is a group of its own,
+# because change B rewires it and it loses about three times what the other
+# bits lose to the rerouted address nets. rc_dropout has no path in A0, so
+# only A1's report judges it.
+set eco_costs {
+  "read channel rc_valid"                {0.0 a1_1_3}
+  "read channel rc_track"                {0.6 a1_1_3}
+  "read channel rc_soft"                 {179.0 a1_1_3}
+  "read channel rc_mark"                 {0.1 a1_1_3}
+  "read channel rc_mark_pos"             {0.0 a1_1_3}
+  "read channel rc_dropout"              {- a1_1_3}
+  "status into read data bit 8"          {146.5 a1_1_3}
+  "status into the other read data bits" {62.5 a1_1_3}
+  "status into the status register"      {62.3 a1_1_3}
+  "status read data into the response"   {0.2 a1_1_3}
+}
+
+# Data pins of the read-data register, bit 8 alone or the other bits
+proc read_data_pins {bit_8} {
+  set pins {}
+  foreach pin [get_pins -quiet u_ring.u_registers.own_read_data*/D] {
+    if {[string match {*own_read_data\[8\]*} [get_full_name $pin]] == $bit_8} {
+      lappend pins $pin
+    }
   }
-  set end [lindex $ends 0]
-  return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
-    [get_full_name [get_property $end endpoint]]]
+  return $pins
 }
 
 set groups [list \
@@ -245,30 +274,175 @@ set groups [list \
   "read channel rc_mark" [list -from [get_ports rc_mark]] \
   "read channel rc_mark_pos" [list -from [get_ports rc_mark_pos*]] \
   "read channel rc_dropout" [list -from [get_ports rc_dropout]] \
-  "status into the read data register" [list -to [get_pins -quiet u_ring.u_registers.own_read_data*/D]] \
+  "status into read data bit 8" [list -to [read_data_pins 1]] \
+  "status into the other read data bits" [list -to [read_data_pins 0]] \
   "status into the status register" [list -to [get_pins -quiet u_ring.u_registers.status\[*/D]] \
   "status read data into the response" [list -from [get_cells -quiet u_ring.u_registers.own_read_data*] \
     -to [get_pins -quiet u_ring.u_registers.response_data*/D]]]
-line ""
-line [format "Setup slack at the slow corner against a reserve of %.0f ps" $setup_reserve]
-line [format "%-36s %8s  %s" group slack "worst path"]
-foreach {group selection} $groups {
-  set found ""
-  if {[llength [lindex $selection 1]]} {
-    set found [worst_setup {*}$selection]
-  }
-  if {$found eq ""} {
-    if {$group eq "read channel rc_dropout"} {
-      line [format "%-36s %8s  %s" $group - "no path: the pin is unread in A0"]
-    } else {
-      fail "$group: no timed path"
+
+# Worst path of a group, and the slack of each of its endpoints to 0.1 ps
+proc group_setup {args} {
+  set worst ""
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+      -sort_by_slack {*}$args] {
+    set slack [get_property $end slack]
+    dict set slacks [get_full_name [get_property $end endpoint]] [format %.1f $slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
     }
-    continue
   }
-  lassign $found slack from to
-  line [format "%-36s %8.1f  %s -> %s" $group $slack $from $to]
-  if {$slack < $setup_reserve} {
-    fail [format "%s: setup slack %.1f ps is under the reserve of %.0f ps" $group $slack $setup_reserve]
+  return [list $worst $slacks]
+}
+
+set timed [dict create]
+foreach {group selection} $groups {
+  if {![dict exists $eco_costs $group]} {
+    error "clock_report: no ECO cost for $group"
+  }
+  set found {"" {}}
+  if {[llength [lindex $selection 1]]} {
+    set found [group_setup {*}$selection]
+  }
+  dict set timed $group $found
+}
+
+proc slack_text {value} {
+  return [expr {[string is double -strict $value] ? [format %.1f $value] : "-"}]
+}
+
+# A0: each group against its reserve
+if {$revision eq "A0"} {
+  line ""
+  line [format "Setup slack at the slow corner against each group's reserve, the ECO's cost plus a guard of %.0f ps" \
+    $eco_guard]
+  line [format "%-36s %8s %8s %8s  %-12s %s" group slack cost reserve "cost run" "worst path"]
+  foreach {group selection} $groups {
+    lassign [dict get $eco_costs $group] cost run
+    set reserve [expr {[string is double -strict $cost] ? max($cost, 0.0) + $eco_guard : $eco_guard}]
+    set found [lindex [dict get $timed $group] 0]
+    if {$found eq ""} {
+      if {$group eq "read channel rc_dropout"} {
+        line [format "%-36s %8s %8s %8s  %-12s %s" $group - - - $run "no path: the pin is unread in A0"]
+      } else {
+        fail "$group: no timed path"
+      }
+      continue
+    }
+    lassign $found slack from to
+    line [format "%-36s %8.1f %8s %8.1f  %-12s %s -> %s" $group $slack [slack_text $cost] $reserve $run $from $to]
+    if {$slack < $reserve} {
+      fail [format "%s: setup slack %.1f ps is under the reserve of %.1f ps" $group $slack $reserve]
+    }
+  }
+}
+
+# A0's slack at each endpoint of each group, from A0's report at the same
+# grade. Returns the database that A0's report timed and a dictionary of
+# endpoint slacks by group, without rc_dropout.
+proc a0_slacks {path} {
+  global groups
+  if {![file readable $path]} {
+    fail "A0's report $path is missing"
+    return {}
+  }
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![regexp {^Timed (\S+) \(A0\) with \S+ at grade (\S+)$} [lindex $lines 0] -> database grade]} {
+    fail "$path is not a report on A0"
+    return {}
+  }
+  if {$grade ne $::env(GRADE)} {
+    fail "$path was timed at grade $grade, not $::env(GRADE)"
+    return {}
+  }
+  if {![regexp {^[0-9]+ failures$} [lindex $lines end]]} {
+    fail "$path did not run to its end"
+    return {}
+  }
+  set start [lsearch -glob $lines "Setup slack of every endpoint*"]
+  if {$start < 0} {
+    fail "$path has no endpoint slacks"
+    return {}
+  }
+  set slacks [dict create]
+  foreach text [lrange $lines [expr {$start + 1}] end] {
+    if {$text eq ""} {
+      break
+    }
+    set known 0
+    foreach {group selection} $groups {
+      if {[string first "$group " $text] == 0} {
+        if {[regexp {^\s*(\S+)\s+(\S+)$} [string range $text [string length $group] end] -> slack endpoint] &&
+            [string is double -strict $slack]} {
+          dict set slacks $group $endpoint $slack
+          set known 1
+        }
+      }
+    }
+    if {!$known} {
+      fail "$path: unparsed line: $text"
+    }
+  }
+  return [list $database $slacks]
+}
+
+# A1: every group timed, the ECO's cost against A0, and the guard left over
+# The cost is the largest loss of one endpoint of the group, A0 less A1.
+if {$revision eq "A1"} {
+  set a0_report [expr {[info exists ::env(CLOCK_REPORT_A0)] ? $::env(CLOCK_REPORT_A0) : "$build_dir/final/clock_report.txt"}]
+  lassign [a0_slacks $a0_report] a0_database a0
+  line ""
+  line "A0's slack from $a0_report, which timed $a0_database"
+  line [format "Setup slack at the slow corner of A1 against a guard of %.0f ps, and the ECO's largest loss on one endpoint" \
+    $eco_guard]
+  line [format "%-36s %8s %8s %8s %6s  %s" group A1 A0 cost guard "worst path in A1"]
+  foreach {group selection} $groups {
+    lassign [dict get $timed $group] found a1_ends
+    set slack -
+    set path "no path"
+    if {$found ne ""} {
+      lassign $found slack from to
+      set path "$from -> $to"
+    }
+    set a0_slack -
+    set cost -
+    if {[dict exists $a0 $group]} {
+      set a0_ends [dict get $a0 $group]
+      set a0_slack [tcl::mathfunc::min {*}[dict values $a0_ends]]
+      dict for {endpoint value} $a1_ends {
+        if {[dict exists $a0_ends $endpoint]} {
+          set loss [expr {round(10 * ([dict get $a0_ends $endpoint] - $value)) / 10.0}]
+          if {$cost eq "-" || $loss > $cost} {
+            set cost $loss
+          }
+        }
+      }
+    } elseif {$group ne "read channel rc_dropout" && $a0_database ne ""} {
+      fail "$group: no slack in A0's report"
+    }
+    line [format "%-36s %8s %8s %8s %6.0f  %s" $group [slack_text $slack] [slack_text $a0_slack] \
+      [slack_text $cost] $eco_guard $path]
+    if {$found eq ""} {
+      fail "$group: no timed path"
+    } elseif {$slack < $eco_guard} {
+      fail [format "%s: setup slack %.1f ps in A1 is under the guard of %.0f ps" $group $slack $eco_guard]
+    }
+    set counted [lindex [dict get $eco_costs $group] 0]
+    if {[string is double -strict $cost] && [string is double -strict $counted] && $cost > $counted} {
+      line [format "  note: the ECO took %.1f ps here, more than the %.1f ps that A0's reserve counts" $cost $counted]
+    }
+  }
+}
+
+# Endpoints of every group, which A1's report reads from A0's
+line ""
+line "Setup slack of every endpoint of each group at the slow corner (ps)"
+foreach {group selection} $groups {
+  dict for {endpoint slack} [lindex [dict get $timed $group] 1] {
+    line [format "%-36s %8s  %s" $group $slack $endpoint]
   }
 }
 
