@@ -5,8 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work started, and
 again later for the soft-value, queue and missed-mark cases (R15 to R17),
 for the 4:3 outline (R18 to R24), for the metal-only respin's frozen
-check (R25) and for the hold and area recovery of release 1.2 (R26 to
-R30). Each finding below was shown with a concrete failing case. The table keeps the case,
+check (R25), for the hold and area recovery of release 1.2 (R26 to
+R30) and for the 1 GHz speed grade of release 1.3 (R31 to R35). Each finding below was shown with a concrete failing case. The table keeps the case,
 its severity, what the specification does about it, and the bench run or flow
 check that shows the fix. Bench runs are named by their plusargs
 (``signoff run signoff/turmeric_idr.toml --only bench``).
@@ -304,3 +304,55 @@ check that shows the fix. Bench runs are named by their plusargs
        corridor's north and south stages never follow one another.
      - setup at SS, worst paths and cell counts before and after:
        ``runs/signoff_1_2.rst``
+   * - R31
+     - All 34 ACS slices fail together at 1.0 ns, and their cones hold
+       about 12,000 cells (29% of the instances), so a repair that may take
+       SLVT anywhere could pass the 32% bar with its first fix alone.
+     - high
+     - Placement moves the cells of paths under the setup margin from RVT
+       to LVT; no repair or tree may take SLVT, which goes only to the
+       instances that ``flow/slvt_instances.txt`` names (none in release
+       1.3).
+     - SLVT and LVT shares by unit at placement, after the tree and at
+       sign-off (``make vt-share``, ``runs/release_1_3.rst``)
+   * - R32
+     - A fixed 60 ps setup reserve on the late changes' paths: the ECO took
+       124.6 ps of bit 8 of the status read and 207.5 ps of the soft
+       values on release 1.2's layout, so an A0 that keeps 62 ps there
+       passes and its A1 fails. A1's reserve report of release 1.2 printed
+       A0's figures for A1.
+     - high
+     - Each group's reserve is the ECO's measured cost on it plus a 30 ps
+       guard; A1 is cut on the candidate A0 and its own database is timed
+       at 1 GHz before that A0 is adopted.
+     - ``make a1-clock-report`` (A1 against the guard, A0 against the
+       reserves), ``make a1-reserve-bad`` (A0's database given as A1's
+       fails)
+   * - R33
+     - Less SRAM clock offset to help SRAM input setup: a pad costs at SS
+       about what the offset that it replaces gave, the SRAM outputs lose
+       setup, and the SRAM inputs keep only +30 ps of hold at FF.
+     - medium
+     - Release 1.2's SRAM clock offset stays; an SRAM input path that
+       fails is fixed at its logic or placement.
+     - SRAM input setup at SS at 1.0 ns and the hold buffers by class
+       (``runs/release_1_3.rst``)
+   * - R34
+     - Placing the BMU registers beside the slices cannot shorten the
+       deletion penalty, which feeds two candidates in every slice, so
+       "placement exhausted" would push the job to an RTL change early.
+     - medium
+     - Placement is judged on the normal and insertion metrics only; the
+       deletion penalty closes through threshold, skew or a duplicated
+       register.
+     - worst setup by start register class at placement, from the
+       placement's setup estimate (``scripts/setup_classes.py``,
+       ``runs/release_1_3.rst``)
+   * - R35
+     - A 1 GHz configuration written from the plan alone would hold IR
+       drop to the 3% bar and give away the block's 2.5% share.
+     - low
+     - The 2.5% goal stands in the part that all four configurations
+       share (``signoff/block.toml``).
+     - IR drop at 1 GHz against 2.5% in the sign-off run of
+       ``turmeric_idr_1ghz``

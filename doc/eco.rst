@@ -38,9 +38,11 @@ database. A1 is a script on that database plus patches:
        configuration's ``[frozen]`` table
    * - ``eco/a1.mk``
      - make rules for everything below
-   * - ``signoff/turmeric_idr_a1.toml``
-     - the A1 sign-off configuration, with the same limits as A0 and a
-       ``[frozen]`` table with its exception list
+   * - ``signoff/turmeric_idr_a1.toml``, ``signoff/turmeric_idr_1ghz_a1.toml``
+     - the A1 sign-off configurations of each speed grade, with the same
+       limits as A0 at that grade; both include ``signoff/revision_a1.toml``,
+       which holds A1's files and the ``[frozen]`` table with its exception
+       list
 
 Building A1
 ===========
@@ -59,7 +61,7 @@ All results land in ``a1/`` under the build folder.
      - runs the ECO stage on A0's ``final/`` database and writes the GDS
    * - ``make a1-frozen-except``
      - copies the ECO stage's list of nets whose V1 cuts changed into the
-       ``[frozen]`` table of ``signoff/turmeric_idr_a1.toml``
+       ``[frozen]`` table of ``signoff/revision_a1.toml``
    * - ``make a1-synth``
      - synthesizes the patched RTL; sign-off compares the ECO's netlist with it
    * - ``make a1-count``
@@ -84,9 +86,6 @@ All results land in ``a1/`` under the build folder.
        synthesis stages renamed to the ECO's registers
    * - ``make a1-count-bad``, ``make a1-layers-bad``, ``make a1-masks-bad``
      - run the three checks on copies with one fault each, which must fail
-   * - ``make a1-power-sources``
-     - copies the power grid's bump sites into the A1 configuration, as
-       ``make power-sources`` does for A0's
    * - ``make a1-signoff``
      - all of the above, then ``signoff run signoff/turmeric_idr_a1.toml``
 
@@ -327,9 +326,10 @@ setup and the fast corner for hold (``a1/final/run.log``, run
      -
      -
 
-The read-channel paths and the status read path keep more than the 60 ps
-that the plan reserves: ``make a1-checks`` runs ``make clock-report`` on
-A1, which gives the read-channel inputs +86.4 ps (``rc_soft``, +311.9 ps in
+The read-channel paths and the status read path keep the reserve that the
+plan sets, the ECO's measured cost plus a 30 ps guard: ``make a1-checks``
+runs ``make a1-clock-report``, which times A0 and then A1's own database.
+In release 1.2, at 900 MHz, it gave the read-channel inputs +86.4 ps (``rc_soft``, +311.9 ps in
 A0), ``rc_dropout`` +127.8 ps and the ``STATUS`` read +165.4 ps (+257.3 ps
 in A0). The read-channel margin was +145.9 ps with the router's M2 to M7 in
 release 1.0. Its worst path now is bit 28 of ``port_soft``, whose clamp
@@ -468,7 +468,7 @@ patches cut A1 from the new final database. The sections above give release
   except_probe: listed: make a1-layers failed: layer_compare: FAIL layer 19/0 differs in 3 places, first at (55.062, 52.290) (54.900, 52.290) (55.116, 52.290)
 
 The generated exception lists 127 nets (122 in release 1.1), ``make
-a1-frozen-except`` wrote them into ``signoff/turmeric_idr_a1.toml``, and
+a1-frozen-except`` wrote them into ``signoff/revision_a1.toml``, and
 the equivalence proof of the ECO's netlist and the unit test of the
 ``STATUS`` register passed. The flow's own timing of the A1 stage:
 

@@ -482,8 +482,9 @@ with no reset and no enable. ``pt_out`` is ``pt_in`` two cycles later.
 Clocks and resets
 =================
 
-``clk`` (900 MHz) runs every unit but the serial part of the ring node, which
-runs on ``ring_clk`` (50 MHz, asynchronous). Each reset is an active-low
+``clk`` (900 MHz, or 1 GHz in the faster speed grade) runs every unit but
+the serial part of the ring node, which runs on ``ring_clk`` (50 MHz,
+asynchronous). Each reset is an active-low
 asynchronous input that passes through a two-flop synchronizer in its own
 domain. Behind it every register with a reset uses a synchronous reset, because
 no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
@@ -512,6 +513,62 @@ no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
 A ``clk`` cycle in which the synchronized core reset is asserted is "in reset";
 the first cycle after it is the first in which a beat on ``rc_*`` is taken. The
 known-bit values have no reset, so software loads the table after power-up.
+
+Speed grades
+------------
+
+One layout serves two grades of the core clock, 900 MHz and 1 GHz, with the
+same outline, pins, SRAM placement and power grid, so either drops into the
+same slot of the controller's floorplan. The port budgets are the same
+shares of the period in both grades, and every 900 MHz budget is looser
+than its 1 GHz twin, while the hold constraints are the same. So the layout
+is closed at 1 GHz, and the 900 MHz grade is signed off on the same
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - share
+     - 900 MHz
+     - 1 GHz
+   * - ``clk`` period
+     -
+     - 1,111 ps
+     - 1,000 ps
+   * - read channel in
+     - 45%
+     - 500 ps
+     - 450 ps
+   * - C1 in and out
+     - 40%
+     - 445 ps
+     - 400 ps
+   * - pass-through in
+     - 55%
+     - 610 ps
+     - 550 ps
+   * - pass-through out
+     - 50%
+     - 555 ps
+     - 500 ps
+   * - scan ports in ``func``
+     - 50%
+     - 555.5 ps
+     - 500 ps
+
+``constraints/grades.sdc`` holds these figures, and the constraints read the
+grade that ``GRADE`` names. The synthesized netlist maps for 900 MHz and is
+release 1.2's, so the register names that the ECO and the equivalence
+proofs use stay as they were. The layout closes 1 GHz by the threshold of
+the failing cells: timing-driven placement and repair at 1 GHz take LVT
+where a path needs it, placement moves the cells of every path under the
+40 ps setup margin from RVT to LVT, and no step may take SLVT, which goes
+only to instances named in ``flow/slvt_instances.txt`` (none). The tree's
+useful-skew setting (``acs_clock_skew``) stays at zero: the ACS column also
+holds BMU metric registers, which a later ACS column launched later into
+ACS registers of the next column, and a trial at 20 ps lost 111 ps at the
+tree's stage (``runs/release_1_3.rst``).
 
 Scan and clock gating
 =====================
@@ -563,14 +620,23 @@ A1 a beat with ``rc_dropout`` set is written with confidence 0 in all eight
 soft values, by 27 spare gates (24 AND gates and three inverters of the
 dropout bit) between the confidence clamp and the port register.
 Its bits then cost nothing and its bytes are erased by the zero flag. A0 keeps
-``rc_dropout`` buffered at the port, and the read-channel input paths keep at
-least 60 ps of setup slack.
+``rc_dropout`` buffered at the port, and the read-channel input paths keep
+the setup reserve described below.
 
 Change B: a sticky status bit ``EDGE`` (bit 8 of ``STATUS``), set when a traced
 drift reaches -W or +W and cleared by writing 1 to it. In A0 the bit is reserved
 and reads 0. The traceback's one-hot state register holds the drift, so the
 change takes 28 spare cells (the ``EDGE`` flop among them, run ``a1_eco``),
-and the status read path keeps 60 ps of slack.
+and the status read path keeps the setup reserve described below.
+
+The reserve of each group of changed paths is what the unchanged ECO takes
+from its worst endpoint, plus a guard of 30 ps, which covers how far that
+cost moved from release 1.1's layout to release 1.2's (27.6 ps on the
+status read). The costs are measured by cutting A1 on the candidate A0 and
+timing both at 1 GHz (``make a1-clock-report``), and A1 must keep the
+guard on every group. On release 1.3's layout the ECO takes 179.0 ps of the
+soft values, 146.5 ps of bit 8 of the read data and about 62 ps of the
+other status read paths.
 
 Spare cells are about 2% of the instances, a mix of gates and scan flops, in
 groups on a grid of at most 25 um (Manhattan distance from every instance to the
@@ -876,9 +942,10 @@ its A0. ``make a1-hold`` reports A1's hold at FF on the reserve set, the
 loads of the rerouted nets and the new paths into the spare flops, and fails
 below zero. Setup repair aims 40 ps past zero in both stages.
 
-The read-channel inputs and the status read path keep the 60 ps of setup
-slack at the slow corner that the late changes need. ``make clock-report``
-measures them on the final layout and fails under 60 ps.
+The read-channel inputs and the status read path keep the setup reserve of
+the late changes at the slow corner (section "Late changes"). ``make
+clock-report`` measures them on the final layout and fails under the
+reserve.
 
 .. list-table:: Setup slack at SS of run ``clock_trunk_final``
    :header-rows: 1
