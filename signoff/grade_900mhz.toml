@@ -63,3 +63,8 @@ input_ns = [0.0, 8.0]
 name = "ring_out"
 modes = ["scan_shift"]
 output_ns = [0.0, 8.0]
+
+# Release 1.3: power at 900 MHz at most 2% above release 1.2's 55.296 mW
+[[goal]]
+figure = "power_mw"
+max = 56.40
