@@ -130,7 +130,7 @@ a1-layers``, ``doc/eco.rst``). Two things change in function:
        traced drift reaches -8 or +8.
 
 ``rc_dropout`` is sampled at the same rising ``clk`` edge as ``rc_valid``
-and ``rc_soft``, with the same 500 ps input budget, and is ignored while
+and ``rc_soft``, with the same input budget, and is ignored while
 ``rc_valid`` is low. With a read channel that has no dropout detector yet,
 the pin must be tied low at the chip level, since A1 reads it.
 
@@ -144,7 +144,8 @@ reset leaves it alone. Bits 7:6 and 31:9 stay reserved. Firmware clears
 Clocks and resets
 =================
 
-``clk`` runs at 900 MHz and ``ring_clk`` at 50 MHz, with no phase relation. The
+``clk`` runs at 900 MHz, or at 1 GHz in the faster grade, and ``ring_clk``
+at 50 MHz, with no phase relation. The
 register ring relies on ``clk`` being at least four times faster than
 ``ring_clk``; otherwise a served frame can leave with status 10. Both clocks
 must run while their reset is asserted. ``rst_n`` must stay low for at least 4
@@ -169,8 +170,8 @@ Read channel
 The read channel may send up to 16 back-to-back beats of one track, and on
 average no more than one beat every 9 cycles over all tracks. ``rc_dropout`` is
 a pin without function in A0; in A1 it turns a beat into dropout values. The
-input paths are constrained at 500 ps after the clock, driven by a BUFx4 cell
-of the kit.
+input paths are constrained at 500 ps after the clock (450 ps at 1 GHz),
+driven by a BUFx4 cell of the kit.
 
 C1 stalls
 =========
@@ -183,13 +184,15 @@ that segment's first word 10.8 us after the segment closed (135 further words
 at 100 Mb/s). A stall also stops the forward passes once both survivor pairs
 are full, so the stall adds to that wait. Longer stalls overrun tracks. Every
 overrun or lost segment reaches C1 as an erased segment with its own tag, and
-``ERASED[t]`` counts it; nothing is lost silently.
+``ERASED[t]`` counts it; nothing is lost silently. A lost count rides on the
+track's next descriptor, so the erased segments of a loss reach C1 only
+after the track's next mark that finds room.
 
 Outputs
 =======
 
 Outputs are constrained at 445 ps (C1) and 555 ps (``pt_out``) before the next
-clock edge, with a 6 fF load: about 30 um of wire and one buffer input. The
+clock edge at 900 MHz, and at 400 and 500 ps at 1 GHz, with a 6 fF load: about 30 um of wire and one buffer input. The
 ``pt_out`` bus is ``pt_in`` two cycles later and has no reset.
 
 Power
