@@ -63,7 +63,8 @@ leaves high-fanout nets unbuffered.
 
 ``signoff.csv`` is written by ``signoff run --record`` on each
 configuration and holds the figures of the last recorded whole runs of A0
-and A1 (``signoff_1_2_a0`` and ``signoff_1_2_a1``, by ``make signoff
+and A1 at each grade (``signoff_1_3_a0``, ``signoff_1_3_a1``,
+``signoff_1_3_1ghz`` and ``signoff_1_3_1ghz_a1``, by ``make signoff
 SIGNOFF_FLAGS=--record``), which the sign-off command's record check
 compares later runs with.
 

@@ -72,3 +72,18 @@ signoff_1_2_a0,c80e84b,final,8,41113,34889,7237,6071.0,13981.0,94.9,0,7.9,3,0,"m
 signoff_1_2_a1,c80e84b,final,8,41113,,7237,6071.0,13981.0,94.4,0,7.8,3,0,"make signoff, A1 cut again on the recovered A0: SIGNOFF PASS, 30 passed; frozen passes with 127 nets excepted, nets_rerouted 131; own checks pass"
 release_1_2_a0,7fdfa60,final,8,41113,34889,7237,6071.0,13981.0,94.9,0,7.9,3,0,"signoff run --release on the layout of signoff_1_2: SIGNOFF PASS, 30 checks passed (record among them)"
 release_1_2_a1,7fdfa60,final,8,41113,,7237,6071.0,13981.0,94.4,0,7.8,3,0,"signoff run --release on A1: SIGNOFF PASS, 31 checks passed; frozen passes with 127 nets excepted, nets_rerouted 131"
+baseline_1ghz,7f7e943,final,8,41125,34889,7237,6071.0,13981.0,-16.1,-319.6,7.9,,,"release 1.2's A0 (final DEF of signoff_1_2) timed with the 1 GHz configuration, --only timing: 33 ACS path metrics below zero, each fed by a BMU metric register"
+check_900,7f7e943,final,8,41125,34889,7237,6071.0,13981.0,94.9,0,7.9,,,"the same layout with the restructured 900 MHz constraints, --only timing: release 1.2's figures exactly"
+r13a,afd2c8d,final,8,41010,,7237,6133.1,13981.0,61.4,0,12.6,,,"threshold swaps at placement and no SLVT, the layout read at 1 GHz; --only timing at 1 GHz; A1 cut on it gave +61.5 ps"
+r13b,afd2c8d,cts,8,,,7237,,13981.0,-47.1,-334.4,30.7,,,"uncommitted trial: acs_clock_skew 20 ps; the tree's estimate lost 110.6 ps against r13a, since the ACS column also holds BMU registers; not adopted"
+trial3,6d816c1,final,8,,,7237,,13981.0,64.3,0,12.8,,,"uncommitted trial: BMU normal and insertion metric registers in the ACS region; final-stage estimate +64.3 ps against +51.2, 1,379 hold buffers; its A1 kept +37.9 ps on rc_soft against the 30 ps guard; not adopted"
+r13c,6d816c1,final,8,41010,,7237,6133.1,13981.0,51.2,0,11.7,,,"candidate with the flow of 6d816c1 (final-stage estimate); A1 cut and timed by make a1-clock-report at 1 GHz: rc_soft +81.7, rc_dropout +73.9, read data bit 8 +128.9 ps; adopted"
+signoff_1_3_a0,6d816c1,final,8,41010,34889,7237,6133.1,13981.0,172.4,0,12.6,,0,"make signoff at 900 MHz: only rebuilt fails (release 1.2's views were committed); power_mw 55.361, IR 1.75%"
+signoff_1_3_a1,6d816c1,final,8,41010,35233,7237,6133.1,13981.0,146.8,0,13.2,,0,"make signoff, A1 at 900 MHz: only rebuilt fails; frozen passes with 126 nets excepted, nets_rerouted 131"
+signoff_1_3_1ghz,6d816c1,final,8,41010,34889,7237,6133.1,13981.0,61.4,0,12.6,,0,"make signoff at 1 GHz: bench test=stall fails at 1.0 ns (and so coverage, mutants, gatesim), rebuilt fails; power_mw 61.261, IR 1.94%"
+signoff_1_3_1ghz_a1,6d816c1,final,8,41010,35233,7237,6133.1,13981.0,61.5,0,13.2,,0,"make signoff, A1 at 1 GHz: the same bench miss and rebuilt"
+r12check,7fdfa60,final,8,41125,,7237,6071.0,13981.0,,,,,,"make final a1 on a clean clone of release 1.2's commit: final DEFs of A0 and A1 with release 1.2's MD5 sums"
+release_1_3_a0,5b77bfc,final,8,41010,34889,7237,6133.1,13981.0,172.4,0,12.6,,0,"signoff run --release at 900 MHz on the layout of signoff_1_3: SIGNOFF PASS, 30 checks passed (rebuilt, goals and record among them)"
+release_1_3_a1,5b77bfc,final,8,41010,35233,7237,6133.1,13981.0,146.8,0,13.2,,0,"signoff run --release, A1 at 900 MHz: SIGNOFF PASS, 31 checks passed; frozen passes with 126 nets excepted, nets_rerouted 131"
+release_1_3_1ghz,32929ad,final,8,41010,34889,7237,6133.1,13981.0,61.4,0,12.6,,0,"signoff run --release at 1 GHz: SIGNOFF FAIL, 26 passed; bench, coverage, mutants and gatesim fail on the bench's test=stall (pending), which a release may not leave open"
+release_1_3_1ghz_a1,32929ad,final,8,41010,35233,7237,6133.1,13981.0,61.5,0,13.2,,0,"signoff run --release, A1 at 1 GHz: SIGNOFF FAIL, 27 passed; the same four checks on test=stall; frozen passes with 126 nets excepted"

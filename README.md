@@ -1,7 +1,8 @@
 # Turmeric-IDR
 
 Turmeric-IDR is the insertion/deletion trellis resynchronizer of a 32-channel
-linear tape drive controller, built in ASAP7 for 900 MHz. Each copy serves
+linear tape drive controller, built in ASAP7 for 900 MHz, with a 1 GHz speed
+grade on the same layout. Each copy serves
 eight read tracks: it cuts every track's detected bits into segments at the
 resync marks, decodes each segment with a drift trellis (34 states at
 `DRIFT_MAX` = 8, one step per cycle), and sends realigned bytes with erasure
@@ -18,95 +19,88 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.2 is commit 7fdfa60**, the commit that recorded the figures of
-`signoff_1_2` in `runs/signoff.csv`. It recovers the hold over-fix of
-release 1.1 at its causes (`doc/plan.rst`, "Scan and clock gating" and
-"Clocking"; review findings R26 to R30 in `doc/design_review.rst`): the scan
-chains are stitched again in clock leaf order after the tree, the SRAM clock
-pins run ahead of the registers on branches of the trunk, the hold repair's
-margin is 13 ps, set from the measured loss of its estimate, with a 5 ps
-reserve only on the paths that A1 can change, and the spare groups are sized
-from the final instance count. The RTL, the bench, the outline, the SRAM
-placement and the power grid are release 1.1's. A0 carries 1,413 hold
-buffers against release 1.1's 8,413, and A1 was cut again on this A0 by the
-unchanged ECO stage.
+**Release 1.3 is not made.** It is to close the block at 1 GHz with one
+layout that serves both speed grades (`doc/plan.rst`, "Speed grades";
+review findings R31 to R35 in `doc/design_review.rst`). The layout of
+commit 6d816c1 does that in every physical and timing check: the netlist is
+release 1.2's, the layout reads the 1 GHz constraints, placement moves the
+cells of the failing paths from RVT to LVT and no step takes SLVT. At 1 GHz
+the setup wall of release 1.2 (the BMU metric registers into the ACS path
+metrics, -16.1 ps on 33 endpoints, run `baseline_1ghz`) is now +61.4 ps.
+But the locked bench's `test=stall` fails at a period of 1.0 ns, in RTL
+simulation as well as on both netlists, so the 1 GHz configurations fail
+`bench`, `coverage`, `mutants` and `gatesim`. The stall is set in
+microseconds and the tracks' beats in cycles, so at 1.0 ns a slow track
+loses its last segments after the second stall, and their lost count waits
+for the track's next mark, as the specification says (`doc/plan.rst`,
+"Overrun and lost segments"); the bench sends three marks per track and no
+fourth, so it waits for those segments for ever while the design stands
+idle. With one more mark per track, a copy of the bench passes seeds 1 to
+30 at 1.0 and 1.111 ns; the unchanged bench fails 9 of those seeds at
+1.0 ns and 2 (6 and 9) at 1.111 ns, so release 1.2's bench run, on seed 1,
+did not reach the case (`runs/signoff_1_3.rst`). The miss stands in
+`signoff/pending`; the bench is locked, so it waits for a change there.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-c80e84b, with an empty build folder, ended in **SIGNOFF PASS** for A0 (run
-`signoff_1_2_a0`) and for A1, the metal-only respin (run `signoff_1_2_a1`),
-and every project check passed on both layouts (`runs/signoff_1_2.rst`).
-On commit 7fdfa60 and the same layouts, `signoff run --release` gave
-SIGNOFF PASS for A0 (run `release_1_2_a0`, 30 checks passed, the record
-among them) and for A1 (run `release_1_2_a1`, 31 passed), each with its own
-output folder (`runs/release_1_2.rst`). `signoff/pending` is empty. The
-commits after 7fdfa60 change only documents, records and the scripts that
-read the command's output.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 6d816c1,
+with an empty build folder, built A0, cut A1 with the unchanged ECO stage,
+and passed every project check on both layouts. The command's four runs
+(`signoff_1_3_a0`, `signoff_1_3_a1`, `signoff_1_3_1ghz`,
+`signoff_1_3_1ghz_a1`) failed `rebuilt`, because the committed views were
+still release 1.2's; the views were committed again from that build
+(c7c1fae). On commit 5b77bfc, which recorded the figures, and the same
+layouts, `signoff run --release` gave **SIGNOFF PASS** at 900 MHz for A0
+(run `release_1_3_a0`, 30 passed, the record and the new goals among them)
+and for A1 (run `release_1_3_a1`, 31 passed, `frozen` with 126 nets
+excepted), each with its own output folder (`runs/release_1_3.rst`).
+On commit 32929ad, which adds the pending rows, `signoff run --release` of
+the 1 GHz configurations passed every check but the four that run the bench
+(`release_1_3_1ghz`: 26 passed; `release_1_3_1ghz_a1`: 27 passed, `frozen`
+among them), which a release run may not leave open.
 
-Release 1.1 is commit a97403e (runs `signoff_1_1` and `release_1_1`). It
-stays buildable from that commit, whose make builds its own A0 and cuts its
-A1 from that A0: a clean clone of a97403e, with only the recording change
-of `runs/excerpts/release_1_1_records.patch`, built again the same final
-DEF as `signoff_1_1` (`runs/release_1_1_baseline.rst`). Release 1.1's A1 is
-a respin of release 1.1's A0 only, and release 1.2's A1 of release 1.2's
-A0; the two releases' layouts are not mixed. Release 1.0 is commit d578ad7
-(`runs/release_1_0.rst`).
+**Release 1.2 stays commit 7fdfa60** (runs `signoff_1_2` and
+`release_1_2`). A clean clone of 7fdfa60 built again the final DEFs of
+release 1.2, A0 and A1, with the same MD5 sums (run `r12check`,
+`runs/release_1_3.rst`). Release 1.1 is commit a97403e and release 1.0
+commit d578ad7 (`runs/release_1_1.rst`, `runs/release_1_0.rst`). Each
+release's A1 is a respin of its own A0.
 
-A1's `frozen` check keeps placement, base layers, clock tree, pins, pin
-order, outline, ports and M1. Its `except` list names the 127 nets whose V1
-cuts the ECO changes where it rewires a pin, written by the ECO stage from
-its own edits (`make a1-frozen-except`); `make a1-layers`, the GDS XOR of
-every layer at M1 and below, stands for the M1 wires of the listed nets,
-which an exception by name would pass, and `make a1-except-probe` shows both
-sides (`doc/eco.rst`, "Checks of the metal-only rule"). The ECO routes only
-its own nets, so `nets_rerouted` is 131, the nets that it touches. The
-respin changes 12 of the 17 masks above M1: V1, M2, V2, M3, V3, M4, V4, M5,
-V5, M6, V6 and M7 (`make a1-masks`).
+Figures of release 1.3 come from commit 6d816c1 (runs `signoff_1_3_*` of
+`make signoff`, and the project's checks in it), those of release 1.2 from
+commit c80e84b (runs `signoff_1_2_a0`, `signoff_1_2_a1`) and, at 1 GHz,
+from run `baseline_1ghz` on release 1.2's layout.
 
-Figures of release 1.2 come from commit c80e84b (runs `signoff_1_2_a0`,
-`signoff_1_2_a1` and the project's checks in the same `make signoff`), those
-of release 1.1 from commit c9a5cb1 (runs `signoff_1_1_a0`, `signoff_1_1_a1`)
-unless the row says otherwise.
-
-| target (requirements and the targets of release 1.2) | A0, release 1.2 | A1, release 1.2 | release 1.1 (A0; A1) | run |
-|---|---|---|---|---|
-| core clock 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup slack +94.9 ps (func, SS) | +94.4 ps | +77.5 ps; +77.5 ps | signoff_1_2_a0, signoff_1_2_a1 |
-| hold at FF, 8 ps uncertainty, at or above 0 in func and scan_shift | +7.9 ps in both modes | +7.8 ps in both modes | +20.9 ps; +20.9 ps | signoff_1_2_a0, signoff_1_2_a1 |
-| hold buffers at most half of release 1.1's (4,206) | 1,413: port 1,260, SRAM input 0, scan link across leaves 31, within a leaf 6, other 116 (128.6 um2) | the same cells | 8,413: port 1,628, SRAM input 2,227, across leaves 2,740, within a leaf 1,724, other 94 (653.9 um2) | `make hold-buffers` in signoff_1_2; release_1_1_baseline |
-| `cell_area_um2` below 6,589.31 | 6,070.97 | 6,070.97 | 6,589.31 | signoff_1_2_a0, signoff_1_2_a1 |
-| `power_mw` below 55.46 | 55.296: clock network 2.856, registers 5.768, combinational 3.339, hold buffers 0.538, SRAMs 42.796 | 55.302 | 55.459: 2.859, 5.761, 3.283, 0.759, 42.796 | `make power-groups` in signoff_1_2; release_1_1_baseline |
-| ring clock 50 MHz, scan shift 100 MHz | met in both modes at SS, TT and FF | met | met; met | signoff_1_2_a0, signoff_1_2_a1 |
-| input and output budgets (500, 445, 610, 555 ps; ring 8 ns) | `sdc` passes; port skew 14.2 ps, clock skew 29.6 ps; read-channel inputs keep 314.6 ps of setup slack, the `STATUS` read 207.6 ps | `sdc` passes; port skew 14.0 ps, clock skew 29.5 ps; read-channel inputs 107.1 ps, `rc_dropout` 145.6 ps, the `STATUS` read 143.3 ps (60 ps reserved) | port skew 8.4, clock skew 25.2; 311.9 and 257.3 ps; A1 86.4, 127.8 and 165.4 ps | signoff_1_2_a0, signoff_1_2_a1, `make clock-report` |
-| clock slew at TT at most 60 ps | 41.2 ps | 41.6 ps | 35.5 ps; 35.5 ps | signoff_1_2_a0, signoff_1_2_a1 |
-| SRAM clock offset (stated ahead of the registers) | 43 to 63 ps at FF, 80 to 102 ps at SS; the tree stage stops under 20 ps | the same tree | none: SRAMs on register leaves | `make clock-report` in signoff_1_2 |
-| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 (bench `test=workload`) | 1,000, with the A1 bench | 1,000; 1,000 | signoff_1_2_a0, signoff_1_2_a1 |
-| about 48,000 instances, W from 5 to 8 | W = 8; 34,907 cells after synthesis (limit 70,000), 41,113 placed cells without fill | the same cells | 47,946 placed cells | signoff_1_2_a0, signoff_1_2_a1 |
-| outline about 4:3 from 50% utilization | die 232.74 x 174.42 um (40,594.5 um2), aspect 1.334, 50.0% at the start | the same outline | the same | signoff_1_2_a0, `make floorplan-check` |
-| signals M1 to M7, power M8 and M9 | `routing` passes, 0 router violations | `routing` passes; the ECO's own wires on M2 to M6 | the same | signoff_1_2_a0, signoff_1_2_a1 |
-| static IR drop within 3% per rail (block share 2.5%) | 1.75% (12.3 mV, VSS); an estimate, since SRAM power is the stated budget | 1.75% (12.3 mV, VSS) | 1.75% (12.3 mV) | signoff_1_2_a0, signoff_1_2_a1 |
-| SLVT at most 32% of instances | 1.58% | 1.58% | 1.02% | `make targets-check`, `make a1-checks` in signoff_1_2 |
-| spare cells at least 2.0% of the final instances, gates and scan flops, every instance within 25 um, spare flops on ungated leaves and chains | 912 = 2.22% of 41,125 instances in 99 groups; farthest instance 18.1 um; 101 spare flops on 53 ungated leaves, each on a chain | 55 of the 912 used | 891 = 1.86% of 47,958 | `make targets-check`, `make a1-count` in signoff_1_2 |
-| scan: full scan, 16 chains | 15 core chains of 472 or 473 flops in clock leaf order and a ring chain of 147; 329 links cross leaves, none to a leaf over 10 ps later, 16 of them longer than 20 um where no leaf lay nearer; no lockup latch; every chain flushes; no control output unknown after reset | the same on the A1 netlist | chains by location | `make checks`, `make a1-checks` in signoff_1_2 |
-| DRC and LVS | both pass | both pass | both pass | signoff_1_2_a0, signoff_1_2_a1 |
-| A1: each change at most 30 spare gates | | change A 27 (24 AND, 3 inverters), change B 28 (the EDGE flop among them) | 27; 28 | `make a1-count` in signoff_1_2 |
-| A1: no instance moved, nothing changed at M1 and below | | `frozen` passes: cells added, removed, resized and moved 0; placement, base layers, clock tree, pins, pin order, outline, ports and `layer/M1` unchanged, with the V1 cuts of 127 listed nets excepted; GDS XOR of every layer at M1 and below equal | 122 nets excepted | signoff_1_2_a1, `make a1-layers` |
-| A1: only the ECO's nets rerouted; changed masks | | `nets_rerouted` 131, the nets that the ECO touches; 12 of the 17 masks above M1 differ (V1, M2 to M7 and the vias between them) | 131; the same 12 masks | signoff_1_2_a1, `make a1-masks` |
-| A1: equal to the changed RTL; unit test of the status register | | the command's `rtl` and `equiv` pass; the equivalence checker proves the final netlist (exit 0); `make a1-unit` passes | the same | signoff_1_2_a1, `make a1-equivalence`, `make a1-unit` |
-| A1: hold at FF on the ECO's rerouted and new paths against the 5 ps reserve | | at least +23.2 ps on the reserve set (213 endpoints), +30.4 ps on the loads of the rerouted nets (56), +24.1 ps on the paths into the spare flops (2); none lost more than 0.4 ps against A0 | not reported | `make a1-hold` in signoff_1_2 |
-
-Release 1.1's documents gave about 4,800 hold buffers for it. Counted from
-the repairs' records on a rebuild of its layout (the same final DEF), it
-carries 8,413 (`runs/release_1_1_baseline.rst`), so the bound of half is
-4,206; release 1.2 is below either half.
+| target (requirements and the targets of release 1.3) | A0 at 1 GHz | A0 at 900 MHz | A1 at 1 GHz | A1 at 900 MHz | release 1.2, A0 (at 900 MHz; at 1 GHz) | run |
+|---|---|---|---|---|---|---|
+| SIGNOFF PASS on the same two layouts | FAIL in `release_1_3_1ghz`: `bench`, `coverage`, `mutants`, `gatesim` (`test=stall`, pending), 26 passed | PASS (`release_1_3_a0`); in `signoff_1_3_a0` only `rebuilt` failed, before the views were committed | FAIL in `release_1_3_1ghz_a1`: the same four, 27 passed | PASS (`release_1_3_a1`); in `signoff_1_3_a1` only `rebuilt` failed | PASS | signoff_1_3_*, release_1_3_* |
+| setup at SS, 5% OCV, 33 ps uncertainty (1,000 or 1,111 ps) | +61.4 ps | +172.4 ps | +61.5 ps | +146.8 ps | +94.9 ps; -16.1 ps on 33 endpoints | signoff_1_3_*, baseline_1ghz |
+| hold at FF at or above 0 in func and scan_shift | +12.6 ps | +12.6 ps | +13.2 ps | +13.2 ps | +7.9 ps | signoff_1_3_* |
+| clock skew, port skew, clock slew at TT (at most 60 ps) | 40.6, 21.8, 42.8 ps | the same | 41.8, 21.9, 42.8 ps | the same | 29.6, 14.2, 41.2 ps | signoff_1_3_* |
+| port budgets by grade (read channel 450 or 500, C1 400 or 445, pass-through 550 and 500 or 610 and 555 ps, ring 8 ns) | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes at 900 MHz | signoff_1_3_* |
+| late changes' setup reserve: the ECO's cost plus 30 ps on A0, the 30 ps guard on A1 (1 GHz) | `rc_soft` 235.0 against 209.0; bit 8 of the read data 275.4 against 176.5 | | `rc_soft` +81.7, `rc_dropout` +73.9, bit 8 +128.9 ps (cost 179.0 and 146.5 ps) | | a fixed 60 ps | `make a1-clock-report` in signoff_1_3 |
+| IR drop within 3% per rail, block share 2.5% | 1.94% | 1.75% | 1.94% | 1.75% | 1.75% | signoff_1_3_* |
+| DRC, LVS, routing (M1 to M7, power M8 and M9) | pass | pass | pass | pass | pass | signoff_1_3_* |
+| LEF outline, pins and pin order equal to release 1.2's | equal (744 pins in order) | the same LEF | equal | the same LEF | | `make lef-compare` in signoff_1_3 |
+| SLVT at most 32%, only on named instances; leakage by threshold | 0%, none named; leakage at TT: RVT 0.0049, LVT 0.0076, SLVT 0, SRAMs 1.547 mW | the same | the same cells | the same | 1.58% (649, none named); RVT 0.0050, LVT 0.0037, SLVT 0.0192 mW | `make vt-share` in signoff_1_3 |
+| `cell_area_um2` at most 6,374.5 | 6,133.12 | 6,133.12 | 6,133.12 | 6,133.12 | 6,070.97 | signoff_1_3_* |
+| `power_mw` at 900 MHz at most 56.40, at 1 GHz by group | 61.261: clock network 3.122, registers 6.361, combinational 3.737, hold buffers 0.618, SRAMs 47.423 | 55.361: 2.817, 5.754, 3.438, 0.556, 42.796 | 61.268 | 55.368 | 55.296 | `make power-groups`, `power-groups-1ghz` in signoff_1_3 |
+| hold buffers by class | 1,481: port 1,282, SRAM input 0, across leaves 55, within a leaf 0, other 144 | the same | the same cells | the same | 1,413: 1,260, 0, 31, 6, 116 | `make hold-buffers` in signoff_1_3 |
+| spares at least 2.0% of the final instances, within 25 um, flops on ungated leaves and chains | 912 = 2.22% of 41,010; farthest instance 18.0 um; 101 flops on 58 ungated clock nets | the same | 55 used | 55 used | 912 = 2.22% of 41,125 | `make targets-check` in signoff_1_3 |
+| A1: each change within 30 spares | | | change A 27, change B 28 | the same | 27; 28 | `make a1-count` in signoff_1_3 |
+| A1: metal only | | | `frozen` passes, 126 nets excepted by the regenerated list; `nets_rerouted` 131, the ECO's own nets; 12 of 17 masks above M1 change | the same | 127 nets; 131; 12 masks | signoff_1_3_*, `make a1-masks` |
+| A1: equal to the changed RTL, unit test of `STATUS` | | | the equivalence proof passes; `make a1-unit` passes | the same | the same | `make a1-equivalence`, `make a1-unit` in signoff_1_3 |
+| A1: hold at FF on its changed paths against the 5 ps reserve | | | reserve set +17.8 ps (177 endpoints), rerouted loads +31.6 ps (54), new spare-flop paths +40.4 ps (2); worst change -0.4 ps | the same | +23.2, +30.4, +24.1 ps | `make a1-hold` in signoff_1_3 |
+| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | signoff_1_3_* |
+| outline about 4:3 | die 232.74 x 174.42 um, as release 1.2 | the same | the same | the same | the same | signoff_1_3_*, `make lef-compare` |
 
 The equivalence checker also proves A0's placed and final netlists equal to
-the RTL. The hold correlation that set the margin, and its measurement on
-this layout, are in `runs/recovery.rst` and `runs/signoff_1_2.rst`.
+the RTL. The hold correlation that set the margin is in `runs/recovery.rst`,
+and its measurement on this layout in `runs/signoff_1_3.rst`.
 
-Hand-off views: the LEF, Liberty at SS, TT and FF, the SDC of each mode and
-the pin order of each revision are committed in [views/](views/README.rst)
-from the layout of commit 8600048, and each configuration's `rebuilt` check
-compares them with the views of a new build (8 of 8 items passed in both
-runs of `signoff_1_2`). The GDS, SPEF and netlists are products of `make
+Hand-off views: the LEF, Liberty at SS, TT and FF, the SDC of each mode at
+each grade and the pin order of each revision are committed in
+[views/](views/README.rst) from the layout of commit 6d816c1, and each
+configuration's `rebuilt` check compares them with the views of a new
+build. The GDS, SPEF and netlists are products of `make
 views`, 60 to 70 MB each.
 
 Verification: the bench's 12 runs pass on A0 and, with the A1 patch
@@ -117,7 +111,8 @@ locked. The two surviving mutants cannot be shown at any output, and
 runs only where a change is meant to: `weak` (dropout beats) and bit 8 of
 some `STATUS` reads (`EDGE`); `doc/verification.rst` lists them. An
 exact-cycle unit test of the `STATUS` register (`make a1-unit`) covers the
-clear that meets an event, which the pins cannot time.
+clear that meets an event, which the pins cannot time. At a period of
+1.0 ns, `test=stall` fails (see Status and Open).
 
 **RTL freeze.** The RTL is frozen at commit d8f6535: `DRIFT_MAX` = 8 and
 34,919 instances after synthesis. The outline was then reshaped to 4:3 at
@@ -136,30 +131,37 @@ and area recovery with its counts by class and group, the A1 ECO with its
 patch, bench, spare count, layer and mask comparisons, routing of its own
 nets only, the `frozen` exception and its hold report, the hand-off views of
 both revisions in the repository, and the sign-off and release of A0 and A1
-in releases 1.1 and 1.2.
+in releases 1.1 and 1.2. For release 1.3: constraints by speed grade from
+one file, four sign-off configurations, the layout closed at 1 GHz by
+threshold swaps with no SLVT, the late changes' reserves from the ECO's
+measured cost with A1's own database timed, the LEF and pin order checked
+against release 1.2, and every physical and timing check of both grades on
+both revisions.
 
 Open:
 
-- The margin's guard is thin on this layout. The first pass of release 1.2
-  lost at most 9.7 ps from the repair's estimate to the extracted slack
-  where the estimate was below 40 ps, which set the margin to 13 ps; on the
-  adopted layout an endpoint estimated at 34.6 ps lost 12.5 ps
-  (`u_surv.stage_bits[65]/D`, kept +22.1 ps). The endpoints estimated below
-  20 ps, where every endpoint that the repair brought to the margin lies,
-  lost at most 6.3 ps, and the least hold at FF is +7.9 ps; an endpoint
-  repaired to the margin that lost 12.5 ps would keep +0.5 ps
-  (`runs/recovery.rst`).
-- 1,260 of the 1,413 hold buffers pad the input ports, mostly the 289-bit
-  pass-through, as the input hold budgets of `doc/interface.rst` ask; no
-  scan order or SRAM clock changes them. Clock skew (29.6 ps), port skew
-  (14.2 ps) and clock slew at TT (41.2 ps) are within their bars but above
-  release 1.1's (25.2, 8.4 and 35.5 ps): the SRAM branches load the trunk
-  nets in front of the taps, and the tap balance on placement estimates
-  left the input column's registers about 7 ps late at SS after routing.
-- `power_mw` is 0.16 mW below release 1.1's: the hold buffers drew 0.76 mW
-  of 55.46 and draw 0.54 mW now, the combinational logic draws 0.06 mW
-  more, and the SRAMs' stated budgets and Liberty power are 77% of the
-  total.
+- Release 1.3's SIGNOFF PASS at 1 GHz: the locked bench's `test=stall`
+  fails at a period of 1.0 ns on the RTL and both netlists
+  (`signoff/pending`), and at 1.111 ns with seeds 6 and 9. It expects the
+  lost segments after its second stall within three marks per track, which
+  the design's lost count, held for the next mark, does not meet there; one
+  more mark per track in `run_stall` passes every seed tried. The bench is
+  locked, so release 1.3 waits for that change (`runs/signoff_1_3.rst`).
+- Useful skew and the BMU registers beside the ACS slices were tried and not
+  adopted: a column-wide skew delays BMU registers that stand in the ACS
+  column too (-47.1 ps at the tree's stage), and the placement trial left
+  A1's soft values only 7.9 ps above the 30 ps guard (`runs/signoff_1_3.rst`).
+- The hold margin's guard is thin: on this layout the endpoints estimated
+  below 40 ps lost at most 10.2 ps, which with the 3 ps guard asks for
+  13.2 ps against the 13 ps set; those estimated below 20 ps lost at most
+  3.8 ps, and the least hold at FF is +12.6 ps.
+- 1,282 of the 1,481 hold buffers pad the input ports, mostly the 289-bit
+  pass-through, as the input hold budgets of `doc/interface.rst` ask.
+  Clock skew (40.6 ps) and port skew (21.8 ps) are within their bars but
+  above release 1.2's (29.6 and 14.2 ps).
+- A0's reserve on the soft values uses the largest loss of one endpoint,
+  179.0 ps on this layout against 207.5 ps on release 1.2's, so it moves
+  with the layout; A1's own report is the check that decides.
 - 12 of the 17 masks above M1 change in A1. V6 and M7 change only because
   touched nets lose their A0 wiring on M7; the router takes up a kept wire
   when it adds a branch, so the ECO reroutes every touched net whole. The
@@ -196,8 +198,9 @@ that each one runs are in [tools/README.rst](tools/README.rst).
 | `make views` | hand-off views of A0 and A1: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order (A1's compared with A0's); `make views-commit` copies the abstract ones to `views/` |
 | `make checks` | the project's own checks: scan flush, four-state run after reset, layout targets, each with its bad input |
 | `make a1` | the A1 ECO on A0's final database, routing only its own nets: A1 final database, DEF, netlist, SPEF and GDS; `make a1-count`, `a1-layers`, `a1-masks`, `a1-except-probe`, `a1-equivalence`, `a1-unit` and `a1-checks` check it, and `make a1-frozen-except` writes its exception list into the A1 configuration |
-| `make hold-buffers`, `make power-groups`, `make hold-correlation`, `make a1-hold` | hold buffers of the final netlist by class, power by group, the repair's hold estimate against extracted slack at FF, and A1's hold at FF on the paths that it changes, from the output of a whole sign-off run; each has a `-bad` twin that feeds it faulty inputs |
-| `make signoff` | everything above for A0 and A1, the own checks on both layouts, then the whole sign-off run of each revision (`SIGNOFF_FLAGS=--record` or `--release` passes on), then the four checks above |
+| `make a1-clock-report`, `make lef-compare` | the late changes' setup reserves on A0 and A1's own database; the LEF and pin order of both revisions against release 1.2's; each has a `-bad` twin |
+| `make hold-buffers`, `make power-groups`, `make power-groups-1ghz`, `make hold-correlation`, `make a1-hold`, `make vt-share` | hold buffers of the final netlist by class, power by group at each grade, the repair's hold estimate against extracted slack at FF, A1's hold at FF on the paths that it changes, and threshold shares by unit with leakage by class, from the output of a whole sign-off run; each but the 1 GHz power has a `-bad` twin that feeds it faulty inputs |
+| `make signoff` | everything above for A0 and A1, the own checks on both layouts, then the whole sign-off run of each revision at each grade (`SIGNOFF_FLAGS=--record` or `--release` passes on), then the checks that read its output |
 
 Build results go to `build/`, which is not committed. Runs that decided
 something are recorded in [runs/](runs/README.rst).
