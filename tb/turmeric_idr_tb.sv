@@ -1131,13 +1131,16 @@ module turmeric_idr_tb;
     stall_phase(0, 20.0);
     wait_until_completed(completed_total + 8, 40000);
     stall_phase(4, 30.0);
+    send_held_losses();
     stop_traffic();
     wait_output(40000);
 
     bench_note($sformatf("stall: %0d segments lost", lost_total));
-    for (int t = 0; t < TRACKS; t++)
+    for (int t = 0; t < TRACKS; t++) begin
+      bench_note($sformatf("stall: track %0d lost %0d segments that C1 shows", t, lost_track[t]));
       if (lost_track[t] == 0)
         bench_error($sformatf("stall: track %0d lost no segment", t));
+    end
     check_counters();
     check_status(1, 1);
   endtask
@@ -1179,6 +1182,68 @@ module turmeric_idr_tb;
       mark_limit[t] = -1;
       set_track(t, 72, 1, 9 * t);
     end
+  endtask
+
+  // After the last stall, each track sends the marks that its held losses
+  // need. A lost count waits for the next mark of its track that finds room
+  // (plan, "Overrun and lost segments"), so a track whose closed segments are
+  // still expected once C1 has been quiet for STALL_QUIET cycles holds one,
+  // and sends one more mark. A track that still holds losses after
+  // STALL_CLOSING_ROUNDS such marks fails the test. C1 must go quiet within
+  // the 40,000 cycles that wait_output allows after the last mark.
+  parameter int STALL_QUIET = 4000;
+  parameter int STALL_CLOSING_ROUNDS = 4;
+
+  task automatic send_held_losses();
+    int holding;
+    int rounds = 0;
+    longint start;
+    longint quiet_from;
+    int completed_before;
+
+    // Each track stops at the beat that carries its next mark
+    for (int t = 0; t < TRACKS; t++)
+      mark_limit[t] = marks_sent[t];
+    forever begin
+      // Wait for C1 to finish what the block can send
+      start = cycle;
+      quiet_from = cycle;
+      completed_before = completed_total;
+      while (!output_idle() && cycle - quiet_from < STALL_QUIET) begin
+        tick(1);
+        if (cycle - start > 40000) begin
+          bench_error($sformatf("%s: C1 output did not go quiet in %0d cycles", test, 40000));
+          return;
+        end
+        if (completed_total != completed_before || segment_open) begin
+          quiet_from = cycle;
+          completed_before = completed_total;
+        end
+      end
+      holding = 0;
+      for (int t = 0; t < TRACKS; t++)
+        if (track_queue[t].size() > 0)
+          holding++;
+      if (holding == 0)
+        break;
+      if (rounds == STALL_CLOSING_ROUNDS) begin
+        for (int t = 0; t < TRACKS; t++)
+          if (track_queue[t].size() > 0)
+            bench_note($sformatf("stall: track %0d still expects tag %0d and %0d more", t,
+                                 track_queue[t][0].segment.tag, track_queue[t].size() - 1));
+        bench_error($sformatf("stall: %0d tracks hold lost segments after %0d closing marks", holding, rounds));
+        return;
+      end
+      rounds++;
+      for (int t = 0; t < TRACKS; t++)
+        if (track_queue[t].size() > 0) begin
+          bench_note($sformatf("stall: track %0d sends closing mark %0d for %0d segments still expected", t,
+                               rounds, track_queue[t].size()));
+          mark_limit[t] = marks_sent[t] + 1;
+        end
+      wait_tracks_done(60000);
+    end
+    bench_note($sformatf("stall: %0d closing rounds after the last stall", rounds));
   endtask
 
   // A 2,000-cycle C1 stall in mid-traffic at L = 960, then short segments
