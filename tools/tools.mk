@@ -58,3 +58,13 @@ equivalence_hint_names = tclsh $(EQUIV_HINT_NAMES) $(1)/ladder.txt $(2) $(3)/lad
 # $(call simulate_four_state,FILE_LIST,TOP,LOG)
 SIM_FOUR_STATE := poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
 simulate_four_state = $(SIM_FOUR_STATE) -f $(1) --top $(2) > $(3) 2>&1
+
+# Bench binary of the simulator's two-state build, whose options follow
+# Verilator's: a file list (-f) and its top, plus further options such as a
+# parameter of the top (-GNAME=VALUE); the binary takes the bench's plusargs.
+# Its build folder holds the simulator's own files and is never committed.
+# $(call build_bench_binary,OUT_DIR,FILE_LIST,TOP,OPTIONS)
+SIM_TWO_STATE := poppy verilate --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+build_bench_binary = rm -rf $(1) && mkdir -p $(1) && \
+  $(SIM_TWO_STATE) --top-module $(3) $(4) --Mdir $(1) -o bench -f $(2) > $(1)/build.log 2>&1 || \
+  { tail -20 $(1)/build.log; exit 1; }
