@@ -29,7 +29,9 @@ Runs
        out-of-window segments, a missed mark, tags past 256, ``STATUS``
        write-1-to-clear
    * - ``test=stall``
-     - 20 us and 30 us C1 stalls that overrun every track and fill the queue
+     - 20 us and 30 us C1 stalls that overrun every track and fill the queue;
+       after the second, each track that still holds lost segments sends
+       closing marks until none does (at most 4 rounds)
    * - ``test=pressure``
      - a 2,000-cycle C1 stall at L = 960, then 256-step segments back to back
        under another stall
@@ -69,6 +71,22 @@ show either of them:
   only one value of x), all drifts are alive after W + 1 steps, and a decoded
   segment's end drift always lies within the window, so a decoded job always
   has a valid end state.
+
+Seeds and periods
+=================
+
+The sign-off command runs each test once, with seed 1 (``mix`` also with
+seed 2), at its configuration's clock. ``make bench-seeds`` runs every test
+for seeds 1 to 30 at 1.0 ns and 1.111 ns, in the project's simulator and in
+Verilator, and ``make bench-seeds-stall`` sets release 1.2's bench beside the
+current one on ``test=stall`` (``scripts/bench_seeds.py``). Their binaries
+carry a monitor bound to the input buffer (``tb/idr_loss_monitor.sv``) that
+counts each track's lost segments by overrun and by blocked mark, which the
+bench cannot tell apart at C1. Release 1.2's bench waited for ever on
+``test=stall`` where a track's last segments were lost after the second
+stall, since their lost count waits for the track's next mark that finds
+room; commit f6511be sends those marks. All 1,320 runs of the current bench
+pass (``runs/signoff_1_3b.rst``).
 
 Not covered by the bench: ``SLIPS`` and ``ERASED`` saturating at 65535,
 ``LOST_SATURATED`` being set, the collisions that need an exact cycle (a

@@ -4,7 +4,11 @@ Runs
 
 Every run that decided something, failed ones included, has a row in
 ``runs.csv`` and a short record beside it, named after the row. A figure
-elsewhere in the documents names the row that it comes from.
+elsewhere in the documents names the row that it comes from. Rows that
+share a prefix share its record: ``signoff_1_3_*`` stand in
+``signoff_1_3.rst``, and ``signoff_1_3b_*``, ``release_1_3b_*``,
+``bench_seeds`` and ``bench_seeds_stall`` (release 1.3's stall test, seed
+runs and sign-off) in ``signoff_1_3b.rst``.
 
 The table
 =========
@@ -65,8 +69,8 @@ leaves high-fanout nets unbuffered.
 configuration and holds the figures of the last recorded whole runs of A0
 and A1 at each grade (``signoff_1_3_a0``, ``signoff_1_3_a1``,
 ``signoff_1_3_1ghz`` and ``signoff_1_3_1ghz_a1``, by ``make signoff
-SIGNOFF_FLAGS=--record``), which the sign-off command's record check
-compares later runs with.
+SIGNOFF_FLAGS=--record``; ``signoff_1_3b`` recorded them again, unchanged),
+which the sign-off command's record check compares later runs with.
 
 Whole sign-off records
 ======================

@@ -87,3 +87,13 @@ release_1_3_a0,5b77bfc,final,8,41010,34889,7237,6133.1,13981.0,172.4,0,12.6,,0,"
 release_1_3_a1,5b77bfc,final,8,41010,35233,7237,6133.1,13981.0,146.8,0,13.2,,0,"signoff run --release, A1 at 900 MHz: SIGNOFF PASS, 31 checks passed; frozen passes with 126 nets excepted, nets_rerouted 131"
 release_1_3_1ghz,32929ad,final,8,41010,34889,7237,6133.1,13981.0,61.4,0,12.6,,0,"signoff run --release at 1 GHz: SIGNOFF FAIL, 26 passed; bench, coverage, mutants and gatesim fail on the bench's test=stall (pending), which a release may not leave open"
 release_1_3_1ghz_a1,32929ad,final,8,41010,35233,7237,6133.1,13981.0,61.5,0,13.2,,0,"signoff run --release, A1 at 1 GHz: SIGNOFF FAIL, 27 passed; the same four checks on test=stall; frozen passes with 126 nets excepted"
+bench_seeds_stall,9aba410,,8,,,,,,,,,,,"make bench-seeds-stall: test=stall, seeds 1 to 30 at 1.0 and 1.111 ns in the simulator and Verilator; release 1.2's bench fails 9 seeds at 1.0 ns, and 4 (simulator) or 2 (Verilator) at 1.111 ns; the mended bench passes all 120 runs"
+bench_seeds,9aba410,,8,,,,,,,,,,,"make bench-seeds: every test of the mended bench, seeds 1 to 30 at both periods in both simulators: 1,320 of 1,320 runs pass"
+signoff_1_3b_a0,c2ca6f7,final,8,41010,34889,7237,6133.1,13981.0,172.4,0,12.6,,0,"make signoff from a clean checkout, 900 MHz: SIGNOFF PASS, 29 passed; the layout of 6d816c1 (same DEF); power_mw 55.361, IR 1.75%"
+signoff_1_3b_a1,c2ca6f7,final,8,41010,35233,7237,6133.1,13981.0,146.8,0,13.2,,0,"make signoff, A1 at 900 MHz: SIGNOFF PASS, 30 passed; frozen passes with 126 nets excepted, nets_rerouted 131"
+signoff_1_3b_1ghz,c2ca6f7,final,8,41010,34889,7237,6133.1,13981.0,61.4,0,12.6,,0,"make signoff at 1 GHz: SIGNOFF PASS, 29 passed, the mended stall test among the bench runs; power_mw 61.261, IR 1.94%"
+signoff_1_3b_1ghz_a1,c2ca6f7,final,8,41010,35233,7237,6133.1,13981.0,61.5,0,13.2,,0,"make signoff, A1 at 1 GHz: SIGNOFF PASS, 30 passed"
+release_1_3b_a0,9aba410,final,8,41010,34889,7237,6133.1,13981.0,172.4,0,12.6,,0,"signoff run --release at 900 MHz on the layout of signoff_1_3b: SIGNOFF PASS, 30 passed (rebuilt, goals and record among them)"
+release_1_3b_a1,9aba410,final,8,41010,35233,7237,6133.1,13981.0,146.8,0,13.2,,0,"signoff run --release, A1 at 900 MHz: SIGNOFF PASS, 31 passed; frozen passes with 126 nets excepted, nets_rerouted 131"
+release_1_3b_1ghz,9aba410,final,8,41010,34889,7237,6133.1,13981.0,61.4,0,12.6,,0,"signoff run --release at 1 GHz: SIGNOFF PASS, 30 passed, with signoff/pending empty; release 1.3"
+release_1_3b_1ghz_a1,9aba410,final,8,41010,35233,7237,6133.1,13981.0,61.5,0,13.2,,0,"signoff run --release, A1 at 1 GHz: SIGNOFF PASS, 31 passed; release 1.3"

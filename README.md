@@ -19,43 +19,38 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.3 is not made.** It is to close the block at 1 GHz with one
+**Release 1.3 is commit 9aba410.** It closes the block at 1 GHz with one
 layout that serves both speed grades (`doc/plan.rst`, "Speed grades";
-review findings R31 to R35 in `doc/design_review.rst`). The layout of
-commit 6d816c1 does that in every physical and timing check: the netlist is
-release 1.2's, the layout reads the 1 GHz constraints, placement moves the
-cells of the failing paths from RVT to LVT and no step takes SLVT. At 1 GHz
-the setup wall of release 1.2 (the BMU metric registers into the ACS path
-metrics, -16.1 ps on 33 endpoints, run `baseline_1ghz`) is now +61.4 ps.
-But the locked bench's `test=stall` fails at a period of 1.0 ns, in RTL
-simulation as well as on both netlists, so the 1 GHz configurations fail
-`bench`, `coverage`, `mutants` and `gatesim`. The stall is set in
-microseconds and the tracks' beats in cycles, so at 1.0 ns a slow track
-loses its last segments after the second stall, and their lost count waits
-for the track's next mark, as the specification says (`doc/plan.rst`,
-"Overrun and lost segments"); the bench sends three marks per track and no
-fourth, so it waits for those segments for ever while the design stands
-idle. With one more mark per track, a copy of the bench passes seeds 1 to
-30 at 1.0 and 1.111 ns; the unchanged bench fails 9 of those seeds at
-1.0 ns and 2 (6 and 9) at 1.111 ns, so release 1.2's bench run, on seed 1,
-did not reach the case (`runs/signoff_1_3.rst`). The miss stands in
-`signoff/pending`; the bench is locked, so it waits for a change there.
+review findings R31 to R35 in `doc/design_review.rst`). The layout is that
+of commit 6d816c1: the netlist is release 1.2's, the layout reads the 1 GHz
+constraints, placement moves the cells of the failing paths from RVT to LVT
+and no step takes SLVT. At 1 GHz the setup wall of release 1.2 (the BMU
+metric registers into the ACS path metrics, -16.1 ps on 33 endpoints, run
+`baseline_1ghz`) is now +61.4 ps (`runs/signoff_1_3.rst`).
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 6d816c1,
-with an empty build folder, built A0, cut A1 with the unchanged ECO stage,
-and passed every project check on both layouts. The command's four runs
-(`signoff_1_3_a0`, `signoff_1_3_a1`, `signoff_1_3_1ghz`,
-`signoff_1_3_1ghz_a1`) failed `rebuilt`, because the committed views were
-still release 1.2's; the views were committed again from that build
-(c7c1fae). On commit 5b77bfc, which recorded the figures, and the same
-layouts, `signoff run --release` gave **SIGNOFF PASS** at 900 MHz for A0
-(run `release_1_3_a0`, 30 passed, the record and the new goals among them)
-and for A1 (run `release_1_3_a1`, 31 passed, `frozen` with 126 nets
-excepted), each with its own output folder (`runs/release_1_3.rst`).
-On commit 32929ad, which adds the pending rows, `signoff run --release` of
-the 1 GHz configurations passed every check but the four that run the bench
-(`release_1_3_1ghz`: 26 passed; `release_1_3_1ghz_a1`: 27 passed, `frozen`
-among them), which a release run may not leave open.
+`signoff run --release` gave **SIGNOFF PASS** on all four configurations at
+commit 9aba410, each with its own output folder, with `signoff/pending` empty:
+`turmeric_idr` (A0, 900 MHz, run `release_1_3b_a0`), `turmeric_idr_a1`
+(`release_1_3b_a1`), `turmeric_idr_1ghz` (`release_1_3b_1ghz`) and
+`turmeric_idr_1ghz_a1` (`release_1_3b_1ghz_a1`); `rebuilt` passed on the
+committed views in each (`runs/signoff_1_3b.rst`). They judged the build of
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c2ca6f7 with
+an empty build folder, whose four runs (`signoff_1_3b_a0`, `_a1`, `_1ghz`,
+`_1ghz_a1`) also passed and recorded the same figures as release 1.3's first
+whole sign-off (`signoff_1_3`, commit 6d816c1); its final DEFs have the MD5
+sums of that build.
+
+The 1 GHz sign-off had failed on the bench's `test=stall`: after its second
+C1 stall the test gave each track three marks and stopped, and a track whose
+last segments were lost holds its lost count for its next mark that finds
+room (`doc/plan.rst`, "Overrun and lost segments"), so the bench waited for
+them until its output limit. The stimulus was mended (commit f6511be): after
+the last stall, each track that still holds losses sends one more mark, in
+rounds, with a bound that fails the test; no check or limit was eased.
+Release 1.2's bench failed `test=stall` on 9 of seeds 1 to 30 at 1.0 ns and
+on 2 (Verilator) or 4 (the project's simulator) at 1.111 ns; the mended
+bench passes all of them, and every test of it passes seeds 1 to 30 at both
+periods in both simulators (`make bench-seeds`, 1,320 runs).
 
 **Release 1.2 stays commit 7fdfa60** (runs `signoff_1_2` and
 `release_1_2`). A clean clone of 7fdfa60 built again the final DEFs of
@@ -64,33 +59,35 @@ release 1.2, A0 and A1, with the same MD5 sums (run `r12check`,
 commit d578ad7 (`runs/release_1_1.rst`, `runs/release_1_0.rst`). Each
 release's A1 is a respin of its own A0.
 
-Figures of release 1.3 come from commit 6d816c1 (runs `signoff_1_3_*` of
-`make signoff`, and the project's checks in it), those of release 1.2 from
-commit c80e84b (runs `signoff_1_2_a0`, `signoff_1_2_a1`) and, at 1 GHz,
-from run `baseline_1ghz` on release 1.2's layout.
+Figures of release 1.3 come from the build of `make signoff` at commit
+c2ca6f7, whose layout is that of 6d816c1 (runs `signoff_1_3b_*` and the
+project's checks in it), and from the release runs at commit 9aba410 (runs
+`release_1_3b_*`); those of release 1.2 from commit c80e84b (runs
+`signoff_1_2_a0`, `signoff_1_2_a1`) and, at 1 GHz, from run
+`baseline_1ghz` on release 1.2's layout.
 
 | target (requirements and the targets of release 1.3) | A0 at 1 GHz | A0 at 900 MHz | A1 at 1 GHz | A1 at 900 MHz | release 1.2, A0 (at 900 MHz; at 1 GHz) | run |
 |---|---|---|---|---|---|---|
-| SIGNOFF PASS on the same two layouts | FAIL in `release_1_3_1ghz`: `bench`, `coverage`, `mutants`, `gatesim` (`test=stall`, pending), 26 passed | PASS (`release_1_3_a0`); in `signoff_1_3_a0` only `rebuilt` failed, before the views were committed | FAIL in `release_1_3_1ghz_a1`: the same four, 27 passed | PASS (`release_1_3_a1`); in `signoff_1_3_a1` only `rebuilt` failed | PASS | signoff_1_3_*, release_1_3_* |
-| setup at SS, 5% OCV, 33 ps uncertainty (1,000 or 1,111 ps) | +61.4 ps | +172.4 ps | +61.5 ps | +146.8 ps | +94.9 ps; -16.1 ps on 33 endpoints | signoff_1_3_*, baseline_1ghz |
-| hold at FF at or above 0 in func and scan_shift | +12.6 ps | +12.6 ps | +13.2 ps | +13.2 ps | +7.9 ps | signoff_1_3_* |
-| clock skew, port skew, clock slew at TT (at most 60 ps) | 40.6, 21.8, 42.8 ps | the same | 41.8, 21.9, 42.8 ps | the same | 29.6, 14.2, 41.2 ps | signoff_1_3_* |
-| port budgets by grade (read channel 450 or 500, C1 400 or 445, pass-through 550 and 500 or 610 and 555 ps, ring 8 ns) | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes at 900 MHz | signoff_1_3_* |
-| late changes' setup reserve: the ECO's cost plus 30 ps on A0, the 30 ps guard on A1 (1 GHz) | `rc_soft` 235.0 against 209.0; bit 8 of the read data 275.4 against 176.5 | | `rc_soft` +81.7, `rc_dropout` +73.9, bit 8 +128.9 ps (cost 179.0 and 146.5 ps) | | a fixed 60 ps | `make a1-clock-report` in signoff_1_3 |
-| IR drop within 3% per rail, block share 2.5% | 1.94% | 1.75% | 1.94% | 1.75% | 1.75% | signoff_1_3_* |
-| DRC, LVS, routing (M1 to M7, power M8 and M9) | pass | pass | pass | pass | pass | signoff_1_3_* |
-| LEF outline, pins and pin order equal to release 1.2's | equal (744 pins in order) | the same LEF | equal | the same LEF | | `make lef-compare` in signoff_1_3 |
-| SLVT at most 32%, only on named instances; leakage by threshold | 0%, none named; leakage at TT: RVT 0.0049, LVT 0.0076, SLVT 0, SRAMs 1.547 mW | the same | the same cells | the same | 1.58% (649, none named); RVT 0.0050, LVT 0.0037, SLVT 0.0192 mW | `make vt-share` in signoff_1_3 |
-| `cell_area_um2` at most 6,374.5 | 6,133.12 | 6,133.12 | 6,133.12 | 6,133.12 | 6,070.97 | signoff_1_3_* |
-| `power_mw` at 900 MHz at most 56.40, at 1 GHz by group | 61.261: clock network 3.122, registers 6.361, combinational 3.737, hold buffers 0.618, SRAMs 47.423 | 55.361: 2.817, 5.754, 3.438, 0.556, 42.796 | 61.268 | 55.368 | 55.296 | `make power-groups`, `power-groups-1ghz` in signoff_1_3 |
-| hold buffers by class | 1,481: port 1,282, SRAM input 0, across leaves 55, within a leaf 0, other 144 | the same | the same cells | the same | 1,413: 1,260, 0, 31, 6, 116 | `make hold-buffers` in signoff_1_3 |
-| spares at least 2.0% of the final instances, within 25 um, flops on ungated leaves and chains | 912 = 2.22% of 41,010; farthest instance 18.0 um; 101 flops on 58 ungated clock nets | the same | 55 used | 55 used | 912 = 2.22% of 41,125 | `make targets-check` in signoff_1_3 |
-| A1: each change within 30 spares | | | change A 27, change B 28 | the same | 27; 28 | `make a1-count` in signoff_1_3 |
-| A1: metal only | | | `frozen` passes, 126 nets excepted by the regenerated list; `nets_rerouted` 131, the ECO's own nets; 12 of 17 masks above M1 change | the same | 127 nets; 131; 12 masks | signoff_1_3_*, `make a1-masks` |
-| A1: equal to the changed RTL, unit test of `STATUS` | | | the equivalence proof passes; `make a1-unit` passes | the same | the same | `make a1-equivalence`, `make a1-unit` in signoff_1_3 |
-| A1: hold at FF on its changed paths against the 5 ps reserve | | | reserve set +17.8 ps (177 endpoints), rerouted loads +31.6 ps (54), new spare-flop paths +40.4 ps (2); worst change -0.4 ps | the same | +23.2, +30.4, +24.1 ps | `make a1-hold` in signoff_1_3 |
-| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | signoff_1_3_* |
-| outline about 4:3 | die 232.74 x 174.42 um, as release 1.2 | the same | the same | the same | the same | signoff_1_3_*, `make lef-compare` |
+| SIGNOFF PASS on the same two layouts | PASS (`release_1_3b_1ghz`; `signoff_1_3b_1ghz`) | PASS (`release_1_3b_a0`; `signoff_1_3b_a0`) | PASS (`release_1_3b_1ghz_a1`; `signoff_1_3b_1ghz_a1`) | PASS (`release_1_3b_a1`; `signoff_1_3b_a1`) | PASS | release_1_3b_* at 9aba410, signoff_1_3b_* at c2ca6f7; release 1.2: release_1_2 at 7fdfa60 |
+| setup at SS, 5% OCV, 33 ps uncertainty (1,000 or 1,111 ps) | +61.4 ps | +172.4 ps | +61.5 ps | +146.8 ps | +94.9 ps; -16.1 ps on 33 endpoints | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b, and baseline_1ghz on its layout |
+| hold at FF at or above 0 in func and scan_shift | +12.6 ps | +12.6 ps | +13.2 ps | +13.2 ps | +7.9 ps | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| clock skew, port skew (at most 5% of the period), clock slew at TT (at most 60 ps) | 40.6, 21.8, 42.8 ps | the same | 41.8, 21.9, 42.8 ps | the same | 29.6, 14.2, 41.2 ps | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b; the rise in `runs/signoff_1_3b.rst` |
+| port budgets by grade (read channel 450 or 500, C1 400 or 445, pass-through 550 and 500 or 610 and 555 ps, ring 8 ns) | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes at 900 MHz | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| late changes' setup reserve: the ECO's cost plus 30 ps on A0, the 30 ps guard on A1 (1 GHz) | `rc_soft` 235.0 against 209.0; bit 8 of the read data 275.4 against 176.5 | | `rc_soft` +81.7, `rc_dropout` +73.9, bit 8 +128.9 ps (cost 179.0 and 146.5 ps) | | a fixed 60 ps | `make a1-clock-report` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| IR drop within 3% per rail, block share 2.5% | 1.94% | 1.75% | 1.94% | 1.75% | 1.75% | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| DRC, LVS, routing (M1 to M7, power M8 and M9) | pass | pass | pass | pass | pass | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| LEF outline, pins and pin order equal to release 1.2's | equal (744 pins in order) | the same LEF | equal | the same LEF | | `make lef-compare` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| SLVT at most 32%, only on named instances; leakage by threshold | 0%, none named; leakage at TT: RVT 0.0049, LVT 0.0076, SLVT 0, SRAMs 1.547 mW | the same | the same cells | the same | 1.58% (649, none named); RVT 0.0050, LVT 0.0037, SLVT 0.0192 mW | `make vt-share` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| `cell_area_um2` at most 6,374.5 | 6,133.12 | 6,133.12 | 6,133.12 | 6,133.12 | 6,070.97 | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| `power_mw` at 900 MHz at most 56.40, at 1 GHz by group | 61.261: clock network 3.122, registers 6.361, combinational 3.737, hold buffers 0.618, SRAMs 47.423 | 55.361: 2.817, 5.754, 3.438, 0.556, 42.796 | 61.268 | 55.368 | 55.296 | `make power-groups`, `power-groups-1ghz` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| hold buffers by class | 1,481: port 1,282, SRAM input 0, across leaves 55, within a leaf 0, other 144 | the same | the same cells | the same | 1,413: 1,260, 0, 31, 6, 116 | `make hold-buffers` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| spares at least 2.0% of the final instances, within 25 um, flops on ungated leaves and chains | 912 = 2.22% of 41,010; farthest instance 18.0 um; 101 flops on 58 ungated clock nets | the same | 55 used | 55 used | 912 = 2.22% of 41,125 | `make targets-check` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| A1: each change within 30 spares | | | change A 27, change B 28 | the same | 27; 28 | `make a1-count` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| A1: metal only | | | `frozen` passes, 126 nets excepted by the regenerated list; `nets_rerouted` 131, the ECO's own nets; 12 of 17 masks above M1 change | the same | 127 nets; 131; 12 masks | signoff_1_3b_* at c2ca6f7, `make a1-masks`; release 1.2: signoff_1_2 at c80e84b |
+| A1: equal to the changed RTL, unit test of `STATUS` | | | the equivalence proof passes; `make a1-unit` passes | the same | the same | `make a1-equivalence`, `make a1-unit` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| A1: hold at FF on its changed paths against the 5 ps reserve | | | reserve set +17.8 ps (177 endpoints), rerouted loads +31.6 ps (54), new spare-flop paths +40.4 ps (2); worst change -0.4 ps | the same | +23.2, +30.4, +24.1 ps | `make a1-hold` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
+| outline about 4:3 | die 232.74 x 174.42 um, as release 1.2 | the same | the same | the same | the same | signoff_1_3b_* at c2ca6f7, `make lef-compare`; release 1.2: signoff_1_2 at c80e84b |
 
 The equivalence checker also proves A0's placed and final netlists equal to
 the RTL. The hold correlation that set the margin is in `runs/recovery.rst`,
@@ -103,16 +100,20 @@ configuration's `rebuilt` check compares them with the views of a new
 build. The GDS, SPEF and netlists are products of `make
 views`, 60 to 70 MB each.
 
-Verification: the bench's 12 runs pass on A0 and, with the A1 patch
-(`eco/tb.patch`), on A1; coverage is 98.3% of lines and 97.7% of branches on
-A0; mutants 28 of 30 and 20 of 20. The bench and the reference model are
-locked. The two surviving mutants cannot be shown at any output, and
-`doc/verification.rst` says why. The A1 bench changes the outcome of A0's
-runs only where a change is meant to: `weak` (dropout beats) and bit 8 of
-some `STATUS` reads (`EDGE`); `doc/verification.rst` lists them. An
+Verification: the bench's 12 runs pass on A0 at both grades and, with the
+A1 patch (`eco/tb.patch`), on A1; coverage is 98.3% of lines and 97.7% of
+branches on A0 at both grades (A1 99.1% and 98.2%); mutants 28 of 30 and 20
+of 20 in all four configurations (runs `signoff_1_3b_*`). The reference
+model, the bench package and the ring host are locked; the testbench itself
+changed once since release 1.2, in the stall test's closing marks (commit
+f6511be). Every test of it passes seeds 1 to 30 at 1.0 and 1.111 ns in the
+project's simulator and in Verilator (`make bench-seeds`); CI runs the
+bench's own seeds. The two surviving mutants cannot be shown at any output,
+and `doc/verification.rst` says why. The A1 bench changes the outcome of
+A0's runs only where a change is meant to: `weak` (dropout beats) and bit 8
+of some `STATUS` reads (`EDGE`); `doc/verification.rst` lists them. An
 exact-cycle unit test of the `STATUS` register (`make a1-unit`) covers the
-clear that meets an event, which the pins cannot time. At a period of
-1.0 ns, `test=stall` fails (see Status and Open).
+clear that meets an event, which the pins cannot time.
 
 **RTL freeze.** The RTL is frozen at commit d8f6535: `DRIFT_MAX` = 8 and
 34,919 instances after synthesis. The outline was then reshaped to 4:3 at
@@ -135,18 +136,12 @@ in releases 1.1 and 1.2. For release 1.3: constraints by speed grade from
 one file, four sign-off configurations, the layout closed at 1 GHz by
 threshold swaps with no SLVT, the late changes' reserves from the ECO's
 measured cost with A1's own database timed, the LEF and pin order checked
-against release 1.2, and every physical and timing check of both grades on
-both revisions.
+against release 1.2, the stall test's closing marks with the bench run
+over seeds 1 to 30 at both periods, and the sign-off and release of all
+four configurations.
 
 Open:
 
-- Release 1.3's SIGNOFF PASS at 1 GHz: the locked bench's `test=stall`
-  fails at a period of 1.0 ns on the RTL and both netlists
-  (`signoff/pending`), and at 1.111 ns with seeds 6 and 9. It expects the
-  lost segments after its second stall within three marks per track, which
-  the design's lost count, held for the next mark, does not meet there; one
-  more mark per track in `run_stall` passes every seed tried. The bench is
-  locked, so release 1.3 waits for that change (`runs/signoff_1_3.rst`).
 - Useful skew and the BMU registers beside the ACS slices were tried and not
   adopted: a column-wide skew delays BMU registers that stand in the ACS
   column too (-47.1 ps at the tree's stage), and the placement trial left
@@ -157,8 +152,16 @@ Open:
   3.8 ps, and the least hold at FF is +12.6 ps.
 - 1,282 of the 1,481 hold buffers pad the input ports, mostly the 289-bit
   pass-through, as the input hold budgets of `doc/interface.rst` ask.
-  Clock skew (40.6 ps) and port skew (21.8 ps) are within their bars but
-  above release 1.2's (29.6 and 14.2 ps).
+- Clock skew (40.6 ps) and port skew (21.8 ps) are within their bars but
+  above release 1.2's (29.6 and 14.2 ps). The registers below clock gates
+  come later: the tree builder may no longer take SLVT buffers for their
+  branches, since release 1.3 confines SLVT to named critical instances
+  (193 of release 1.2's 223 buffers there were SLVT), and after routing the
+  survivor column's registers come 18.7 ps later than release 1.2's while the
+  taps were balanced on placement estimates. The tree stays as it is
+  (`runs/signoff_1_3b.rst`).
+- Verilator and the project's simulator part at 1.111 ns, since neither
+  applies that period (1.112 and 1.12 ns); the bench's seed runs give both.
 - A0's reserve on the soft values uses the largest loss of one endpoint,
   179.0 ps on this layout against 207.5 ps on release 1.2's, so it moves
   with the layout; A1's own report is the check that decides.
