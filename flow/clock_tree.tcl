@@ -91,15 +91,16 @@ set branches {west {input bmu acs} east {corridor survivor east}}
 set trunk_y [middle [$core yMin] [$core yMax]]
 
 # Trunk cells
-# Clock cells are LVT, which the Vt limit does not count, though the tree
-# builder takes SLVT buffers to hurry the gated branches (192 of them). ASAP7
-# wires are resistive (19 ohm/um on M5), so no trunk wire runs longer than
-# trunk_segment: 200 um of root net on one BUFx24 gave 130 ps of slew at the
-# branches, 100 um gives about 40 ps at the slow corner.
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_cell BUFx24_ASAP7_75t_L
-set trunk_cell BUFx16f_ASAP7_75t_L
-set tap_cell BUFx24_ASAP7_75t_L
+# The tree's buffers form a threshold class of their own, clock_vt
+# (settings.tcl): SLVT shortens the insertion, and with it the on-chip
+# variation that every path pays, and hurries the branches below the clock
+# gates. ASAP7 wires are resistive (19 ohm/um on M5), so no trunk wire runs
+# longer than trunk_segment: 200 um of root net on one BUFx24 gave 130 ps of
+# slew at the branches, 100 um gives about 40 ps at the slow corner.
+set clock_cells [lmap size {4 6f 8 12f} {string cat BUFx $size _ASAP7_75t_ $clock_vt}]
+set clock_root_cell BUFx24_ASAP7_75t_$clock_vt
+set trunk_cell BUFx16f_ASAP7_75t_$clock_vt
+set tap_cell BUFx24_ASAP7_75t_$clock_vt
 set trunk_segment 100.0
 
 proc trunk_buffer {name master x y input_net} {
@@ -157,6 +158,7 @@ set trunk_cells {}
 set root_net [trunk_buffer clock_root $clock_root_cell {*}$root_point $clock_net]
 set centre_net [trunk_run clock_centre $root_point $centre_point $root_net]
 set taps [dict create]
+set branch_nets [dict create]
 foreach {branch names} $branches {
   set tap_xs {}
   foreach {name left right tap_x} $columns {
@@ -166,6 +168,7 @@ foreach {branch names} $branches {
   }
   set branch_point [list [middle [tcl::mathfunc::min {*}$tap_xs] [tcl::mathfunc::max {*}$tap_xs]] $trunk_y]
   set branch_net [trunk_run clock_branch_$branch $centre_point $branch_point $centre_net]
+  dict set branch_nets $branch [list $branch_point $branch_net]
   foreach {name left right tap_x} $columns {
     if {$name in $names} {
       dict set taps $name [trunk_run clock_tap_$name $branch_point [list $tap_x $trunk_y] $branch_net $tap_cell]
@@ -173,8 +176,22 @@ foreach {branch names} $branches {
   }
 }
 
+# Early branch of pass-through stage one
+# The registers of u_pass_north capture the pt_* inputs, and their one
+# successor is stage two at the south edge, across the block. They hang on a
+# tap of their own, run from the east branch to the middle of their region at
+# the north edge, which the balance below schedules pass_clock_offset ahead
+# of the other taps (settings.tcl), so their input paths need less hold
+# padding. No other register joins it: the read channel's port register,
+# c1_ready and the output-port registers stay at the mean, and no spare flop
+# hangs on it, since a later ECO could not pad a spare's paths.
+set pass_x [lindex $columns [expr {[lsearch -exact $columns corridor] + 3}]]
+set pass_y [expr {[$core yMax] - round($pass_region_height * $dbu / 2)}]
+lassign [dict get $branch_nets east] east_point east_net
+dict set taps pass [trunk_run clock_tap_pass $east_point [list $pass_x $pass_y] $east_net $tap_cell]
+
 # Sinks to their column's tap
-set moved [dict create]
+set moved [dict create pass 0]
 foreach iterm $sinks {
   lassign [[$iterm getInst] getLocation] x y
   set target ""
@@ -182,6 +199,9 @@ foreach iterm $sinks {
     if {$x >= $left && $x < $right} {
       set target $name
     }
+  }
+  if {[string match u_pass_north.* [[$iterm getInst] getName]]} {
+    set target pass
   }
   if {$target eq ""} {
     error "clock_tree: [[$iterm getInst] getName] stands in no column"
@@ -194,6 +214,11 @@ foreach {name left right tap_x} $columns {
   puts [format "clock_tree: column %s %.1f to %.1f um, tap at (%.1f, %.1f) um, %d sinks" $name \
     [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] [expr {$tap_x / double($dbu)}] \
     [expr {$trunk_y / double($dbu)}] [dict get $moved $name]]
+}
+puts [format "clock_tree: early branch of pass-through stage one, tap at (%.1f, %.1f) um, %d sinks" \
+  [expr {$pass_x / double($dbu)}] [expr {$pass_y / double($dbu)}] [dict get $moved pass]]
+if {[dict get $moved pass] != $pass_bits} {
+  error "clock_tree: [dict get $moved pass] registers of pass-through stage one found, not $pass_bits"
 }
 detailed_placement
 foreach inst $trunk_cells {
@@ -221,13 +246,16 @@ foreach inst [$block getInsts] {
 # The tree builder balances a clock gate's branch against the rest of its
 # net only if that branch stands when the net is built, so the gates' nets
 # are built first. ring_clk is listed too, or it gets no tree.
+# The data path's bar on SLVT is lifted for the tree builder alone.
 set clock_skew_limit 25
 set clock_slew_limit 60
+unset_dont_use [get_lib_cells [lmap cell [concat $clock_cells $clock_root_cell] {string cat */ $cell}]]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -clk_nets $gate_nets \
   {*}[tool_options clock_tree_synthesis]
 set tree_nets [concat [lmap net [dict values $taps] {$net getName}] ring_clk]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -clk_nets $tree_nets \
   {*}[tool_options clock_tree_synthesis]
+set_dont_use $dont_use_cells
 
 # The tree builder starts every listed net with a root buffer of its own,
 # which stood within 16 um of the tap. It is taken out, so the tap drives
@@ -271,7 +299,7 @@ dict for {name net} $taps {
 # came only 20 to 37 ps ahead (pass 5). Hung on the tap itself, the SRAM
 # buffers' wires gave the tap nets up to 73 ps of clock slew at the typical
 # corner, and one branch for a column's seven SRAMs gave its far pins 65 ps.
-set sram_branch_cell BUFx16f_ASAP7_75t_L
+set sram_branch_cell BUFx16f_ASAP7_75t_$clock_vt
 set sram_branches [dict create]
 proc sram_branch_name {sram} {
   global columns trunk_y
@@ -320,12 +348,15 @@ estimate_parasitics -placement
 # gates: a BUFx12f tap gave 61 ps of slew there after routing.
 # A tap's latency is the mean late arrival at the slow corner over the
 # registers below it, on placement estimates.
-set pad_cell BUFx12f_ASAP7_75t_L
-set pad_delay 22.0
-set pad_sizes {}
-foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
-  lappend pad_sizes BUFx${size}_ASAP7_75t_L
+proc pad_vt {name} {
+  global clock_vt pass_vt
+  return [expr {$name eq "pass" ? $pass_vt : $clock_vt}]
 }
+proc pad_sizes {name} {
+  return [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_ [pad_vt $name]}]
+}
+# Delay of a BUFx12f pad at the slow corner by threshold class (ps)
+set pad_delay [dict create SL 22.0 R 32.0]
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -353,37 +384,64 @@ proc chain_of {name} {
 }
 
 proc pad_tap {name} {
-  global taps pad_cell
+  global taps
   set tap [[dict get $taps $name] getFirstDriverInst]
   set tap_input [$tap findITerm A]
   lassign [$tap getLocation] x y
-  set pad_net [trunk_buffer clock_pad_${name}_[llength [chain_of $name]] $pad_cell $x $y [$tap_input getNet]]
+  set pad_net [trunk_buffer clock_pad_${name}_[llength [chain_of $name]] BUFx12f_ASAP7_75t_[pad_vt $name] $x $y \
+    [$tap_input getNet]]
   $tap_input disconnect
   $tap_input connect $pad_net
 }
 
-# Useful skew
-# A column's registers may be clocked later than the others by column_skew
-# (ps). For the ACS column, the paths from the BMU's metric registers into
-# the path metrics gain it, the ACS recursion keeps zero skew inside the
-# column, and the decisions into the survivor memory pay for it.
-set column_skew [dict create acs $acs_clock_skew]
-proc tap_target {name} {
-  global target column_skew
-  if {[dict exists $column_skew $name]} {
-    return [expr {$target + [dict get $column_skew $name]}]
+# Skew by tap
+# A tap's registers may be clocked apart from the others by column_skew
+# (ps): the ACS column acs_routed_skew after them, which keeps release 1.3's
+# routed difference across the BMU-to-ACS setup wall, and the early branch
+# pass_clock_offset ahead of them (settings.tcl).
+set column_skew [dict create acs $acs_routed_skew pass [expr {-$pass_clock_offset}]]
+
+# Corrections from a routed pass
+# Placement estimates put the taps' routed means up to 15 ps apart. Each tap
+# aims at the target plus its skew less its correction, the routed mean less
+# the placement estimate that a routed pass of this flow measured
+# (flow/tap_corrections.tcl, written by scripts/tap_corrections.py), so that
+# the routed means, not the estimates, come out balanced.
+source [file dirname [info script]]/tap_corrections.tcl
+proc tap_correction {name stage} {
+  global tap_corrections
+  if {![dict exists $tap_corrections $name $stage]} {
+    error "clock_tree: no $stage correction for tap $name"
   }
-  return $target
+  return [dict get $tap_corrections $name $stage]
+}
+proc tap_skew {name} {
+  global column_skew
+  return [expr {[dict exists $column_skew $name] ? [dict get $column_skew $name] : 0.0}]
+}
+proc tap_target {name} {
+  global target
+  return [expr {$target + [tap_skew $name] - [tap_correction $name placement]}]
 }
 
 set tap_registers [dict create]
 dict for {name net} $taps {
   dict set tap_registers $name [clock_sinks_below $net]
 }
+foreach pin [dict get $tap_registers pass] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![string match u_pass_north.* $name]} {
+    error "clock_tree: $name hangs on the early branch"
+  }
+}
+if {[llength [dict get $tap_registers pass]] != $pass_bits} {
+  error "clock_tree: [llength [dict get $tap_registers pass]] registers on the early branch, not $pass_bits"
+}
 set latency [tap_latencies]
-set target [tcl::mathfunc::max {*}[dict values $latency]]
+set target [tcl::mathfunc::max {*}[dict values [dict map {name value} [dict remove $latency pass] {
+  expr {$value - [tap_skew $name] + [tap_correction $name placement]}}]]]
 dict for {name value} $latency {
-  set pads [expr {round(([tap_target $name] - $value) / $pad_delay)}]
+  set pads [expr {round(([tap_target $name] - $value) / [dict get $pad_delay [pad_vt $name]])}]
   for {set pad 0} {$pad < $pads} {incr pad} {
     pad_tap $name
   }
@@ -393,11 +451,11 @@ estimate_parasitics -placement
 # Sizes of a tap's pads picked in turn; returns the tap's latency less the
 # target.
 proc tune_chain {name} {
-  global tap_registers pad_sizes
+  global tap_registers
   set best_error [expr {[mean_arrival [dict get $tap_registers $name]] - [tap_target $name]}]
   foreach inst [lrange [chain_of $name] 1 end] {
     set best_error inf
-    foreach size $pad_sizes {
+    foreach size [pad_sizes $name] {
       $inst swapMaster [[ord::get_db] findMaster $size]
       set error [expr {[mean_arrival [dict get $tap_registers $name]] - [tap_target $name]}]
       if {abs($error) < abs($best_error)} {
@@ -428,8 +486,11 @@ dict for {name value} $latency {
     $name [llength [dict get $tap_registers $name]] $value [expr {[llength [chain_of $name]] - 1}] \
     [dict get $balanced $name] [tap_target $name]]
 }
-puts [format "clock_tree: taps within %.1f ps" \
-  [expr {[tcl::mathfunc::max {*}[dict values $balanced]] - [tcl::mathfunc::min {*}[dict values $balanced]]}]]
+set predicted [dict map {name value} [dict remove $balanced pass] {expr {$value + [tap_correction $name placement]}}]
+puts [format "clock_tree: column taps within %.1f ps on placement estimates, %.1f ps with the routed corrections; early branch %.1f ps ahead of the latest with them" \
+  [expr {[tcl::mathfunc::max {*}[dict values [dict remove $balanced pass]]] - [tcl::mathfunc::min {*}[dict values [dict remove $balanced pass]]]}] \
+  [expr {[tcl::mathfunc::max {*}[dict values $predicted]] - [tcl::mathfunc::min {*}[dict values $predicted]]}] \
+  [expr {[tcl::mathfunc::max {*}[dict values $predicted]] - [dict get $balanced pass] - [tap_correction pass placement]}]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -443,7 +504,7 @@ set_dont_touch [concat [lmap inst $trunk_cells {$inst getName}] \
 # kept as the SRAM's reference for the offset below. An SRAM clock pin loads
 # 25 fF, as much as fifty register clock pins, and a copy of a leaf's cell
 # gave it 84 ps of slew at the slow corner, so the buffer is a BUFx12f.
-set sram_clock_cell BUFx12f_ASAP7_75t_L
+set sram_clock_cell BUFx12f_ASAP7_75t_$clock_vt
 proc ungated_leaf_drivers {clock_port} {
   set drivers {}
   foreach net [clock_nets_below [[[ord::get_db_block] findBTerm $clock_port] getNet] 0] {
@@ -536,7 +597,9 @@ estimate_parasitics -placement
 source [file dirname [info script]]/scan_order.tcl
 estimate_parasitics -placement
 
-# Repair at the slow and fast corners
+# Repair at the slow and fast corners, on the routed clock that the taps'
+# corrections predict
+apply_tap_corrections placement
 repair_slew_and_load
 repair_setup_recorded cts $setup_margin
 repair_hold_recorded cts $hold_margin

@@ -34,10 +34,16 @@ proc repair_slew_and_load {} {
 # 1.2's first full pass (margin 15 ps, sign-off of its A0 with slack,
 # clocks, electrical and placement) and 9.0 ps on its third; above 40 ps
 # every band's worst loss stays below its lower edge (29.4 ps at most, on
-# SRAM data inputs estimated over 100 ps). The margin is 9.7 ps and a guard
-# of 3 ps. Release 1.1 repaired to 30 ps and carried 8,413 hold buffers.
+# SRAM data inputs estimated over 100 ps). Release 1.2's margin was 9.7 ps
+# and a guard of 3 ps, 13 ps; release 1.3's layout asked 13.2 ps. Release
+# 1.4's clock was measured again by a sign-off of its slack and clocks on the
+# adopted tree (run trial_1_4b, runs/release_1_4.rst): the loss below 40 ps
+# was at most 11.6 ps, on a scan link into
+# u_ibuf.g_track[1].u_writer.held_count[2], so the margin is that loss and a
+# guard of 3 ps. Release 1.1 repaired to 30 ps and carried 8,413 hold
+# buffers.
 set setup_margin 40
-set hold_margin 13
+set hold_margin 14.6
 
 # Hold reserve on the paths that A1 changes
 # A1 reroutes the output nets of these registers whole and rewires the data
@@ -442,4 +448,58 @@ proc clock_sinks_below {net} {
     }
   }
   return $pins
+}
+
+# Routed clock for the repairs
+# The stages time the clock on estimates, which put the column taps' routed
+# means up to 15 ps apart (placement) or 14 ps apart (global routes) against
+# each other, so a repair would pad paths between columns, and the inputs of
+# the early branch, against a clock that routing does not give. Each tap's
+# own arc is set to its calculated delay plus its correction
+# (flow/tap_corrections.tcl) less the register-weighted mean correction, so
+# the repairs see the routed means while the mean arrival, against which the
+# port budgets count, stays where the estimate puts it. At the fast corner
+# the correction is scaled by the tap's routed fast-to-slow ratio.
+proc tap_arc_delays {inst corner min_max} {
+  with_output_to_variable text {
+    report_dcalc -from [get_pins $inst/A] -to [get_pins $inst/Y] -corner $corner -$min_max
+  }
+  set delays [dict create]
+  foreach {edge symbol} {rise ^ fall v} {
+    set at [string first "A $symbol -> Y $symbol" $text]
+    if {$at < 0 || ![regexp {Delay = ([-0-9.]+)} [string range $text $at end] -> delay]} {
+      error "tap_arc_delays: no $edge delay of $inst at the $corner corner"
+    }
+    dict set delays $edge $delay
+  }
+  return $delays
+}
+
+proc apply_tap_corrections {stage} {
+  global tap_corrections
+  set weight 0
+  set sum 0.0
+  dict for {name entry} $tap_corrections {
+    set weight [expr {$weight + [dict get $entry registers]}]
+    set sum [expr {$sum + [dict get $entry registers] * [dict get $entry $stage]}]
+  }
+  set mean [expr {$sum / $weight}]
+  dict for {name entry} $tap_corrections {
+    set inst clock_tap_$name
+    if {[[ord::get_db_block] findInst $inst] eq "NULL"} {
+      error "apply_tap_corrections: no tap $inst"
+    }
+    set shift [expr {[dict get $entry $stage] - $mean}]
+    foreach corner {slow fast} {
+      set corner_shift [expr {$corner eq "slow" ? $shift : $shift * [dict get $entry fast_ratio]}]
+      foreach min_max {min max} {
+        dict for {edge delay} [tap_arc_delays $inst $corner $min_max] {
+          set_assigned_delay -cell -$edge -$min_max -corner $corner -from [get_pins $inst/A] -to [get_pins $inst/Y] \
+            [expr {$delay + $corner_shift}]
+        }
+      }
+      puts [format "apply_tap_corrections: %s at the %s corner, %+.1f ps on its %s estimate" $inst $corner \
+        $corner_shift $stage]
+    }
+  }
 }

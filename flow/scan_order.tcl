@@ -161,6 +161,7 @@ proc insert_leaf {sequence members arrival arrivals} {
   set head [flop_center [lindex $tour 0]]
   set tail [flop_center [lindex $tour end]]
   set best_cost inf
+  set best {}
   for {set index 1} {$index < [llength $sequence]} {incr index} {
     set before [lindex $sequence [expr {$index - 1}]]
     set after [lindex $sequence $index]
@@ -181,11 +182,72 @@ proc insert_leaf {sequence members arrival arrivals} {
       }
     }
   }
-  if {$best_cost == inf} {
-    error "scan_order: no place in the sequence for a leaf of [llength $members] flops at $arrival ps"
+  return [insert_best $sequence $best_cost $best "a leaf of [llength $members] flops at $arrival ps"]
+}
+
+# The sequence with ORDER put in at INDEX, where BEST is {INDEX ORDER} and
+# COST is inf if no place was found for WHAT
+proc insert_best {sequence cost best what} {
+  if {$cost == inf} {
+    error "scan_order: no place in the sequence for $what"
   }
   lassign $best index order
   return [linsert $sequence $index {*}$order]
+}
+
+# The early branch's flops put into the sequence as one run
+# The branch's leaves arrive ahead of every other leaf, so a link into the
+# run keeps more hold than a link within a leaf, and the one link out of it
+# is the only one that launches early. The run goes where no chain ends on
+# it, since a chain's last flop drives scan_out, whose minimum delay is 0 in
+# scan_shift, and where it lengthens the sequence least, among the places
+# whose next flop arrives no later than scan_leaf_tolerance after the run's
+# last. Where no such place exists, the cheapest place is taken and the link
+# out is measured for a lockup latch below. COUNT is the length of the whole
+# sequence and PIECES the number of chains that it is cut into.
+proc insert_branch {sequence run arrivals count pieces} {
+  global scan_leaf_tolerance
+  set tails {}
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    lappend tails [expr {($piece + 1) * $count / $pieces - 1}]
+  }
+  set length [llength $run]
+  set best_cost inf
+  set best_held 0
+  set best {}
+  for {set index 0} {$index < [llength $sequence]} {incr index} {
+    set ends 0
+    foreach tail $tails {
+      if {$tail >= $index && $tail < $index + $length} {
+        set ends 1
+      }
+    }
+    set after [lindex $sequence $index]
+    set before [expr {$index ? [lindex $sequence [expr {$index - 1}]] : ""}]
+    if {$ends || [corridor_stage $after] eq "south" || ($before ne "" && [corridor_stage $before] eq "south")} {
+      continue
+    }
+    set to [flop_center $after]
+    foreach order [list $run [lreverse $run]] {
+      set last [lindex $order end]
+      set held [expr {[leaf_arrival $after $arrivals] <= [leaf_arrival $last $arrivals] + $scan_leaf_tolerance}]
+      set cost [distance [flop_center $last] $to]
+      if {$before ne ""} {
+        set from [flop_center $before]
+        set cost [expr {$cost + [distance $from [flop_center [lindex $order 0]]] - [distance $from $to]}]
+      }
+      if {$held > $best_held || ($held == $best_held && $cost < $best_cost)} {
+        set best_cost $cost
+        set best_held $held
+        set best [list $index $order]
+      }
+    }
+  }
+  return [insert_best $sequence $best_cost $best "the early branch's [llength $run] flops"]
+}
+
+proc on_branch {inst} {
+  return [string match u_pass_north.* [$inst getName]]
 }
 
 # Scan flops by clock
@@ -228,13 +290,24 @@ set late_links 0
 set crossing_links 0
 set long_links 0
 set stage_links 0
+set branch_exits {}
 foreach {chains flops} [list $core_chains $core_flops [list $ring_chain] $ring_flops] {
   set start [flop_center [lindex [[$block findBTerm "scan_in\[[lindex $chains 0]\]"] getBPins] 0]]
-  lassign [leaf_sequence $flops $start] sequence inserted
+  set branch [lmap inst $flops {expr {[on_branch $inst] ? $inst : [continue]}}]
+  set others [lmap inst $flops {expr {[on_branch $inst] ? [continue] : $inst}}]
+  lassign [leaf_sequence $others $start] sequence inserted
   incr inserted_leaves $inserted
   lassign [leaves_of $flops] - arrivals
-  set count [llength $sequence]
+  set count [llength $flops]
   set pieces [llength $chains]
+  if {[llength $branch]} {
+    lassign [leaf_sequence $branch [flop_center [lindex $branch 0]]] run inserted
+    incr inserted_leaves $inserted
+    set sequence [insert_branch $sequence $run $arrivals $count $pieces]
+  }
+  if {[llength $sequence] != $count} {
+    error "scan_order: the sequence holds [llength $sequence] of $count flops"
+  }
   set piece 0
   foreach chain $chains {
     set first [expr {$piece * $count / $pieces}]
@@ -245,7 +318,9 @@ foreach {chains flops} [list $core_chains $core_flops [list $ring_chain] $ring_f
     set index $first
     foreach inst $members {
       if {$launch ne ""} {
-        if {[leaf_arrival $inst $arrivals] > [leaf_arrival $launch $arrivals] + $scan_leaf_tolerance} {
+        if {[on_branch $launch] && ![on_branch $inst]} {
+          lappend branch_exits [list $launch $inst]
+        } elseif {[leaf_arrival $inst $arrivals] > [leaf_arrival $launch $arrivals] + $scan_leaf_tolerance} {
           incr late_links
         }
         set launch_leaf [[[$launch findITerm CLK] getNet] getName]
@@ -268,6 +343,9 @@ foreach {chains flops} [list $core_chains $core_flops [list $ring_chain] $ring_f
       set launch $inst
       incr index
     }
+    if {[on_branch $launch]} {
+      error "scan_order: chain $chain ends on the early branch, at [$launch getName]"
+    }
     set gate [$block findInst scan_out_gate_$chain]
     [$gate findITerm A] connect $previous
     lassign [$launch getLocation] x y
@@ -285,6 +363,45 @@ if {$stage_links || $late_links} {
   error "scan_order: $stage_links links join the corridor's north and south stages, $late_links go to a leaf over $scan_leaf_tolerance ps later"
 }
 puts "scan_order: $crossing_links links cross leaves, $long_links of them longer than $scan_link_reach um, $inserted_leaves leaves put in afterwards"
+
+# Links out of the early branch
+# Each gets a lockup latch, transparent while its launching leaf's clock is
+# low, so that the capturing flop sees the bit only after the next falling
+# edge. Placement estimates cannot tell which link keeps its hold bare: the
+# one link out of the branch of a trial layout read 42.7 ps at the fast corner
+# here and 5.6 ps at sign-off, under the repair's margin (runs/release_1_4.rst).
+# The link's bare hold is still timed and printed, in shift (scan_en free) at
+# the fast corner.
+set lockup_cell DLLx1_ASAP7_75t_R
+set lockups 0
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+foreach link $branch_exits {
+  lassign $link launch capture
+  set ends [find_timing_paths -to [get_pins [$capture getName]/SI] -path_delay min -corner fast]
+  if {![llength $ends]} {
+    error "scan_order: no hold path from [$launch getName] to [$capture getName]/SI"
+  }
+  set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] scan_lockup_$lockups]
+  set si [$capture findITerm SI]
+  set link_net [$si getNet]
+  $si disconnect
+  [$latch findITerm D] connect $link_net
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  set latch_net [odb::dbNet_create $block scan_lockup_${lockups}_net]
+  [$latch findITerm Q] connect $latch_net
+  $si connect $latch_net
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  incr lockups
+  puts [format "scan_order: link out of the early branch, %s to %s, %.1f um, bare hold %.1f ps at the fast corner, lockup latch %s" \
+    [$launch getName] [$capture getName] [expr {[distance [flop_center $launch] [flop_center $capture]] / double($dbu)}] \
+    $slack [$latch getName]]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "scan_order: [llength $branch_exits] links out of the early branch, $lockups lockup latches"
 
 # Buffers left without a load on the old links
 set removed 0

@@ -86,19 +86,41 @@ set tap_distance 25
 
 # Placement
 # Repair keeps to the cells that synthesis may use and their scan twins, and
-# SLVT goes only to named instances (flow/vt_swap.tcl). A density of 0.62
+# SLVT goes only to named instances (flow/vt_swap.tcl) and, as a class of its
+# own, to the clock tree (flow/clock_tree.tcl). A density of 0.62
 # keeps the ACS slices and the BMU window compact while leaving over a third
 # of their area to the repair buffers and the clock tree that follow.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* *_ASAP7_75t_SL}
 set place_density 0.62
 
 # Clock tree
-# The ACS column may be clocked later than the other columns by
-# acs_clock_skew (ps), as useful skew (flow/clock_tree.tcl). It stays at
-# zero: at 20 ps the tree's stage lost 111 ps on a BMU normal metric into
-# the ACS, because the column also holds BMU registers, which then launched
-# later into ACS registers of the next column (runs/release_1_3.rst).
-set acs_clock_skew 0.0
+# The clock tree's buffers are SLVT, a threshold class of their own beside the
+# named data-path instances (flow/vt_swap.tcl).
+set clock_vt SL
+
+# Between the BMU and ACS taps runs the 1 GHz setup wall both ways, so the
+# ACS tap keeps the 3.9 ps after the BMU tap that release 1.3's routed layout
+# had (acs_routed_skew, ps), at the tree and the global-route stages. Useful
+# skew of 20 ps there lost 111 ps on a BMU normal metric into the ACS at the
+# tree stage, because the column also holds BMU registers, which then
+# launched later into ACS registers of the next column (runs/release_1_3.rst).
+set acs_routed_skew 3.9
+
+# Early branch of pass-through stage one
+# The 289 registers of pass-through stage one (u_pass_north) hang on a tap
+# that the balance schedules pass_clock_offset (ps, slow corner, routed means
+# as the taps' corrections predict them) ahead of the latest column tap
+# (flow/clock_tree.tcl, flow/global_route.tcl). The offset comes
+# from their input paths' hold need at the fast corner and stays inside the
+# sign-off command's window for registers on port paths (doc/plan.rst,
+# "Early branch of pass-through stage one"). The branch's pads are RVT,
+# pass_vt: an RVT buffer loses more speed from the fast to the slow corner
+# than an SLVT one, so the branch leads by more at the fast corner, where its
+# inputs' hold is judged, for the same lead at the slow corner, where the
+# window binds.
+set pass_bits 289
+set pass_clock_offset 36.0
+set pass_vt R
 
 # Scan
 set scan_chains 16

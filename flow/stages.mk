@@ -57,8 +57,8 @@ $(FLOW_DEF) $(FLOW_NETLIST): $(call stage_checkpoint,place)
 # Detailed routing reads the global router's guides beside its checkpoint.
 FLOW_LATE := flow/corners.tcl $(LAYOUT_HOOKS)
 ROUTE_GUIDES := $(BUILD)/grt/$(DESIGN).guide
-$(eval $(call layout_stage,cts,clock_tree,$(call stage_checkpoint,place) $(FLOW_LATE) flow/scan_order.tcl flow/scan_flops.tcl))
-$(eval $(call layout_stage,grt,global_route,$(call stage_checkpoint,cts) $(FLOW_LATE)))
+$(eval $(call layout_stage,cts,clock_tree,$(call stage_checkpoint,place) $(FLOW_LATE) flow/scan_order.tcl flow/scan_flops.tcl flow/tap_corrections.tcl))
+$(eval $(call layout_stage,grt,global_route,$(call stage_checkpoint,cts) $(FLOW_LATE) flow/tap_corrections.tcl))
 $(ROUTE_GUIDES): $(call stage_checkpoint,grt)
 $(eval $(call layout_stage,fill,fill,$(call stage_checkpoint,grt) $(FLOW_LATE)))
 $(eval $(call layout_stage,route,detail_route,$(call stage_checkpoint,fill) $(ROUTE_GUIDES) $(FLOW_LATE)))

@@ -55,6 +55,12 @@ from = ["u_ring.u_registers.response_refused*", "u_ring.u_registers.response_dat
 modes = ["func"]
 reason = "response, loaded with the acknowledge and held until the request falls; the ring side loads it only on the synchronized acknowledge"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan links out of the early clock branch of pass-through stage one, transparent while the launching leaf's clock is low, so that the next flop captures the bit only after the falling edge (flow/scan_order.tcl); D and Q stand on the scan path alone, which scan_en holds out of the functional mode"
+
 # Scan is added by the layout
 [[inserted]]
 hold = { scan_en = 0 }
