@@ -92,7 +92,7 @@ targets-check-bad: $(TARGETS_INPUT)
 
 # Every check and every bad input, each run to its end
 CHECK_STEPS := scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad targets-check targets-check-bad \
-  clock-report clock-report-bad
+  clock-report clock-report-bad tap-corrections-check tap-corrections-bad
 
 checks:
 	@passed=0; failed=0; \
@@ -128,6 +128,30 @@ clock-report: $(CLOCK_REPORT_DIR)/$(DESIGN).odb
 
 clock-report-bad: $(FINAL_CHECKPOINT) $(BUILD)/cts/$(DESIGN).odb
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" tests/checks/clock_report_bad.sh $(BUILD) $(BUILD)/checks/clock_report_bad
+
+# Tap corrections
+# The tree and global-route stages aim each column tap at the routed mean
+# that flow/tap_corrections.tcl predicts from a routed pass. 'make
+# tap-corrections TAP_RUN=NAME' writes that file again from this build's
+# global-route log and final clock report (scripts/tap_corrections.py);
+# tap-corrections-check writes it into the checks folder instead and prints
+# it, so a build shows how far its own routed means moved from the
+# corrections that it used.
+TAP_CORRECTIONS_INPUTS = --grt-log $(BUILD)/grt/run.log --clock-report $(BUILD)/final/clock_report.txt
+
+.PHONY: tap-corrections tap-corrections-check tap-corrections-bad
+tap-corrections: clock-report
+	@test -n "$(TAP_RUN)" || { echo "tap-corrections: name the layout run as TAP_RUN"; exit 1; }
+	python3 scripts/tap_corrections.py $(TAP_CORRECTIONS_INPUTS) --run $(TAP_RUN) --out flow/tap_corrections.tcl
+
+tap-corrections-check: clock-report
+	mkdir -p $(CHECKS_DIR)/tap_corrections
+	python3 scripts/tap_corrections.py $(TAP_CORRECTIONS_INPUTS) --run "this build" \
+	  --out $(CHECKS_DIR)/tap_corrections/tap_corrections.tcl
+	diff flow/tap_corrections.tcl $(CHECKS_DIR)/tap_corrections/tap_corrections.tcl || true
+
+tap-corrections-bad: clock-report
+	tests/checks/tap_corrections_bad.sh $(BUILD)/grt/run.log $(BUILD)/final/clock_report.txt $(CHECKS_DIR)/tap_corrections_bad
 
 # A1's reserve report
 # The ECO's own database, against A0's report, which is written again first
@@ -203,8 +227,9 @@ hold-correlation-bad: $(HOLD_INPUT)
 
 # Threshold-voltage shares by unit
 # Instances and RVT, LVT and SLVT shares of each unit and of each class of
-# cells that the layout adds, SLVT only on the instances that the list names
-# and at most 32% of the instances, and leakage by threshold class from the
+# cells that the layout adds, SLVT only on the clock tree, a class of its own,
+# and on the instances that the list names, at most 32% of the instances in
+# all and reported by class, and leakage by threshold class from the
 # instance power of a sign-off run. The script takes the netlist of the
 # placement or clock tree stage as well.
 VT_SHARE_LIST ?= flow/slvt_instances.txt

@@ -103,7 +103,7 @@ foreach clock [dict keys $arrivals] {
 # Each tap of the clk trunk feeds the tree of one floorplan column.
 set taps {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_tap_* [$inst getName]]} {
+  if {[string match clock_tap_* [$inst getName]] && ![string match *_repeater_* [$inst getName]]} {
     lappend taps [$inst getName]
   }
 }
@@ -111,6 +111,7 @@ set taps [lsort $taps]
 line ""
 line "Column taps of the clk trunk, mean arrival below each tap (ps)"
 line [format "%-24s %9s %s" tap registers [join [lmap corner $corners {format %8s $corner}] " "]]
+set tap_names [dict create]
 foreach tap $taps {
   set net [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]
   set names {}
@@ -125,9 +126,42 @@ foreach tap $taps {
     lappend columns [format %8.1f $mean]
   }
   line [format "%-24s %9d %s" $tap [llength $names] [join $columns " "]]
+  dict set tap_names $tap $names
 }
 if {[llength $taps] == 0} {
   line "no trunk taps in this layout"
+}
+
+# Balanced tree and early branch
+# The column taps are balanced against each other; the early branch of
+# pass-through stage one (clock_tap_pass) is scheduled ahead of them on
+# purpose. Skew is the spread of the registers below the column taps; the
+# branch is given by its offset, the balanced tree's mean less the branch's
+# mean, and by how far its registers lie from the mean over every register,
+# which is the sign-off command's window for registers on port paths.
+if {[dict exists $tap_names clock_tap_pass]} {
+  line ""
+  line "Balanced tree (registers below the column taps) and the early branch (ps)"
+  line [format "%-8s %9s %8s %8s %8s %8s %10s %12s %12s" corner registers min mean max skew "taps" "branch lead" "branch off"]
+  foreach corner $corners {
+    set tree {}
+    set tap_means {}
+    dict for {tap names} $tap_names {
+      if {$tap eq "clock_tap_pass"} {
+        continue
+      }
+      set values [lmap name $names {dict get $arrivals clk $corner $name}]
+      lappend tree {*}$values
+      lappend tap_means [lindex [spread $values] 1]
+    }
+    lassign [spread $tree] low mean high
+    lassign [spread [lmap name [dict get $tap_names clock_tap_pass] {dict get $arrivals clk $corner $name}]] \
+      branch_low branch_mean branch_high
+    set mean_all [dict get $means clk $corner]
+    line [format "%-8s %9d %8.1f %8.1f %8.1f %8.1f %10.1f %12.1f %12.1f" $corner [llength $tree] $low $mean $high \
+      [expr {$high - $low}] [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}] \
+      [expr {$mean - $branch_mean}] [expr {max(abs($branch_low - $mean_all), abs($branch_high - $mean_all))}]]
+  }
 }
 
 # SRAM clocks

@@ -2,7 +2,9 @@
 """Hold buffers of a final netlist by the class of path that they delay."""
 
 import argparse
+import collections
 import os
+import re
 import sys
 
 from netlist import KIT_DIR, Design, InputError, read_records, write_report
@@ -18,9 +20,29 @@ OTHER = "other data path"
 # which neither the leaf order nor the SRAM clock offset changes.
 PRIORITY = [PORT, SRAM, ACROSS, WITHIN, OTHER]
 
+# Interfaces of the ports, in the order that settles a buffer touching several
+INTERFACES = [
+    ("read channel", re.compile(r"rc_.+")),
+    ("C1 decoder", re.compile(r"c1_.+")),
+    ("pass-through", re.compile(r"pt_.+")),
+    ("register ring", re.compile(r"ring_.+")),
+    ("scan", re.compile(r"scan_in.*|scan_out.*|scan_en")),
+]
+INTERFACE_NAMES = [name for name, _ in INTERFACES]
+
+Row = collections.namedtuple("Row", "name cell area chosen classes interface interfaces launch ports")
+
 
 class Unclassified(Exception):
     pass
+
+
+def interface_of(port):
+    bare = port.split("[")[0]
+    for name, pattern in INTERFACES:
+        if pattern.fullmatch(bare):
+            return name
+    raise Unclassified(f"port {port} belongs to no interface of: {', '.join(INTERFACE_NAMES)}")
 
 
 class HoldBuffers:
@@ -71,7 +93,8 @@ class HoldBuffers:
         return self.net_endpoints[net]
 
     def launch(self, name):
-        """Start of the recorded chain that holds a buffer: (kind, text, leaf)."""
+        """Start of the recorded chain that holds a buffer: (kind, text, point),
+        where point is the input port or the clock leaf of the register."""
         design = self.design
         seen = set()
         while True:
@@ -81,7 +104,7 @@ class HoldBuffers:
                 raise Unclassified(f"input net {net} of {name} has no driver")
             instance, pin = design.driver[net]
             if instance is None:
-                return "port", pin, None
+                return "port", pin, pin
             if instance in self.recorded:
                 if instance in seen:
                     raise Unclassified(f"recorded buffers {name} and {instance} form a loop")
@@ -91,7 +114,7 @@ class HoldBuffers:
             if cell.is_buffer() or cell.is_inverter():
                 port = self.port_behind(instance)
                 if port:
-                    return "port", f"{port} through port buffer {instance}", None
+                    return "port", f"{port} through port buffer {instance}", port
             if design.is_register(instance):
                 return "register", f"{instance}/{pin}", design.clock_net(instance)
             if cell.macro:
@@ -137,7 +160,7 @@ class HoldBuffers:
         reached = self.endpoints(output) if output else frozenset()
         if not reached:
             raise Unclassified(f"the output of recorded buffer {name} reaches no endpoint")
-        launch_kind, launch_text, launch_leaf = self.launch(name)
+        launch_kind, launch_text, launch_point = self.launch(name)
         classes = set()
         for kind, detail in reached:
             if launch_kind == "port" or kind == "port":
@@ -145,17 +168,19 @@ class HoldBuffers:
             elif kind == "sram":
                 classes.add(SRAM)
             elif kind == "scan":
-                if launch_leaf is None:
+                if launch_point is None:
                     raise Unclassified(f"buffer {name} ends at a scan input, and no register launches "
                                        f"its chain ({launch_text})")
-                classes.add(WITHIN if launch_leaf == detail else ACROSS)
+                classes.add(WITHIN if launch_point == detail else ACROSS)
             else:
                 classes.add(OTHER)
         chosen = min(classes, key=PRIORITY.index)
         ports = sorted(detail for kind, detail in reached if kind == "port")
+        touched = ports + [launch_point] if launch_kind == "port" else ports
+        interfaces = {interface_of(port) for port in touched}
         if launch_kind == "port":
             launch_text = f"input port {launch_text}"
-        return chosen, classes, launch_text, ports
+        return chosen, classes, interfaces, launch_text, ports
 
 
 def main():
@@ -184,9 +209,10 @@ def main():
     try:
         study.check_cells(present)
         for name in present:
-            chosen, classes, launch, ports = study.classify(name)
-            area = design.cell(name).area
-            rows.append((name, design.instances[name].cell, area, chosen, classes, launch, ports))
+            chosen, classes, interfaces, launch, ports = study.classify(name)
+            interface = min(interfaces, key=INTERFACE_NAMES.index) if interfaces else None
+            rows.append(Row(name, design.instances[name].cell, design.cell(name).area, chosen, classes,
+                            interface, interfaces, launch, ports))
     except Unclassified as error:
         sys.exit(f"hold_buffers: FAIL {error}")
 
@@ -200,26 +226,36 @@ def main():
                  f"repair), {len(names) - len(present) - len(missing)} are recorded twice")
     lines.append("")
     lines.append(f"{'class':<26} {'buffers':>8} {'area um2':>10} {'share':>7}")
-    total_area = sum(row[2] for row in rows)
+
+    def table_line(label, members):
+        area = sum(row.area for row in members)
+        share = 100.0 * len(members) / len(rows) if rows else 0.0
+        lines.append(f"{label:<26} {len(members):>8} {area:>10.3f} {share:>6.1f}%")
+
     for kind in PRIORITY:
-        chosen = [row for row in rows if row[3] == kind]
-        area = sum(row[2] for row in chosen)
-        share = 100.0 * len(chosen) / len(rows) if rows else 0.0
-        lines.append(f"{kind:<26} {len(chosen):>8} {area:>10.3f} {share:>6.1f}%")
-    lines.append(f"{'total':<26} {len(rows):>8} {total_area:>10.3f} {100.0 if rows else 0.0:>6.1f}%")
+        table_line(kind, [row for row in rows if row.chosen == kind])
+        if kind == PORT:
+            for interface in INTERFACE_NAMES:
+                table_line(f"  port: {interface}", [row for row in rows if row.interface == interface])
+    table_line("total", rows)
     lines.append("")
-    mixed = sum(1 for row in rows if len(row[4]) > 1)
+    mixed = sum(1 for row in rows if len(row.classes) > 1)
     lines.append(f"hold_buffers: {mixed} buffers serve endpoints of several classes and take the first "
                  f"of: {', '.join(PRIORITY)}")
+    mixed = sum(1 for row in rows if len(row.interfaces) > 1)
+    lines.append(f"hold_buffers: {mixed} port buffers touch ports of several interfaces and take the first "
+                 f"of: {', '.join(INTERFACE_NAMES)}")
+    total_area = sum(row.area for row in rows)
     share = 100.0 * total_area / cell_area if cell_area else 0.0
     lines.append(f"hold_buffers: hold buffer area {total_area:.3f} um2 of {cell_area:.3f} um2 standard cell "
                  f"area ({share:.1f}%), by Liberty area, without macros, fill, decap and tap cells")
     write_report(options.out, "summary.txt", lines)
     with open(os.path.join(options.out, "hold_buffers.tsv"), "w") as handle:
-        handle.write("instance\tcell\tarea_um2\tclass\tclasses\tlaunch\toutput_ports\n")
-        for name, cell, area, chosen, classes, launch, ports in rows:
-            others = ",".join(kind for kind in PRIORITY if kind in classes)
-            handle.write(f"{name}\t{cell}\t{area:.5f}\t{chosen}\t{others}\t{launch}\t{','.join(ports) or '-'}\n")
+        handle.write("instance\tcell\tarea_um2\tclass\tinterface\tclasses\tlaunch\toutput_ports\n")
+        for row in rows:
+            others = ",".join(kind for kind in PRIORITY if kind in row.classes)
+            handle.write(f"{row.name}\t{row.cell}\t{row.area:.5f}\t{row.chosen}\t{row.interface or '-'}\t"
+                         f"{others}\t{row.launch}\t{','.join(row.ports) or '-'}\n")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Threshold-voltage shares of a netlist by unit, SLVT kept to a list of instances, and leakage by
-threshold class from the sign-off command's instance power."""
+"""Threshold-voltage shares of a netlist by unit, SLVT kept to the clock network and a list of
+instances, and leakage by threshold class from the sign-off command's instance power."""
 
 import argparse
 import collections
@@ -19,19 +19,23 @@ CELL_THRESHOLD = re.compile(r".+_ASAP7_75t_(R|L|SL)")
 SUFFIXES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 # Cells that the layout adds, by name
+CLOCK = "clock network"
 LAYOUT_CLASSES = [
-    ("clock network", re.compile(r"clkbuf_.+|clock_.+|sram_clock_\d+")),
+    (CLOCK, re.compile(r"clkbuf_.+|clock_.+|sram_clock_\d+")),
     ("hold buffers", re.compile(r"hold\d+")),
     ("repair cells", re.compile(r"(rebuffer|remap|load_slew)\d+")),
     ("port buffers", re.compile(r"(input|output)\d+|dropout_buffer")),
     ("scan output gates", re.compile(r"scan_out_gate_\d+")),
     ("spare cells", re.compile(r"spare_\d+_(\d+|tie)")),
+    ("scan lockup latches", re.compile(r"scan_lockup_\d+")),
 ]
 SYNTHESIZED = re.compile(r"_\d+_")
 BETWEEN = "logic between units"
 FILL = "fill, decap and tap cells"
 SRAMS = "SRAMs"
 OTHER = "other"
+LISTED = "named instances"
+REST = "rest"
 
 
 def fail(message):
@@ -166,8 +170,45 @@ class Units:
         return next(iter(common)) if len(common) == 1 else None
 
 
+def clock_cells(design):
+    """Buffers and inverters whose output reaches a clock pin through buffers and inverters."""
+    reaches = {}
+
+    def reaches_clock(net):
+        found = reaches.get(net)
+        if found is not None:
+            if found == "visiting":
+                raise InputError(f"buffers and inverters form a loop through net {net}")
+            return found
+        reaches[net] = "visiting"
+        found = False
+        for instance, pin in design.loads.get(net, []):
+            if instance is None:
+                continue
+            cell = design.cell(instance)
+            if pin in cell.clock_pins:
+                found = True
+            elif cell.is_buffer() or cell.is_inverter():
+                output = design.output_net(instance)
+                if output and reaches_clock(output):
+                    found = True
+        reaches[net] = found
+        return found
+
+    members = set()
+    for name in design.instances:
+        cell = design.cell(name)
+        if name in design.physical or not (cell.is_buffer() or cell.is_inverter()):
+            continue
+        output = design.output_net(name)
+        if output and reaches_clock(output):
+            members.add(name)
+    return members
+
+
 def classify(design):
-    """Class of every instance: a unit, a class of layout cells, SRAMs or fill."""
+    """Class of every instance: a unit, a class of layout cells, SRAMs or fill,
+    with the clock network's names and the cells found on it by connection."""
     units = Units(design)
     classes = {}
     unknown = []
@@ -188,12 +229,23 @@ def classify(design):
     if unknown:
         fail(f"{len(unknown)} instances fit no unit and no class of layout cells "
              f"({', '.join(unknown[:5])}); add their names to LAYOUT_CLASSES")
+
+    # Clock network by name and by connection
+    named = {name for name, kind in classes.items() if kind == CLOCK}
+    misnamed = sorted(name for name in named
+                      if not (design.cell(name).is_buffer() or design.cell(name).is_inverter()))
+    if misnamed:
+        fail(f"{len(misnamed)} instances have a clock tree name and are neither buffers nor inverters "
+             f"({', '.join(f'{name} {design.instances[name].cell}' for name in misnamed[:5])})")
+    connected = clock_cells(design)
+    for name in connected:
+        classes[name] = CLOCK
     for name, kind in classes.items():
         if kind is None:
             if units.is_boundary(name):
                 fail(f"register, SRAM or clock gate {name} has no unit in its name")
             classes[name] = units.unit(name) or BETWEEN
-    return classes
+    return classes, named, connected
 
 
 def threshold(cell):
@@ -219,6 +271,12 @@ def read_list(path):
             seen.add(name)
             names.append(name)
     return names, repeats
+
+
+def listing(names):
+    """The first few names in parentheses, or nothing."""
+    names = sorted(names)
+    return f" ({', '.join(names[:5])}{', ...' if len(names) > 5 else ''})" if names else ""
 
 
 def percent(part, whole):
@@ -309,7 +367,7 @@ def main():
     try:
         listed, repeats = read_list(options.slvt_list)
         design = read_design(options.netlist, options.platform)
-        classes = classify(design)
+        classes, clock_named, clock_connected = classify(design)
     except InputError as error:
         fail(str(error))
 
@@ -340,7 +398,10 @@ def main():
     names = set(design.instances)
     absent = [name for name in listed if name not in names]
     listed_set = set(listed)
-    unlisted = sorted(name for name, vt in counted.items() if vt == "SLVT" and name not in listed_set)
+    # A cell with a clock tree name that reaches no clock pin may not be SLVT
+    # unlisted, so that a name alone cannot take SLVT into the data path.
+    unlisted = sorted(name for name, vt in counted.items()
+                      if vt == "SLVT" and name not in listed_set and name not in clock_connected)
     unused = [name for name in listed if name in counted and counted[name] != "SLVT"]
     uncounted = [name for name in listed if name in names and name not in counted]
 
@@ -350,6 +411,10 @@ def main():
              f"{sum(physical.values())} {FILL}, as the command's placed_cells figure counts them",
              f"vt_share: synthesized cells take the unit of the registers, SRAMs and clock gates that they "
              f"reach, or if several, the one of those that also drives them; the rest are {BETWEEN}",
+             f"vt_share: {CLOCK}: {len(clock_named | clock_connected)} buffers and inverters, "
+             f"{len(clock_named & clock_connected)} by name and by a clock pin that they reach, "
+             f"{len(clock_named - clock_connected)} by name alone{listing(clock_named - clock_connected)}, "
+             f"{len(clock_connected - clock_named)} by connection alone{listing(clock_connected - clock_named)}",
              "",
              f"{'class':<24} {'instances':>9} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT cells':>10}"]
     rows = []
@@ -364,6 +429,20 @@ def main():
     lines.append(f"vt_share: not counted: {srams} SRAMs and {sum(physical.values())} {FILL} "
                  f"({', '.join(f'{vt} {physical[vt]}' for vt in THRESHOLDS + (OTHER,) if physical[vt])})")
 
+    # SLVT by class. A clock cell that the list also names counts with the
+    # clock network.
+    groups = {CLOCK: collections.Counter(), LISTED: collections.Counter(), REST: collections.Counter()}
+    for name, vt in counted.items():
+        group = CLOCK if classes[name] == CLOCK else LISTED if name in listed_set else REST
+        groups[group][vt] += 1
+    lines.append("")
+    lines.append(f"{'SLVT by class':<24} {'instances':>9} {'SLVT':>7} {'of class':>9} {'of all':>7}")
+    for group, counts in list(groups.items()) + [("total", totals)]:
+        count = sum(counts.values())
+        lines.append(f"{group:<24} {count:>9} {counts['SLVT']:>7} {percent(counts['SLVT'], count):>8.1f}% "
+                     f"{percent(counts['SLVT'], len(counted)):>6.2f}%")
+    lines.append("")
+
     failures = []
     slvt_share = percent(totals["SLVT"], len(counted))
     lines.append(f"vt_share: SLVT {totals['SLVT']} of {len(counted)} instances ({slvt_share:.2f}%, at most "
@@ -372,7 +451,7 @@ def main():
         failures.append(f"SLVT share {slvt_share:.2f}% is above {SLVT_LIMIT_PCT:.0f}%")
     if unlisted:
         by_class = collections.Counter(classes[name] for name in unlisted)
-        failures.append(f"{len(unlisted)} SLVT instances are not in the SLVT list "
+        failures.append(f"{len(unlisted)} SLVT instances reach no clock pin and are not in the SLVT list "
                         f"({', '.join(unlisted[:5])}{', ...' if len(unlisted) > 5 else ''}; by class: "
                         f"{', '.join(f'{kind} {count}' for kind, count in by_class.most_common())})")
 
@@ -402,7 +481,7 @@ def main():
     for failure in failures:
         lines.append(f"vt_share: FAIL {failure}")
     if not failures:
-        lines.append(f"vt_share: PASS SLVT {slvt_share:.2f}% of the instances, every one of them listed")
+        lines.append(f"vt_share: PASS SLVT {slvt_share:.2f}% of the instances, each on the {CLOCK} or listed")
 
     folder, base = os.path.split(options.out)
     folder = folder or "."
@@ -412,7 +491,8 @@ def main():
         for row in rows:
             handle.write("\t".join(map(str, row[:5])) + "\t" + "\t".join(f"{value:.2f}" for value in row[5:]) + "\n")
     with open(f"{options.out}_unlisted_slvt.txt", "w") as handle:
-        handle.write(f"# SLVT instances of {options.netlist} that {options.slvt_list} does not name\n")
+        handle.write(f"# SLVT instances of {options.netlist} off the {CLOCK} that {options.slvt_list} "
+                     f"does not name\n")
         for name in unlisted:
             handle.write(f"{name}\t{design.instances[name].cell}\t{classes[name]}\n")
     if leakage_table:

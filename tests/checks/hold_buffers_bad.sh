@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The hold buffer count must stop on a record or netlist that it cannot
-# classify, and pass on the good ones
+# classify or a port of no interface, and pass on the good ones
 set -euo pipefail
 netlist=$1
 work=$2
@@ -15,6 +15,7 @@ mkdir -p "$work"
 # clock: that buffer's output also reaches the scan flop's clock pin
 # empty: the first record is an empty file
 # unparsed: the netlist holds a statement that the reader does not know
+# interface: the port of the first port buffer on the good inputs takes a name of no interface
 register=$(grep -m 1 -oE '^ SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ [A-Za-z_][A-Za-z0-9_]* ' "$netlist" | awk '{print $2}')
 first=$(sed -n 2p "${records[0]}")
 output=$(awk -v name="$first" '
@@ -48,6 +49,28 @@ if cmp -s "$netlist" "$work/unparsed.v"; then
   failed=1
 fi
 
+# The good inputs pass
+if python3 scripts/hold_buffers.py --netlist "$netlist" --records "${records[@]}" --out "$work/good" \
+    > "$work/good.log" 2>&1; then
+  echo "hold_buffers_bad: good: the script passed the good inputs"
+else
+  echo "hold_buffers_bad: good: the script failed on the good inputs"
+  tail -3 "$work/good.log"
+  failed=1
+fi
+
+# Bus of the first port that a port buffer touches, from its launch or output ports
+port=$(awk -F'\t' 'NR > 1 && $5 != "-" {
+  port = ($7 ~ /^input port /) ? $7 : $8
+  sub(/^input port /, "", port); sub(/[[ ,].*/, "", port); print port; exit }' "$work/good/hold_buffers.tsv" 2>/dev/null || true)
+if [ -n "$port" ]; then
+  sed "s/\b$port\b/other_$port/g" "$netlist" > "$work/interface.v"
+fi
+if [ -z "$port" ] || cmp -s "$netlist" "$work/interface.v"; then
+  echo "hold_buffers_bad: interface: the fault was not put in"
+  failed=1
+fi
+
 run_case() {
   local case=$1 expected=$2 case_netlist=$3
   shift 3
@@ -69,14 +92,5 @@ run_case cut "output of recorded buffer $first reaches no endpoint" "$work/cut.v
 run_case clock "endpoint $register/CLK .* is of an unknown kind" "$work/clock.v" "${records[@]}"
 run_case empty "empty.txt is empty" "$netlist" "$work/empty.txt" "${records[@]:1}"
 run_case unparsed "unparsed statement 'assign" "$work/unparsed.v" "${records[@]}"
-
-# The good inputs pass
-if python3 scripts/hold_buffers.py --netlist "$netlist" --records "${records[@]}" --out "$work/good" \
-    > "$work/good.log" 2>&1; then
-  echo "hold_buffers_bad: good: the script passed the good inputs"
-else
-  echo "hold_buffers_bad: good: the script failed on the good inputs"
-  tail -3 "$work/good.log"
-  failed=1
-fi
+run_case interface "port other_$port\(\[[0-9]*\]\)\? belongs to no interface" "$work/interface.v" "${records[@]}"
 exit $failed
