@@ -236,8 +236,13 @@ A1's hold on its changed paths
 SRAM clocks and setup reserves
 ------------------------------
 
+The lines from here to the excerpts are what the project's scripts and
+checks printed, taken from make's log of this run. The command lines that
+make echoed are left out, and each block names its make target instead.
+
 From ``make clock-report`` on A0 in this run: each SRAM clock pin's
-arrival and its offset ahead of the mean register arrival, and the setup
+arrival and its offset ahead of the mean register arrival, the clock
+arrival at the port registers, the largest clock slew, and the setup
 reserves of the late changes::
 
   clock_report: Clock arrival at the SRAM clock pins and their offset ahead of the mean register arrival (ps)
@@ -289,8 +294,11 @@ reserves of the late changes::
   clock_report: 
   clock_report: 0 failures
   PASS clock-report
-  == clock-report-bad
-  LAYOUT_TOOL="laypnr -no_init -no_splash -threads 8 -exit" tests/checks/clock_report_bad.sh build/turmeric_idr build/turmeric_idr/checks/clock_report_bad
+
+``make clock-report-bad`` put one fault into each of two copies, and the
+report failed on both. The project's own checks (``make checks``) ended
+there with 9 passed and 0 failed::
+
   clock_report_bad: budget: the report failed on the fault put in
   clock_report: FAIL read channel rc_soft: setup slack 14.6 ps is under the reserve of 60 ps
   clock_report_bad: renamed: the report failed on the fault put in
@@ -298,12 +306,13 @@ reserves of the late changes::
   clock_report: FAIL status into the status register: no timed path
   PASS clock-report-bad
   9 passed, 0 failed
-  == a1-count
-  mkdir -p build/turmeric_idr/a1/spare_count && CELL_DUMP_ODB=build/turmeric_idr/final/turmeric_idr.odb CELL_DUMP_OUT=build/turmeric_idr/a1/spare_count/a0.cells laypnr -no_init -no_splash -threads 8 -exit -log build/turmeric_idr/a1/spare_count/a0.cells.log scripts/cell_dump.tcl > /dev/null 2>&1 || { tail -5 build/turmeric_idr/a1/spare_count/a0.cells.log; exit 1; }
-  mkdir -p build/turmeric_idr/a1/spare_count && CELL_DUMP_ODB=build/turmeric_idr/a1/final/turmeric_idr.odb CELL_DUMP_OUT=build/turmeric_idr/a1/spare_count/a1.cells laypnr -no_init -no_splash -threads 8 -exit -log build/turmeric_idr/a1/spare_count/a1.cells.log scripts/cell_dump.tcl > /dev/null 2>&1 || { tail -5 build/turmeric_idr/a1/spare_count/a1.cells.log; exit 1; }
-  tclsh scripts/spare_count.tcl build/turmeric_idr/a1/spare_count/a0.cells build/turmeric_idr/a1/spare_count/a1.cells 30 A:a1_dropout_ B:a1_edge_ > build/turmeric_idr/a1/spare_count/report.txt.new || { cat build/turmeric_idr/a1/spare_count/report.txt.new; exit 1; }
-  mv build/turmeric_idr/a1/spare_count/report.txt.new build/turmeric_idr/a1/spare_count/report.txt
-  cat build/turmeric_idr/a1/spare_count/report.txt
+
+A1's spare count
+----------------
+
+``make a1-count`` counts the spare cells of each change from the cell lists
+of A0's and A1's final databases (positions in um, then the cell's nets)::
+
   spare_count: change A: 27 spare cells, 24 receiving pins
   spare_count:   AND2x2_ASAP7_75t_R      13
   spare_count:   AO22x1_ASAP7_75t_R      11
@@ -397,8 +406,10 @@ reserves of the late changes::
   spare_count:   spare_32_4     AOI21x1_ASAP7_75t_R       92.12    92.34  a1_edge_kept a1_edge_status_access a1_edge_write_8 scan_8_108
   spare_count:   receives u_ring.u_registers.own_read_data\[8\]$_SDFF_PP0_/D
   spare_count: PASS, 137842 cells, none added, moved, resized or removed
-  == a1-count-bad
-  tests/eco/spare_count_bad.sh build/turmeric_idr/a1/spare_count/a0.cells build/turmeric_idr/a1/spare_count/a1.cells build/turmeric_idr/a1/spare_count_bad
+
+``make a1-count-bad`` put one fault into each copy of the cell lists, and
+the count failed on each::
+
   spare_count_bad: moved: the count failed on the fault put in
   spare_count: FAIL cell _36569_ was moved from 104436 6750 R180 PLACED to 104490 6750 R180 PLACED
   spare_count_bad: resized: the count failed on the fault put in
@@ -411,75 +422,62 @@ reserves of the late changes::
   spare_count: FAIL spare spare_0_0 was rewired with the nets of no change
   spare_count_bad: over_limit: the count failed on the fault put in
   spare_count: FAIL change A uses 55 spare cells, more than 30
-  == a1-layers
-  /opt/eda/bin/python3 scripts/layer_compare.py build/turmeric_idr/final/turmeric_idr.gds build/turmeric_idr/a1/final/turmeric_idr.gds 20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90,95 > build/turmeric_idr/a1/layer_compare.txt.new 2>&1 || { tail -5 build/turmeric_idr/a1/layer_compare.txt.new; exit 1; }
-  mv build/turmeric_idr/a1/layer_compare.txt.new build/turmeric_idr/a1/layer_compare.txt
-  tail -1 build/turmeric_idr/a1/layer_compare.txt
+
+Layers, masks and the exception list
+------------------------------------
+
+``make a1-layers`` compares every layer at M1 and below and every placed
+cell of A0's and A1's GDS. ``make a1-layers-bad`` planted an M1 rectangle
+in one copy and moved a cell by one site in another::
+
   layer_compare: PASS, 137842 placed cells and 21 frozen layers equal
-  == a1-layers-bad
-  PYTHON_EXE=/opt/eda/bin/python3 tests/eco/layer_compare_bad.sh build/turmeric_idr/final/turmeric_idr.gds build/turmeric_idr/a1/final/turmeric_idr.gds 20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90,95 build/turmeric_idr/a1/layer_compare_bad
   plant_gds: rectangle on 19/0
   plant_gds: moved DECAPx10_ASAP7_75t_R by one site
   layer_compare_bad: m1_shape: the comparison failed on the fault put in
   layer_compare: FAIL layer 19/0 differs in 1 places, first at (0.000, 0.000)
   layer_compare_bad: moved_cell: the comparison failed on the fault put in
   layer_compare: FAIL placed cells differ: only in the start [('DECAPx10_ASAP7_75t_R', 'r0 480600,116640')], only in the change [('DECAPx10_ASAP7_75t_R', 'r0 480816,116640')]
-  == a1-masks
-  /opt/eda/bin/python3 scripts/mask_compare.py build/turmeric_idr/final/turmeric_idr.gds build/turmeric_idr/a1/final/turmeric_idr.gds $(cat build/turmeric_idr/a1/final/masks.txt) > build/turmeric_idr/a1/mask_compare.txt.new 2>&1 || \
-    { tail -5 build/turmeric_idr/a1/mask_compare.txt.new; exit 1; }
-  mv build/turmeric_idr/a1/mask_compare.txt.new build/turmeric_idr/a1/mask_compare.txt
-  tail -2 build/turmeric_idr/a1/mask_compare.txt
+
+``make a1-masks`` compares the masks above M1, and ``make a1-masks-bad``
+planted an M8 rectangle::
+
   mask_compare: 12 of 17 masks above M1 differ: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
   mask_compare: PASS, every differing mask is among the 12 that the change may alter: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
-  == a1-masks-bad
-  PYTHON_EXE=/opt/eda/bin/python3 tests/eco/mask_compare_bad.sh build/turmeric_idr/final/turmeric_idr.gds build/turmeric_idr/a1/final/turmeric_idr.gds $(cat build/turmeric_idr/a1/final/masks.txt) \
-    build/turmeric_idr/a1/mask_compare_bad
   plant_gds: rectangle on 80/0
   mask_compare_bad: m8_shape: the comparison failed on the fault put in
   mask_compare: FAIL mask M8 differs, which the change may not touch (1 places within (0.000, 0.000) to (0.100, 0.100))
-  == a1-except-probe
-  rm -rf build/turmeric_idr/a1/rtl build/turmeric_idr/a1/tb build/turmeric_idr/a1/model build/turmeric_idr/a1/constraints build/turmeric_idr/a1/tools build/turmeric_idr/a1/design.json
-  mkdir -p build/turmeric_idr/a1/tools
-  cp -r rtl tb model constraints design.json build/turmeric_idr/a1/
-  cp tools/synth.tcl build/turmeric_idr/a1/tools/
-  patch -d build/turmeric_idr/a1 -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
-  patch -d build/turmeric_idr/a1 -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
-  sed -i -e 's#"\(rtl\|tb\|model\)/#"build/turmeric_idr/a1/\1/#g' build/turmeric_idr/a1/design.json
-  rm -rf build/turmeric_idr/a1/synth
-  mkdir -p build/turmeric_idr/a1/synth
-  ( cd build/turmeric_idr/a1 && gatesyn tools/synth.tcl synth > synth/synth.log 2>&1 ) || { tail -20 build/turmeric_idr/a1/synth/synth.log; exit 1; }
-  PYTHON_EXE=/opt/eda/bin/python3 MAKE="make" tests/eco/except_probe.sh build/turmeric_idr/a1/final/turmeric_idr.def \
-    build/turmeric_idr/a1/final/frozen_except.txt signoff/turmeric_idr_a1.toml turmeric_idr build/turmeric_idr/a1/except_probe
+
+``make a1-except-probe`` made its prerequisites first (the patched sources
+and their synthesis), then planted an M1 wire on a net outside the
+exception list and one on a listed net, in copies of A1's DEF::
+
   except_probe: A1 layout build/turmeric_idr/a1/final/turmeric_idr.def, exception list build/turmeric_idr/a1/final/frozen_except.txt (127 nets)
   except_probe: outside the list: M1 wire on _00001_ from (104.571, 6.939) um, 0.27 um long
   except_probe: listed: M1 wire on _01947_ from (54.891, 52.299) um, 0.27 um long
   except_probe: outside: frozen layer/M1 fail 1 changes: _00001_ (wire new at 104.571 6.939)
   except_probe: listed: frozen layer/M1 pass 0 changes
   except_probe: listed: make a1-layers failed: layer_compare: FAIL layer 19/0 differs in 3 places, first at (55.062, 52.290) (54.900, 52.290) (55.116, 52.290)
-  == a1-equivalence
-  rm -rf /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence
-  mkdir -p /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/in
-  cd build/turmeric_idr/a1 && gatesyn ref --top turmeric_idr --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x32.lib --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x256.lib --remove-port scan_out --findings /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/in/reference.v.findings -o /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/in/reference.v rtl/idr_pkg.sv rtl/idr_acs.sv rtl/idr_acs_slice.sv rtl/idr_bmu.sv rtl/idr_byte_buffer.sv rtl/idr_c1_skid.sv rtl/idr_clock_gate.sv rtl/idr_descriptor_queue.sv rtl/idr_ibuf.sv rtl/idr_known_table.sv rtl/idr_pass_stage.sv rtl/idr_realign.sv rtl/idr_ring.sv rtl/idr_ring_frame.sv rtl/idr_ring_registers.sv rtl/idr_sram_256x256.sv rtl/idr_sram_256x32.sv rtl/idr_surv.sv rtl/idr_sync.sv rtl/idr_traceback_step.sv rtl/idr_track_writer.sv rtl/turmeric_idr.sv > /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/reference.log 2>&1
-  tclsh tools/remove_port.tcl build/turmeric_idr/a1/final/turmeric_idr.v turmeric_idr scan_out /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/in/netlist.v
-  cp -r build/turmeric_idr/a1/synth/stages /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/in/stages
-  tclsh tools/ladder_names.tcl build/turmeric_idr/synth/stages/ladder.txt build/turmeric_idr/a1/final/registers.txt /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/in/stages/ladder.txt
-  ladder_names: 26 registers renamed, 0 without an instance
-  sed -e "s|@TOP@|turmeric_idr|" -e "s|@LIBERTY@|['/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib', '/opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x32.lib', '/opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x256.lib', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz', '/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib']|" tools/eqcheck.yaml.in > /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/job.yaml
-  cd /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence && eqcheck --config job.yaml > run.log 2>&1 || { tail -3 /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/run.log; exit 1; }
-  { echo build/turmeric_idr/a1/final/turmeric_idr.v; tail -1 /var/cache/turmeric/rel12_build/turmeric_idr/a1/equivalence/run.log; } > build/turmeric_idr/a1/equivalence.passed
-  cat build/turmeric_idr/a1/equivalence.passed
-  build/turmeric_idr/a1/final/turmeric_idr.v
-  [2026-12-21 12:07:22.835] [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 12; instances dropped: 0 in the golden, 96717 in the candidate
-  == a1-unit
-  rm -rf build/turmeric_idr/a1/unit
-  mkdir -p build/turmeric_idr/a1/unit
-  printf '%s\n' /work/rel12/build/turmeric_idr/a1/rtl/idr_pkg.sv /work/rel12/build/turmeric_idr/a1/rtl/idr_ring_registers.sv /work/rel12/tests/unit/status_edge_tb.sv > build/turmeric_idr/a1/unit/run.f
-  timeout 300 poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 -f build/turmeric_idr/a1/unit/run.f --top status_edge_tb > build/turmeric_idr/a1/unit/sim.log 2>&1; \
-    status=$?; grep -m 12 "^status_edge:" build/turmeric_idr/a1/unit/sim.log || tail -5 build/turmeric_idr/a1/unit/sim.log; \
-    test $status -eq 0 && grep -q "^status_edge: PASS" build/turmeric_idr/a1/unit/sim.log
-  status_edge: PASS, 4303 checks
-  == a1-unit-bad
-  tests/unit/status_edge_bad.sh build/turmeric_idr/a1/rtl build/turmeric_idr/a1/unit_bad
+
+Equivalence and the ``STATUS`` unit test
+----------------------------------------
+
+``make a1-equivalence`` renamed the stage hints of the patched RTL's
+synthesis to the ECO's registers (``ladder_names: 26 registers renamed, 0
+without an instance``) and proved ``build/turmeric_idr/a1/final/turmeric_idr.v``
+equal to the patched RTL. The equivalence checker's verdict was equivalent
+(exit 0), with its certificate accepted, in mode replace, with registers
+free (not paired one to one), ``scan_en`` held at 0, the golden powering up
+in whatever state serves, clocks and resets not searched for glitches, 12
+boxes compared at their pins alone, and 96,717 instances of the candidate
+dropped, which is the number of fill, decap and tap cells (137,842 less
+41,125). The checker's own line is kept in
+``tools/logs/signoff_1_2_a1_equivalence.log``.
+
+``make a1-unit`` ran the exact-cycle unit test of ``STATUS`` in the
+simulator (``status_edge: PASS, 4303 checks``), and ``make a1-unit-bad``
+ran it on 14 copies of the A1 register module with one fault each, all of
+which failed::
+
   status_edge_bad: access_refused: failed on served, 898 times
   status_edge: FAIL served: STATUS read refused: after power-up reset
   status_edge_bad: acknowledge_held: failed on handshake, 901 times
@@ -508,13 +506,15 @@ reserves of the late changes::
   status_edge: FAIL status_clear_after_event: bit 0 is 1 afterwards, expected 0: write 0x02 data 0x0000003f, bits clear before, event in cycle -2 from the bus cycle
   status_edge_bad: status_without_boundary: failed on status_read_timing, 6 times
   status_edge: FAIL status_read_timing: bit 0 read as 1, expected 0: read 0x02 data 0x00000000, bits clear before, event in cycle -1 from the bus cycle
-  == a1-checks
-  == scan-flush
-  rm -rf build/turmeric_idr/a1/checks/scan
-  mkdir -p build/turmeric_idr/a1/checks/scan
-  tclsh scripts/sim_netlist.tcl build/turmeric_idr/a1/final/turmeric_idr.v build/turmeric_idr/a1/checks/scan/netlist.v
+
+The project's checks on the A1 layout
+-------------------------------------
+
+``make a1-checks`` ran the scan flush on A1's final netlist, the four-state
+runs after reset on the patched RTL and on A1's netlist, the layout targets
+and the clock report on A1's database::
+
   sim_netlist: build/turmeric_idr/a1/checks/scan/netlist.v, 9825 LVT and SLVT cells renamed
-  tclsh scripts/scan_flush.tcl build/turmeric_idr/a1/final/turmeric_idr.v build/turmeric_idr/cts/chains.txt build/turmeric_idr/a1/checks/scan/plusargs.f
   scan_flush: chain 14: 472 flops (0 falling, 472 rising), expect 472 cycles, not inverted
   scan_flush: chain 13: 472 flops (0 falling, 472 rising), expect 472 cycles, not inverted
   scan_flush: chain 12: 472 flops (0 falling, 472 rising), expect 472 cycles, not inverted
@@ -532,12 +532,6 @@ reserves of the late changes::
   scan_flush: chain 0: 473 flops (0 falling, 473 rising), expect 473 cycles, inverted
   scan_flush: chain 15: 147 flops (0 falling, 147 rising), expect 147 cycles, inverted
   scan_flush: 16 chains, 7231 scan flops
-  printf '%s\n' /work/rel12/build/turmeric_idr/a1/checks/scan/netlist.v /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v /opt/orfs/flow/platforms/asap7/verilog/stdcell/empty.v /work/rel12/tests/xcheck/sram_models.sv /work/rel12/tests/scan/scan_flush_tb.sv \
-    > build/turmeric_idr/a1/checks/scan/run.f
-  cat build/turmeric_idr/a1/checks/scan/plusargs.f >> build/turmeric_idr/a1/checks/scan/run.f
-  timeout 900 poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 -f build/turmeric_idr/a1/checks/scan/run.f --top scan_flush_tb > build/turmeric_idr/a1/checks/scan/sim.log 2>&1; \
-    status=$?; grep "^scan_flush:" build/turmeric_idr/a1/checks/scan/sim.log; \
-    test $status -eq 0 && grep -q "^scan_flush: PASS" build/turmeric_idr/a1/checks/scan/sim.log
   scan_flush: chain 0: 473 cycles, inverted, 1010 bits matched
   scan_flush: chain 1: 472 cycles, 1010 bits matched
   scan_flush: chain 2: 472 cycles, 1010 bits matched
@@ -556,9 +550,6 @@ reserves of the late changes::
   scan_flush: chain 15: 147 cycles, inverted, 1010 bits matched
   scan_flush: PASS 16 chains, 1483 shift cycles
   PASS scan-flush
-  == xcheck
-  rm -rf build/turmeric_idr/a1/checks/xcheck/rtl
-  mkdir -p build/turmeric_idr/a1/checks/xcheck/rtl
   xcheck: together
   xcheck: 6029 clk and 335 ring_clk edges, 56 beats and 4 segments taken at C1, 14 ring_out ones
   xcheck: PASS
@@ -566,12 +557,7 @@ reserves of the late changes::
   xcheck: 6014 clk and 334 ring_clk edges, 56 beats and 4 segments taken at C1, 14 ring_out ones
   xcheck: PASS
   PASS xcheck
-  == xcheck-netlist
-  mkdir -p build/turmeric_idr/a1/checks/xcheck
-  tclsh scripts/sim_netlist.tcl build/turmeric_idr/a1/final/turmeric_idr.v build/turmeric_idr/a1/checks/xcheck/netlist.v
   sim_netlist: build/turmeric_idr/a1/checks/xcheck/netlist.v, 9825 LVT and SLVT cells renamed
-  rm -rf build/turmeric_idr/a1/checks/xcheck/netlist
-  mkdir -p build/turmeric_idr/a1/checks/xcheck/netlist
   xcheck: together
   xcheck: 6029 clk and 335 ring_clk edges, 56 beats and 4 segments taken at C1, 14 ring_out ones
   xcheck: PASS
@@ -579,10 +565,6 @@ reserves of the late changes::
   xcheck: 6014 clk and 334 ring_clk edges, 56 beats and 4 segments taken at C1, 14 ring_out ones
   xcheck: PASS
   PASS xcheck-netlist
-  == targets-check
-  mkdir -p build/turmeric_idr/a1/checks/targets
-  TARGETS_DEF=build/turmeric_idr/a1/final/turmeric_idr.def laypnr -no_init -no_splash -threads 8 -exit -log build/turmeric_idr/a1/checks/targets/run.log scripts/check_targets.tcl > /dev/null 2>&1; \
-    status=$?; grep "^check_targets:" build/turmeric_idr/a1/checks/targets/run.log; exit $status
   check_targets: build/turmeric_idr/a1/final/turmeric_idr.def: 137842 instances, 41125 without fill, decap and tap cells
   check_targets: SLVT 649 of 41125 instances (1.58%), 1554 of all 137842 (1.13%), limit 32%
   check_targets: 912 spare cells (101 scan flops) in 99 groups, 2.22% of 41125 instances
@@ -591,10 +573,6 @@ reserves of the late changes::
   check_targets: 101 spare flops on 53 clock nets of clk, none behind a clock gate
   check_targets: 0 failures
   PASS targets-check
-  == clock-report
-  CLOCK_REPORT_STAGE=a1/final laypnr -no_init -no_splash -threads 8 -exit -log build/turmeric_idr/a1/final/clock_report.log \
-    scripts/clock_report.tcl > /dev/null 2>&1; \
-    status=$?; grep "^clock_report:" build/turmeric_idr/a1/final/clock_report.log; exit $status
   clock_report: build/turmeric_idr/a1/final/turmeric_idr.odb with constraints/func.sdc
   clock_report: 
   clock_report: Insertion delay over every register, and its spread (ps)
