@@ -445,6 +445,49 @@ the same job:
      - not equivalent (exit 1), ``ring_out`` in frame 642
      - 172 s
 
+Simulation of the netlists
+==========================
+
+The sign-off command's gate simulation (check ``gatesim``) runs the A1
+bench's 12 runs from three random starts and from all ones, with cells
+taken from Liberty and no delays, on two netlists. One is the synthesized
+patched RTL (``files.synth``, ``build/turmeric_idr/a1/synth/turmeric_idr.v``).
+The other is the netlist that the command writes from the ECO's final DEF
+(``build/turmeric_idr/a1/final/turmeric_idr.def``) into its output folder
+(``layout/final.v``). In run ``signoff_1_3b_a1`` that netlist holds the
+same 41,010 instances, by name and cell, as the ECO stage's
+``a1/final/turmeric_idr.v`` without its fill, decap and tap cells, and the
+nets of both changes are in it; the four A1 runs of release 1.3 below
+wrote the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - period
+     - runs on the synthesized patched RTL
+     - runs on the ECO's netlist
+   * - ``signoff_1_3b_a1``, ``release_1_3b_a1``
+     - 1.111 ns
+     - 48, all passed
+     - 48, all passed
+   * - ``signoff_1_3b_1ghz_a1``, ``release_1_3b_1ghz_a1``
+     - 1.0 ns
+     - 48, all passed
+     - 48, all passed
+   * - ``signoff_1_2_a1``, ``release_1_2_a1``
+     - 1.111 ns
+     - 48, all passed
+     - 48, all passed
+
+Each figure comes from the run's ``gatesim/synth/`` and ``gatesim/final/``
+folders and its ``report.json``, which has 12 items for each netlist. Each
+folder names the netlist that it read, and each of its 48 run logs holds
+``BENCH PASS`` and the line ``SIGNOFF netlist``, which the command's copy of
+the netlist prints at the end of a run. The RTL files stand on the same
+command line, so that line shows that the netlist's top module was the one
+simulated.
+
 A1 on the recovered A0 (release 1.2)
 ====================================
 
@@ -537,13 +580,12 @@ is a respin of release 1.1's A0 (commit a97403e) only.
 What is not covered
 ===================
 
-- The sign-off command's gate simulation (``gatesim``) runs the A1 bench on
-  the synthesized patched RTL (``files.synth``), not on the ECO's netlist.
-  The ECO's netlist rests on the equivalence checker's proof
-  (``make a1-equivalence``) and on the command's ``rtl`` and ``equiv``
-  checks, which compare it with the patched RTL. The command's coverage and
-  mutants of A1 run on the patched RTL (99.1% of lines, 98.2% of branches,
-  mutants 28 of 30 and 20 of 20 in run ``signoff_1_1_a1``).
+- The command's coverage and mutants of A1 run on the patched RTL (99.1% of
+  lines, 98.2% of branches, mutants 28 of 30 and 20 of 20 in run
+  ``signoff_1_1_a1``), and its gate simulation of the ECO's netlist has no
+  delays. The ECO's netlist rests on the equivalence checker's proof
+  (``make a1-equivalence``), on the command's ``rtl`` and ``equiv`` checks,
+  which compare it with the patched RTL, and on that simulation.
 - 12 of the 17 masks above M1 change. V6 and M7 change only because three
   touched nets lose their A0 wiring there; a route that kept the wiring of
   the nets that only gain pins was not found (the router takes such wiring

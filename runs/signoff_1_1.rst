@@ -136,3 +136,10 @@ Neither run judged the SRAMs' insides (black boxes with only typical
 timing, so their paths are estimates), and the DRC deck ran on the windows
 that the command chooses. The command's gate simulation of A1 ran on the
 synthesized patched RTL, not on the ECO's netlist.
+
+Note of 2026-12-22: the last sentence is not borne out. The command's help
+says that its gate simulation runs on ``files.synth`` and on the final
+netlist, and the A1 runs of release 1.2 and 1.3 whose ``gatesim`` logs were
+read ran the bench on both (``doc/eco.rst``, "Simulation of the
+netlists"). The logs of ``signoff_1_1_a1`` were no longer at hand, so what
+that run simulated was not read.

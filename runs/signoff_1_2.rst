@@ -609,6 +609,12 @@ Not run
 
 Neither run judged the SRAMs' insides (black boxes with only typical
 timing, so their paths and the SRAM clock offset are estimates), and the
-DRC deck ran on the windows that the command chooses. The command's gate
-simulation of A1 ran on the synthesized patched RTL, not on the ECO's
-netlist.
+DRC deck ran on the windows that the command chooses.
+
+This section said before that the command's gate simulation of A1 ran on
+the synthesized patched RTL alone. It was corrected on 2026-12-22 from the
+run's ``gatesim`` logs (``build/signoff/turmeric_idr_a1/gatesim/synth/`` and
+``final/``): the bench's 12 runs, from four starts each, ran on the
+synthesized patched RTL (``build/turmeric_idr/a1/synth/turmeric_idr.v``) and
+on the netlist that the command wrote from the ECO's final DEF, and all 48
+passed on each.

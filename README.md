@@ -100,20 +100,27 @@ configuration's `rebuilt` check compares them with the views of a new
 build. The GDS, SPEF and netlists are products of `make
 views`, 60 to 70 MB each.
 
-Verification: the bench's 12 runs pass on A0 at both grades and, with the
-A1 patch (`eco/tb.patch`), on A1; coverage is 98.3% of lines and 97.7% of
+Verification: the bench's 12 runs pass on A0 at both grades and, with the A1
+patch (`eco/tb.patch`), on A1; coverage is 98.3% of lines and 97.7% of
 branches on A0 at both grades (A1 99.1% and 98.2%); mutants 28 of 30 and 20
-of 20 in all four configurations (runs `signoff_1_3b_*`). The reference
-model, the bench package and the ring host are locked; the testbench itself
-changed once since release 1.2, in the stall test's closing marks (commit
-f6511be). Every test of it passes seeds 1 to 30 at 1.0 and 1.111 ns in the
-project's simulator and in Verilator (`make bench-seeds`); CI runs the
-bench's own seeds. The two surviving mutants cannot be shown at any output,
-and `doc/verification.rst` says why. The A1 bench changes the outcome of
-A0's runs only where a change is meant to: `weak` (dropout beats) and bit 8
-of some `STATUS` reads (`EDGE`); `doc/verification.rst` lists them. An
-exact-cycle unit test of the `STATUS` register (`make a1-unit`) covers the
-clear that meets an event, which the pins cannot time.
+of 20 in all four configurations (runs `signoff_1_3b_*`). The sign-off
+command's gate simulation (`gatesim`) runs the 12 runs from three random
+starts and from all ones on two netlists. For A1 these are the synthesized
+patched RTL (`build/turmeric_idr/a1/synth/turmeric_idr.v`) and the netlist
+that the command writes from the ECO's final DEF
+(`build/turmeric_idr/a1/final/turmeric_idr.def`), and all 48 runs passed on
+each in runs `signoff_1_3b_a1`, `signoff_1_3b_1ghz_a1`, `release_1_3b_a1`
+and `release_1_3b_1ghz_a1` (`doc/eco.rst`, "Simulation of the netlists").
+The reference model, the bench package and the ring host are locked; the
+testbench itself changed once since release 1.2, in the stall test's closing
+marks (commit f6511be). Every test of it passes seeds 1 to 30 at 1.0 and
+1.111 ns in the project's simulator and in Verilator (`make bench-seeds`);
+CI runs the bench's own seeds. The two surviving mutants cannot be shown at
+any output, and `doc/verification.rst` says why. The A1 bench changes the
+outcome of A0's runs only where a change is meant to: `weak` (dropout beats)
+and bit 8 of some `STATUS` reads (`EDGE`); `doc/verification.rst` lists
+them. An exact-cycle unit test of the `STATUS` register (`make a1-unit`)
+covers the clear that meets an event, which the pins cannot time.
 
 **RTL freeze.** The RTL is frozen at commit d8f6535: `DRIFT_MAX` = 8 and
 34,919 instances after synthesis. The outline was then reshaped to 4:3 at
@@ -179,8 +186,6 @@ Open:
   clock offset is timed on those views. The Liberty views leave out
   exceptions with `-through` or `-to` and are pessimistic there, and the
   three SPEF files hold one extraction, since the kit has one set of rules.
-- The command's gate simulation of A1 runs on the synthesized patched RTL,
-  not on the ECO's netlist, which rests on the equivalence proof.
 - `doc/plan.rst` "Limits of the trellis" lists a known weakness: inside
   random data a slip is placed where penalties, known bits and ties put it,
   so bytes between the channel's slip and the decoded one can be wrong
