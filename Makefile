@@ -147,7 +147,7 @@ place-check: $(FLOW_DEF)
 	grep "^place_checks:" $(BUILD)/place_check/run.log
 
 # Continuous integration
-CI_STEPS := bench bench-seeds-bad coverage mutants $(FLOW_CI_TARGETS) place-check equivalence early $(FLOW_CHECK_TARGETS)
+CI_STEPS := records-check records-check-bad bench bench-seeds-bad coverage mutants $(FLOW_CI_TARGETS) place-check equivalence early $(FLOW_CHECK_TARGETS)
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -86,3 +86,12 @@ stops on a missing report, an unread line, or a DEF that differs from the
 one the run read, so it must run before the next sign-off run empties the
 folder. ``make run-record-bad SIGNOFF_OUT=... BUILD=...`` shows it failing
 on copies of those inputs with one fault each.
+
+The rest of a record is written from the run's logs. Lines taken from
+make's output keep what the project's scripts printed and leave out the
+command lines that make echoed: a record names the make target and the
+step (synthesis, the layout tool, the simulator, the equivalence checker),
+gives paths from the checkout or the build folder, and cites a tool's own
+lines from ``tools/logs/``. ``make records-check``, one of the CI steps,
+fails on any file outside ``tools/`` that names one of the four tools or
+holds an absolute path of the build machine, and on a kit path in a record.

@@ -221,3 +221,19 @@ vt-share: $(VT_SHARE_INPUT) $(VT_SHARE_LIST)
 
 vt-share-bad: $(VT_SHARE_INPUT) $(VT_SHARE_LIST)
 	tests/checks/vt_share_bad.sh $(VT_SHARE_NETLIST) $(VT_SHARE_LIST) $(SIGNOFF_OUT) $(CHECKS_DIR)/vt_share_bad
+
+# Tool names and machine paths
+# Only tools/ may name the four tools, and no file holds an absolute path of
+# the build machine (records not a kit path either). The names come from
+# tools.mk, so a change of tools needs no edit here.
+RECORDS_TOOLS = synthesis=$(firstword $(SYNTH_TOOL)) layout=$(firstword $(LAYOUT_TOOL)) \
+  simulation=$(firstword $(SIM_TOOL)) equivalence=$(firstword $(EQUIV_TOOL))
+RECORDS_SKIP := $(firstword $(subst /, ,$(BUILD)))
+
+.PHONY: records-check records-check-bad
+
+records-check:
+	python3 scripts/records_check.py . $(addprefix --tool ,$(RECORDS_TOOLS)) --skip $(RECORDS_SKIP)
+
+records-check-bad:
+	tests/checks/records_check_bad.sh $(CHECKS_DIR)/records_check_bad $(RECORDS_TOOLS)

@@ -200,7 +200,8 @@ that each one runs are in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, and the floorplan and pin-order checks |
+| `make ci` | the test command: the records check, lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, and the floorplan and pin-order checks |
+| `make records-check` | fails on a file outside `tools/` that names one of the four tools or holds an absolute path of the build machine, and on a kit path in `runs/`, `doc/` or this README; `make records-check-bad` shows it failing on copies of a small tree with one fault each |
 | `make all` | synthesis, every layout stage to the GDS, the A1 ECO, the hand-off views of both revisions, equivalence and early sign-off |
 | `make equivalence-final` | equivalence of A0's final netlist (clock tree, hold buffers, fill) with the RTL, proved in run `a1_equivalence` |
 | `make views` | hand-off views of A0 and A1: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order (A1's compared with A0's); `make views-commit` copies the abstract ones to `views/` |
