@@ -36,14 +36,15 @@ proc repair_slew_and_load {} {
 # every band's worst loss stays below its lower edge (29.4 ps at most, on
 # SRAM data inputs estimated over 100 ps). Release 1.2's margin was 9.7 ps
 # and a guard of 3 ps, 13 ps; release 1.3's layout asked 13.2 ps. Release
-# 1.4's clock was measured again by a sign-off of its slack and clocks on the
-# adopted tree (run trial_1_4b, runs/release_1_4.rst): the loss below 40 ps
-# was at most 11.6 ps, on a scan link into
-# u_ibuf.g_track[1].u_writer.held_count[2], so the margin is that loss and a
-# guard of 3 ps. Release 1.1 repaired to 30 ps and carried 8,413 hold
-# buffers.
+# 1.4's tree was measured by sign-offs of its slack and clocks
+# (runs/release_1_4.rst): below 40 ps the loss was at most 11.6 ps with a
+# 13 ps margin (trial_1_4b), 17.1 ps with a 14.6 ps margin (trial_1_4c, on a
+# buffered scan link into u_realign.reg_read_data[24]) and 17.2 ps with a
+# 20.1 ps margin (trial_1_4d, on a bare scan link into
+# u_ibuf.window_low[5]), so the margin is 17.2 ps and a guard of 3.3 ps.
+# Release 1.1 repaired to 30 ps and carried 8,413 hold buffers.
 set setup_margin 40
-set hold_margin 14.6
+set hold_margin 20.5
 
 # Hold reserve on the paths that A1 changes
 # A1 reroutes the output nets of these registers whole and rewires the data

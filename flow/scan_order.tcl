@@ -367,11 +367,13 @@ puts "scan_order: $crossing_links links cross leaves, $long_links of them longer
 # Links out of the early branch
 # Each gets a lockup latch, transparent while its launching leaf's clock is
 # low, so that the capturing flop sees the bit only after the next falling
-# edge. Placement estimates cannot tell which link keeps its hold bare: the
-# one link out of the branch of a trial layout read 42.7 ps at the fast corner
-# here and 5.6 ps at sign-off, under the repair's margin (runs/release_1_4.rst).
-# The link's bare hold is still timed and printed, in shift (scan_en free) at
-# the fast corner.
+# edge, whatever lead the branch takes from one build to the next. A bare
+# link would need its estimate to clear the margin by the estimates' loss on
+# scan links, up to 18.9 ps in a trial sign-off (trial_1_4a,
+# runs/release_1_4.rst), where the link out of the branch kept 27.3 ps on
+# placement estimates and 25.3 ps at sign-off; one latch costs less than
+# that judgement. The link's bare hold is still timed and printed, in shift
+# (scan_en free) at the fast corner on placement estimates.
 set lockup_cell DLLx1_ASAP7_75t_R
 set lockups 0
 unset_case_analysis [get_ports scan_en]

@@ -1,5 +1,5 @@
 # Column tap corrections from a routed pass, written by scripts/tap_corrections.py
-# from layout pass 16 of release 1.4 (runs/release_1_4.rst): each tap's mean register arrival at the slow corner
+# from trial T13 of release 1.4 (runs/release_1_4.rst): each tap's mean register arrival at the slow corner
 # on the routed extraction (the final stage's clock report) less its estimate
 # (ps). global: less the global-route estimate once the pads were sized;
 # placement: that plus the global-route estimate less the placement estimate
