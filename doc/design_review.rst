@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work started, and
 again later for the soft-value, queue and missed-mark cases (R15 to R17),
 for the 4:3 outline (R18 to R24), for the metal-only respin's frozen
 check (R25), for the hold and area recovery of release 1.2 (R26 to
-R30) and for the 1 GHz speed grade of release 1.3 (R31 to R35). Each finding below was shown with a concrete failing case. The table keeps the case,
+R30), for the 1 GHz speed grade of release 1.3 (R31 to R35) and for the
+clock balance and port hold recovery of release 1.4 (R36 to R40). Each finding below was shown with a concrete failing case. The table keeps the case,
 its severity, what the specification does about it, and the bench run or flow
 check that shows the fix. Bench runs are named by their plusargs
 (``signoff run signoff/turmeric_idr.toml --only bench``).
@@ -356,3 +357,61 @@ check that shows the fix. Bench runs are named by their plusargs
        share (``signoff/block.toml``).
      - IR drop at 1 GHz against 2.5% in the sign-off run of
        ``turmeric_idr_1ghz``
+   * - R36
+     - A skew target of 30 ps over every register rules out the offset that
+       the port target needs: about 21 ps ahead of the mean at FF (34 ps at
+       SS) for the pass-through registers, with the latest register some
+       17 ps after the mean, gives a latest-minus-earliest skew of about
+       51 ps.
+     - high
+     - Skew is measured over the balanced tree (the registers below the
+       column taps), the early branch and the SRAM branches are reported
+       apart with their offsets, and the command's ``clock_skew_ns`` is
+       recorded beside it. The command's window for port registers was
+       settled by a trial of its clock check before the offset was fixed:
+       5% of the period, 50 ps at 1 GHz, about the mean over all registers.
+     - ``make clock-report`` (balanced tree, taps, branch lead and distance
+       from the mean at every corner) and the clock check of the trial run
+       ``trial_1_4a`` and of each sign-off run (``runs/release_1_4.rst``)
+   * - R37
+     - An early read-channel port register would move its padding onto the
+       input SRAMs, whose write pins its staging register drives through no
+       logic, and change A's ``rc_dropout`` path would pay the shift
+       against its 30 ps guard.
+     - high
+     - Only pass-through stage one goes on the early branch; the tree stage
+       stops if any other register hangs on it.
+     - hold buffers by class with ports split by interface
+       (``make hold-buffers``), SRAM-input hold at FF and A1's reserves
+       (``make clock-report``, ``make a1-checks``), in the run record
+   * - R38
+     - ``c1_ready`` is captured only by the C1 output registers, so an early
+       ``c1_ready`` register would launch all 85 C1 outputs early against a
+       minimum output delay of 0.
+     - high
+     - ``c1_ready`` and the output-port registers stay at the mean.
+     - C1 port registers' distance from the mean (``make clock-report``)
+       and C1 output hold at FF in both modes, in the sign-off runs
+   * - R39
+     - Column means within 8 ps would let the BMU-to-ACS difference (3.9 ps
+       routed in release 1.3) move by up to 11.9 ps, taking the 1 GHz wall
+       from +61.4 ps to about +49.5 ps.
+     - high
+     - The ACS tap aims 3.9 ps after the BMU tap at the tree and
+       global-route stages, on the routed means that the taps' corrections
+       predict; the wall is timed at the tree and global-route stages.
+     - setup at SS at 1.0 ns at the tree and global-route stages (stage
+       logs) and at sign-off, and the ACS-to-BMU difference in the clock
+       report, in ``runs/release_1_4.rst``
+   * - R40
+     - Leaf-order stitching makes the earliest leaves the ends of chains: a
+       chain tail on the branch meets ``scan_out``'s minimum delay of 0 in
+       ``scan_shift`` about 21 ps early, a bare link from the branch into a
+       later leaf can fall under the margin, and a spare flop on a branch
+       leaf would give a later ECO paths that it cannot pad.
+     - medium
+     - The branch's flops go into the sequence as one run that ends no
+       chain, the one link out of it gets a lockup latch, and no spare flop
+       hangs on the branch (the tree stage stops otherwise).
+     - scan-shift hold at FF at sign-off, ``make scan-flush`` through the
+       latch, and the tree stage's checks, in ``runs/release_1_4.rst``

@@ -967,6 +967,116 @@ layout the read-channel inputs keep +314.6 ps and the status read into
 the status read +143.3 ps (``make clock-report`` and ``make a1-checks`` in
 run ``signoff_1_2``).
 
+Release 1.4: the clock's own cost
+---------------------------------
+
+Release 1.3 paid for its clock in hold buffers and margin: 1,282 of its
+1,481 hold buffers padded input ports, most of them on the 289
+pass-through bits, and its clock skew rose from 29.6 to 40.6 ps
+(``runs/signoff_1_3b.rst``). Release 1.4 keeps the RTL, the netlist, the
+outline, the pins, the SRAM placement, the power grid, the placement and
+the A1 ECO stage, and every port budget, and changes the clock stage and
+the repairs that follow it. The run record ``runs/release_1_4.rst`` gives
+each trial with its figures.
+
+Clock cells
+~~~~~~~~~~~
+
+The tree's buffers, the trunk, the taps, their pads and the SRAM branches
+are SLVT (``clock_vt`` in ``flow/settings.tcl``), a threshold class of
+their own: the data path keeps SLVT to the named instances of
+``flow/slvt_instances.txt``. The tree builder alone is freed from the bar
+on SLVT. ``make vt-share`` reports the clock class apart from the named
+instances and the rest, and holds the total to 32% of the instances.
+The SLVT tree took the mean register arrival at SS from 284.9 ps
+(``signoff_1_3b_1ghz``) to about 255 ps.
+
+Early branch of pass-through stage one
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass-through input is timed from the mean register arrival with a
+minimum delay of 0, and its register must not capture before the 8 ps
+hold uncertainty, the on-chip variation of its insertion and the margin
+have passed: about 28 ps at FF less its bare path. The 289 registers of
+``u_pass_north`` therefore hang on a tap of their own, run from the east
+branch to the middle of their region at the north edge, which the balance
+schedules ``pass_clock_offset`` ahead of the latest column tap at SS. Their
+one successor is stage two at the south edge, across the block, whose
+paths keep ample hold. The read channel's port register, ``c1_ready`` and
+the output-port registers stay at the mean (design review R37, R38), and
+no spare flop hangs on the branch: the tree stage stops if any register
+other than pass-through stage one's is found below its tap.
+
+The sign-off command holds the registers on port paths to 5% of the period
+or 30 ps of the mean arrival over every register. A trial run of its clock
+check on a layout with the branch (run ``trial_1_4a``) read the bound as
+50 ps at 1 GHz and 55.55 ps at 900 MHz, the larger of the two, and the mean
+as the mean over all registers (0.2627 ns, equal to ``clock_latency_ns``).
+With the 10 ps that the branch keeps to spare, its registers may lie at most
+40 ps from the mean at 1 GHz. The lead that the hold need asks, about
+21 ps at FF and 34 ps at SS, is held against that bound at SS: an offset of
+36 ps puts the branch's registers 34.9 ps from the mean at SS and its lead
+at 19.9 ps at FF (clock report of the adopted layout, trial T14 of
+``runs/release_1_4.rst``). An offset of 40 ps led by 25.8 ps at FF but
+came 43.8 ps from the mean at SS, under the 10 ps to spare (trial T7).
+
+Cells lose more speed from FF to SS the higher their threshold, so the
+branch's pads are RVT (``pass_vt``): its lead at FF grew from 11.6 ps with
+SLVT pads to 18.0 ps with RVT pads for about the same lead at SS (trials T2
+and T3). The branch's own trunk buffers and the tree below its tap stay
+SLVT: in RVT the branch came late at the tree stage and raised every other
+tap (T4), or its inputs took more buffers (T10).
+
+Scan across the branch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf-order stitching (``flow/scan_order.tcl``) puts the branch's flops
+into the sequence as one run, where no chain ends on it, since a chain's
+last flop drives ``scan_out`` with a minimum delay of 0 in ``scan_shift``,
+and where it lengthens the sequence least. Links into the run capture
+early and keep more hold than any other link. The one link out of it gets
+a lockup latch (``scan_lockup_0``, a DLLx1 transparent while the branch's
+leaf clock is low), whatever its bare hold: the estimates lost up to
+18.9 ps on scan links against sign-off (``trial_1_4a``), and one latch
+costs less than that judgement (design review R40). ``signoff/block.toml``
+allows the latch by name.
+
+Taps on routed means
+~~~~~~~~~~~~~~~~~~~~
+
+Placement estimates put the taps' routed means up to 15 ps apart, and the
+global routes' estimates up to 14 ps, each tap in its own way: the survivor
+column, over the SRAMs, comes out about 12 ps earlier than the others
+against its global-route estimate. ``flow/tap_corrections.tcl`` holds, for
+each tap, the routed mean at SS less the placement estimate and less the
+global-route estimate, measured on a routed pass of this flow and written
+by ``scripts/tap_corrections.py`` (``make tap-corrections``). The tree stage
+aims each tap at the target plus its skew less its placement correction;
+the global-route stage sizes the pads again on the global routes, to the
+target less the global-route correction, and puts in another pad where a
+tap stays more than 2.5 ps early. The early branch sets no aim there. The
+repairs of both stages time each tap's arc shifted by its correction less
+the register-weighted mean, so they see the routed skew between columns
+while the mean, against which the port budgets count, stays put. The ACS
+tap aims 3.9 ps after the BMU tap (``acs_routed_skew``), the routed
+difference of release 1.3, across which the 1 GHz setup wall runs both
+ways (design review R39). ``make tap-corrections-check`` shows how far a
+build's own routed means moved from the table that it used.
+
+Hold margin of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-correlation`` on trial sign-offs of the new tree gave a worst
+loss below 40 ps of 11.6 ps with a margin of 13 ps (``trial_1_4b``),
+17.1 ps with a margin of 14.6 ps (``trial_1_4c``, on a buffered scan link
+into ``u_realign.reg_read_data[24]``) and 17.2 ps with a margin of 20.1 ps
+(``trial_1_4d``, on a bare scan link into ``u_ibuf.window_low[5]``, whose
+estimate of 24.3 ps lay above the margin). The loss sits on scan links
+between leaves, whose leaf arrivals the estimates place less well than
+release 1.3's did. The margin is 17.2 ps and a guard of 3.3 ps, 20.5 ps
+(``hold_margin`` in ``flow/corners.tcl``); the whole sign-off measures it
+again on the adopted layout. A1's reserve of 5 ps stays.
+
 Power
 =====
 
