@@ -1055,9 +1055,11 @@ aims each tap at the target plus its skew less its placement correction;
 the global-route stage sizes the pads again on the global routes, to the
 target less the global-route correction, and puts in another pad where a
 tap stays more than 2.5 ps early. The early branch sets no aim there. The
-repairs of both stages time each tap's arc shifted by its correction less
-the register-weighted mean, so they see the routed skew between columns
-while the mean, against which the port budgets count, stays put. The ACS
+table holds the same corrections at FF, midway between the early and the
+late arrival, and the repairs of both stages time each tap's arc shifted,
+at each corner, by its correction less the register-weighted mean, so they
+see the routed skew between columns while the mean, against which the port
+budgets count, stays put. The ACS
 tap aims 3.9 ps after the BMU tap (``acs_routed_skew``), the routed
 difference of release 1.3, across which the 1 GHz setup wall runs both
 ways (design review R39). ``make tap-corrections-check`` shows how far a
@@ -1076,6 +1078,16 @@ between leaves, whose leaf arrivals the estimates place less well than
 release 1.3's did. The margin is 17.2 ps and a guard of 3.3 ps, 20.5 ps
 (``hold_margin`` in ``flow/corners.tcl``); the whole sign-off measures it
 again on the adopted layout. A1's reserve of 5 ps stays.
+
+The pass-through inputs lose far less: their 289 data pins take the
+``pt_*`` ports alone, through their port buffers, and lost at most 6.9 ps
+(``trial_1_4c``) and 5.6 ps (``trial_1_4d``) against sign-off, where the
+repair had padded them to 21.5 and 23.5 ps of slack. ``make
+hold-correlation`` reports them as a class of their own, and the hold
+repair leaves them out at ``hold_margin`` and repairs them afterwards to
+``pass_hold_margin``, 10 ps, that loss and a guard of 3.1 ps. At the
+common margin of 20.5 ps every pass-through bit took two hold buffers (578);
+at its own margin, one (289, trial T17).
 
 Power
 =====

@@ -139,6 +139,27 @@ proc eco_reserve_pins {} {
   return [dict values $clock_pins]
 }
 
+# Pass-through inputs' own margin
+# The data pins of pass-through stage one take the pt_* ports alone, through
+# their port buffers, and their estimates lose far less against sign-off than
+# the scan links that set hold_margin: at most 6.9 ps (trial_1_4c) and 5.6 ps
+# (trial_1_4d) over all 289 (runs/release_1_4.rst). The hold repair leaves
+# them out at hold_margin and repairs them to pass_hold_margin afterwards,
+# that loss and a guard of 3.1 ps.
+set pass_hold_margin 10.0
+proc pass_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_pass_north.* [$inst getName]]} {
+      lappend pins [sta::db_to_sta_pin [$inst findITerm D]]
+    }
+  }
+  if {[llength $pins] != $::pass_bits} {
+    error "pass_input_pins: [llength $pins] data pins of pass-through stage one, not $::pass_bits"
+  }
+  return $pins
+}
+
 # Repairs with a record of their hold cells
 # Each repair appends the hold cells that it adds to hold_buffers.txt in its
 # stage's folder, one name a line, and the count by class
@@ -193,7 +214,11 @@ proc repair_hold_recorded {stage margin} {
   close $listing
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_hold_reserve}] $reserved
   puts "repair_hold: [llength $reserved] clock pins keep a reserve of $eco_hold_reserve ps"
+  set pass_inputs [pass_input_pins]
+  set_false_path -hold -to $pass_inputs
   repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $pass_inputs
+  repair_timing -hold -hold_margin $::pass_hold_margin
   unset_clock_uncertainty -hold $reserved
   puts "repair_hold: [record_hold_cells $stage $before {}] cells added at $stage with a margin of $margin ps"
 }
@@ -459,8 +484,9 @@ proc clock_sinks_below {net} {
 # own arc is set to its calculated delay plus its correction
 # (flow/tap_corrections.tcl) less the register-weighted mean correction, so
 # the repairs see the routed means while the mean arrival, against which the
-# port budgets count, stays where the estimate puts it. At the fast corner
-# the correction is scaled by the tap's routed fast-to-slow ratio.
+# port budgets count, stays where the estimate puts it. Each corner takes its
+# own corrections: on placement estimates the early branch's lead at the fast
+# corner came out a fraction of its routed lead.
 proc tap_arc_delays {inst corner min_max} {
   with_output_to_variable text {
     report_dcalc -from [get_pins $inst/A] -to [get_pins $inst/Y] -corner $corner -$min_max
@@ -476,31 +502,49 @@ proc tap_arc_delays {inst corner min_max} {
   return $delays
 }
 
+# Mean clock arrival at one corner over each tap's registers, midway
+# between the early and the late arrival, as the clock report counts it
+proc tap_corner_means {tap_pins corner} {
+  set means [dict create]
+  dict for {name pins} $tap_pins {
+    set sum 0.0
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "tap_corner_means: no rising clk arrival at [get_full_name $pin] at the $corner corner"
+      }
+      set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    dict set means $name [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+
 proc apply_tap_corrections {stage} {
   global tap_corrections
-  set weight 0
-  set sum 0.0
-  dict for {name entry} $tap_corrections {
-    set weight [expr {$weight + [dict get $entry registers]}]
-    set sum [expr {$sum + [dict get $entry registers] * [dict get $entry $stage]}]
-  }
-  set mean [expr {$sum / $weight}]
-  dict for {name entry} $tap_corrections {
-    set inst clock_tap_$name
-    if {[[ord::get_db_block] findInst $inst] eq "NULL"} {
-      error "apply_tap_corrections: no tap $inst"
+  foreach corner {slow fast} {
+    set key [expr {$corner eq "slow" ? $stage : "${stage}_fast"}]
+    set weight 0
+    set sum 0.0
+    dict for {name entry} $tap_corrections {
+      set weight [expr {$weight + [dict get $entry registers]}]
+      set sum [expr {$sum + [dict get $entry registers] * [dict get $entry $key]}]
     }
-    set shift [expr {[dict get $entry $stage] - $mean}]
-    foreach corner {slow fast} {
-      set corner_shift [expr {$corner eq "slow" ? $shift : $shift * [dict get $entry fast_ratio]}]
+    set mean [expr {$sum / $weight}]
+    dict for {name entry} $tap_corrections {
+      set inst clock_tap_$name
+      if {[[ord::get_db_block] findInst $inst] eq "NULL"} {
+        error "apply_tap_corrections: no tap $inst"
+      }
+      set shift [expr {[dict get $entry $key] - $mean}]
       foreach min_max {min max} {
         dict for {edge delay} [tap_arc_delays $inst $corner $min_max] {
           set_assigned_delay -cell -$edge -$min_max -corner $corner -from [get_pins $inst/A] -to [get_pins $inst/Y] \
-            [expr {$delay + $corner_shift}]
+            [expr {$delay + $shift}]
         }
       }
       puts [format "apply_tap_corrections: %s at the %s corner, %+.1f ps on its %s estimate" $inst $corner \
-        $corner_shift $stage]
+        $shift $stage]
     }
   }
 }

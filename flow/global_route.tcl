@@ -158,8 +158,10 @@ set late_tolerance 3.0
 
 estimate_parasitics -placement
 set placed_means [tap_means]
+set placed_fast [tap_corner_means $tap_pins fast]
 estimate_parasitics -global_routing
 set routed_means [tap_means]
+set routed_fast [tap_corner_means $tap_pins fast]
 set target [tcl::mathfunc::max {*}[dict values [dict map {name value} [dict remove $routed_means pass] {
   expr {$value - [tap_offset $name]}}]]]
 for {set round 1} {$round <= 3} {incr round} {
@@ -181,6 +183,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set target [expr {$target + $late}]
 }
 set balanced_means [tap_means]
+set balanced_fast [tap_corner_means $tap_pins fast]
+dict for {name pins} $tap_pins {
+  puts [format "global_route: tap %s at the fast corner, placement estimate %.1f ps, global routes %.1f ps, balanced %.1f ps" \
+    $name [dict get $placed_fast $name] [dict get $routed_fast $name] [dict get $balanced_fast $name]]
+}
 dict for {name pins} $tap_pins {
   puts [format "global_route: tap %s %d registers, %d pads, placement estimate %.1f ps, global routes %.1f ps, balanced %.1f ps, aim %.1f ps" \
     $name [llength $pins] [llength [dict get $tap_pads $name]] [dict get $placed_means $name] \

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import os
 import sys
 
@@ -19,6 +20,8 @@ MODES = ("func", "scan_shift")
 # margin must cover the worst loss of the bands below --near, where the
 # repaired endpoints end.
 BANDS = [(-math.inf, 0.0), (0.0, 20.0), (20.0, 40.0), (40.0, 100.0), (100.0, math.inf)]
+PASS_INPUT = re.compile(r"u_pass_north\.q\[\d+\]\S*/D")
+PASS_BITS = 289
 GROUPS = [("scan link", "bare"), ("scan link", "buffered"), ("other", "bare"), ("other", "buffered")]
 
 
@@ -132,6 +135,17 @@ def table(mode, estimate, signoff, groups, guard, near):
                  f"itself covers the loss there")
     lines.append(f"worst loss of the endpoints estimated below {near:g} ps, where the repair's margin acts, "
                  f"{worst_near:.1f} ps; margin = that loss + guard = {worst_near + guard:.1f} ps")
+    # The data pins of pass-through stage one take the pt_* ports alone and
+    # are repaired to a margin of their own (pass_hold_margin).
+    names = [name for name in estimate if PASS_INPUT.fullmatch(name)]
+    if len(names) != PASS_BITS:
+        fail(f"{mode}: {len(names)} data pins of pass-through stage one, not {PASS_BITS}")
+    losses = {name: estimate[name] - signoff[name] for name in names}
+    worst = max(names, key=losses.get)
+    lines.append(f"pass-through inputs ({len(names)} data pins of u_pass_north): mean loss "
+                 f"{sum(losses.values()) / len(losses):.2f} ps, worst {losses[worst]:.1f} ps ({worst}), least slack "
+                 f"{min(signoff[name] for name in names):.2f} ps; their margin = that loss + guard = "
+                 f"{losses[worst] + guard:.1f} ps")
     return lines
 
 
