@@ -12,10 +12,14 @@ that the routing session defined are added to the VIAS section; everything
 else stays as the patched layout has it. The result is OUT.def.
 
 CUTS.txt lists the nets whose V1 cuts (vias from M1 to M2) differ between
-START.def and OUT.def, compared place by place: a cut whose place held a cut
-in A0 is named by A0's net there, a cut at a new place by its A1 net. The
-script fails if such a net is not a touched net, since the ECO would then
-have changed a cut that it did not route.
+START.def and OUT.def, compared place by place as the sign-off command's
+frozen check compares the mask: a new cut is named by its A1 net, a cut that
+A1 took away by A0's net there, and a cut that stays with the same via is no
+change, whichever net it joins now (release 1.4's A1 turned cuts of a
+spare's tie net over to the nets that the spare now takes, and the check saw
+no change there). A cut whose via differs is named by its A1 net. The script
+fails if a named net is not a touched net, since the ECO would then have
+changed a cut that it did not route.
 
 MASKS.txt gives, as a comma list in the order of the stack, the metal and
 cut layers on which the touched nets have wires or vias in A0 or in A1: the
@@ -146,8 +150,10 @@ changed = {}
 for place in set(start_cuts) | set(final_cuts):
     before = start_cuts.get(place)
     after = final_cuts.get(place)
+    if before and after and before[1] == after[1]:
+        continue
     if before != after:
-        net = before[0] if before else after[0]
+        net = after[0] if after else before[0]
         changed[net] = changed.get(net, 0) + 1
 strangers = sorted(net for net in changed if net not in touched_set)
 if strangers:
