@@ -64,7 +64,7 @@ name = "ring_out"
 modes = ["scan_shift"]
 output_ns = [0.0, 8.0]
 
-# Release 1.3: power at 900 MHz at most 2% above release 1.2's 55.296 mW
+# Release 1.4: power at 900 MHz no higher than release 1.3's 55.361 mW
 [[goal]]
 figure = "power_mw"
-max = 56.40
+max = 55.361
