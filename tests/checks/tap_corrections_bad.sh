@@ -4,11 +4,8 @@
 # clock report without its section of column taps, and pass on the good
 # inputs
 set -euo pipefail
-grt_log=$1
-report=$2
-work=$3
-rm -rf "$work"
-mkdir -p "$work"
+grt_log=$1 report=$2 work=$3
+rm -rf "$work" && mkdir -p "$work"
 
 # Faults
 # dropped: the global-route log lacks the ACS tap's line
