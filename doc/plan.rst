@@ -1015,8 +1015,8 @@ as the mean over all registers (0.2627 ns, equal to ``clock_latency_ns``).
 With the 10 ps that the branch keeps to spare, its registers may lie at most
 40 ps from the mean at 1 GHz. The lead that the hold need asks, about
 21 ps at FF and 34 ps at SS, is held against that bound at SS: an offset of
-36 ps puts the branch's registers 34.9 ps from the mean at SS and its lead
-at 19.9 ps at FF (clock report of the adopted layout, trial T14 of
+36 ps puts the branch's registers 37.4 ps from the mean at SS and its lead
+at 20.3 ps at FF (clock report of the adopted layout, trial T17 of
 ``runs/release_1_4.rst``). An offset of 40 ps led by 25.8 ps at FF but
 came 43.8 ps from the mean at SS, under the 10 ps to spare (trial T7).
 
@@ -1076,8 +1076,10 @@ into ``u_realign.reg_read_data[24]``) and 17.2 ps with a margin of 20.1 ps
 estimate of 24.3 ps lay above the margin). The loss sits on scan links
 between leaves, whose leaf arrivals the estimates place less well than
 release 1.3's did. The margin is 17.2 ps and a guard of 3.3 ps, 20.5 ps
-(``hold_margin`` in ``flow/corners.tcl``); the whole sign-off measures it
-again on the adopted layout. A1's reserve of 5 ps stays.
+(``hold_margin`` in ``flow/corners.tcl``). The whole sign-off measured it
+again on the adopted layout (``signoff_1_4``): 16.1 ps below 40 ps, on the
+second stage of ``u_ring.u_ring_state_sync``, which asks 19.1 ps against
+the 20.5 ps set. A1's reserve of 5 ps stays.
 
 The pass-through inputs lose far less: their 289 data pins take the
 ``pt_*`` ports alone, through their port buffers, and lost at most 6.9 ps
@@ -1085,7 +1087,8 @@ The pass-through inputs lose far less: their 289 data pins take the
 repair had padded them to 21.5 and 23.5 ps of slack. ``make
 hold-correlation`` reports them as a class of their own, and the hold
 repair leaves them out at ``hold_margin`` and repairs them afterwards to
-``pass_hold_margin``, 10 ps, that loss and a guard of 3.1 ps. At the
+``pass_hold_margin``, 10 ps, that loss and a guard of 3.1 ps; the whole
+sign-off measured 5.6 ps on them, asking 8.6 ps. At the
 common margin of 20.5 ps every pass-through bit took two hold buffers (578);
 at its own margin, one (289, trial T17).
 

@@ -8,7 +8,10 @@ elsewhere in the documents names the row that it comes from. Rows that
 share a prefix share its record: ``signoff_1_3_*`` stand in
 ``signoff_1_3.rst``, and ``signoff_1_3b_*``, ``release_1_3b_*``,
 ``bench_seeds`` and ``bench_seeds_stall`` (release 1.3's stall test, seed
-runs and sign-off) in ``signoff_1_3b.rst``.
+runs and sign-off) in ``signoff_1_3b.rst``. Release 1.4's trial layouts
+(T1 to T17) and its trial sign-offs ``trial_1_4a`` to ``trial_1_4d`` stand
+in ``release_1_4.rst``, and ``signoff_1_4_*`` and ``frozen_probe`` in
+``signoff_1_4.rst``.
 
 The table
 =========

@@ -19,38 +19,61 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.3 is commit 9aba410.** It closes the block at 1 GHz with one
-layout that serves both speed grades (`doc/plan.rst`, "Speed grades";
-review findings R31 to R35 in `doc/design_review.rst`). The layout is that
-of commit 6d816c1: the netlist is release 1.2's, the layout reads the 1 GHz
-constraints, placement moves the cells of the failing paths from RVT to LVT
-and no step takes SLVT. At 1 GHz the setup wall of release 1.2 (the BMU
-metric registers into the ACS path metrics, -16.1 ps on 33 endpoints, run
-`baseline_1ghz`) is now +61.4 ps (`runs/signoff_1_3.rst`).
+**Release 1.4 has passed its whole sign-off; its release runs are not yet
+made.** It recovers the hold buffers and margin that release 1.3's clock
+cost, on release 1.3's layout (`doc/plan.rst`, "Release 1.4: the clock's
+own cost"; review findings R36 to R40 in `doc/design_review.rst`). The RTL,
+netlist, outline, pins, SRAM placement, power grid, placement, A1 ECO stage
+and every port budget stay. The clock tree is SLVT, a threshold class of
+its own; the 289 registers of pass-through stage one hang on an early
+branch, 38.1 ps ahead of the balanced tree at SS and 20.3 ps at FF, inside
+the sign-off window for port registers with at least 14.3 ps to spare; scan crosses
+the branch through one lockup latch; the column taps aim at routed means
+through corrections measured on a routed pass (`flow/tap_corrections.tcl`);
+the hold margin is 20.5 ps from this tree's own correlation, and the
+pass-through inputs, whose estimates lose far less, are repaired to 10 ps.
+The trials are in `runs/release_1_4.rst`, the whole sign-off in
+`runs/signoff_1_4.rst`.
 
-`signoff run --release` gave **SIGNOFF PASS** on all four configurations at
-commit 9aba410, each with its own output folder, with `signoff/pending` empty:
-`turmeric_idr` (A0, 900 MHz, run `release_1_3b_a0`), `turmeric_idr_a1`
-(`release_1_3b_a1`), `turmeric_idr_1ghz` (`release_1_3b_1ghz`) and
-`turmeric_idr_1ghz_a1` (`release_1_3b_1ghz_a1`); `rebuilt` passed on the
-committed views in each (`runs/signoff_1_3b.rst`). They judged the build of
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of c2ca6f7 with
-an empty build folder, whose four runs (`signoff_1_3b_a0`, `_a1`, `_1ghz`,
-`_1ghz_a1`) also passed and recorded the same figures as release 1.3's first
-whole sign-off (`signoff_1_3`, commit 6d816c1); its final DEFs have the MD5
-sums of that build.
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 3283026
+with an empty build folder gave **SIGNOFF PASS** for `turmeric_idr` (A0 at
+900 MHz, run `signoff_1_4_a0`) and `turmeric_idr_1ghz` (`signoff_1_4_1ghz`),
+and every project check passed. A1 failed `frozen` there on the committed
+exception list, which still named release 1.3's nets; the list's generator
+was mended (commit 85b38ec) and both A1 configurations ran again with
+`--record` on the same build at commit 167123e: **SIGNOFF PASS** for `turmeric_idr_a1` (30 passed, run `signoff_1_4_a1`) and `turmeric_idr_1ghz_a1` (30 passed, `signoff_1_4_1ghz_a1`), `frozen` passing with 127 nets excepted and `nets_rerouted` 131.
 
-The 1 GHz sign-off had failed on the bench's `test=stall`: after its second
-C1 stall the test gave each track three marks and stopped, and a track whose
-last segments were lost holds its lost count for its next mark that finds
-room (`doc/plan.rst`, "Overrun and lost segments"), so the bench waited for
-them until its output limit. The stimulus was mended (commit f6511be): after
-the last stall, each track that still holds losses sends one more mark, in
-rounds, with a bound that fails the test; no check or limit was eased.
-Release 1.2's bench failed `test=stall` on 9 of seeds 1 to 30 at 1.0 ns and
-on 2 (Verilator) or 4 (the project's simulator) at 1.111 ns; the mended
-bench passes all of them, and every test of it passes seeds 1 to 30 at both
-periods in both simulators (`make bench-seeds`, 1,320 runs).
+Figures below come from that build (runs `signoff_1_4_*`, the project's
+checks in it, and the A1 runs at 167123e); release 1.3's from runs
+`signoff_1_3b_*` at c2ca6f7.
+
+| target (requirements and release 1.4's targets) | A0 at 1 GHz | A0 at 900 MHz | A1 at 1 GHz | A1 at 900 MHz | release 1.3, A0 (1 GHz; 900 MHz) | run |
+|---|---|---|---|---|---|---|
+| SIGNOFF PASS | PASS (`signoff_1_4_1ghz`) | PASS (`signoff_1_4_a0`) | PASS (`signoff_1_4_1ghz_a1`) | PASS (`signoff_1_4_a1`) | PASS | signoff_1_4_* at 3283026; A1 at 167123e; release runs not yet made |
+| skew of the balanced tree at SS at most 30 ps; the branch and SRAM branches apart; the command's `clock_skew_ns` beside | 23.9 ps over the 6,798 column-tap registers; branch 38.1 ps ahead (SS), 20.3 ps (FF); SRAM branches 86.4 to 106.7 ps ahead (SS); `clock_skew_ns` 47.7 ps | the same layout | `clock_skew_ns` 49.2 ps | the same | 40.6 ps over all registers | `make clock-report` and signoff_1_4_* |
+| port skew within the window (5% of the period) less 10 ps at every corner | 35.5 ps at SS (of 50), 24.4 at TT, 18.7 at FF | 35.5 of 55.55 ps | 35.7 ps at SS (of 50), 24.5 at TT, 18.8 at FF | the same | 21.8 ps | signoff_1_4_* |
+| column taps' routed means within 8 ps; BMU to ACS within 3 ps of 3.9 ps | 4.5 ps; ACS 4.5 ps after BMU | the same | | | 19.5 ps; 3.9 ps | `make clock-report` in signoff_1_4 |
+| hold buffers at most 700, pass-through at most 300 | 691: port 450 (read channel 145, C1 1, pass-through 289, ring 0, scan 15), across leaves 88, within a leaf 114, other 39 | the same | the same cells | the same | 1,481: port 1,282 | `make hold-buffers` in signoff_1_4 |
+| setup at SS at least +50 ps at 1 GHz | +61.4 ps | +170.0 ps | +61.2 ps | +140.6 ps | +61.4 ps; +172.4 ps | signoff_1_4_* |
+| hold at FF at or above 0 in func and scan_shift, margin held | +12.4 ps in both; margin 20.5 ps against 19.1 ps asked, pass-through 10 ps against 8.6 ps | +12.4 ps | +11.7 ps | +11.7 ps | +12.6 ps; 13 ps against 13.2 asked | signoff_1_4_*, `make hold-correlation` |
+| late changes' reserves: the ECO's cost plus 30 ps on A0, the 30 ps guard on A1 (1 GHz) | `rc_soft` 219.9 against 209.0; bit 8 278.4 against 176.5 ps | | `rc_soft` +71.8, `rc_dropout` +85.0, bit 8 +110.2, other bits +120.2 ps | | `rc_soft` 235.0 against 209.0 | `make clock-report`, `make a1-clock-report` in signoff_1_4 |
+| `cell_area_um2` no higher than release 1.3's | 6,024.00 | 6,024.00 | 6,024.00 | 6,024.00 | 6,133.12 | signoff_1_4_* |
+| `power_mw` at 900 MHz no higher than release 1.3's | 60.772 | 54.923: clock network 2.890, registers 5.703, combinational 3.407, hold buffers 0.128, SRAMs 42.796 | 60.780 | 54.929 | 61.261; 55.361 | signoff_1_4_*, `make power-groups` |
+| SLVT at most 32%, by class | 1.12%: clock class 452 of 453, named 0, rest 0 | the same | the same cells | the same | 0% | `make vt-share` in signoff_1_4 |
+| IR drop within 3% per rail, block share 2.5% | 1.94% | 1.75% | 1.94% | 1.75% | 1.94%; 1.75% | signoff_1_4_* |
+| DRC, LVS, routing (M1 to M7, power M8 and M9) | pass | pass | pass | pass | pass | signoff_1_4_* |
+| spares at least 2.0% of the final instances, within 25 um | 912 = 2.27% of 40,200; farthest instance 17.98 um; 101 spare flops on 50 ungated clock nets, none on the early branch | the same | | | 912 = 2.22%, 18.0 um | `make targets-check` in signoff_1_4 |
+| LEF outline, pins and pin order equal to release 1.2's | equal (744 pins in order) | the same LEF | equal | the same LEF | equal | `make lef-compare` in signoff_1_4 |
+| A1: each change within 30 spares; metal only; equal to the changed RTL; hold on its changed paths | | | change A 27, change B 28; `frozen` passes with 127 nets excepted, `nets_rerouted` 131, 12 of 17 masks above M1 change; the equivalence proof passes; `make a1-hold` passes (reserve set +26.1 ps, worst change -1.4 ps) | the same | change A 27, B 28; 126 nets excepted | `make a1-count`, `a1-masks`, `a1-equivalence`, `a1-hold` in signoff_1_4; A1 runs at 167123e |
+| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | signoff_1_4_* |
+
+**Release 1.3 is commit 9aba410.** It closed the block at 1 GHz with one
+layout for both speed grades, and `signoff run --release` gave SIGNOFF PASS
+on its four configurations (runs `release_1_3b_*`, `runs/signoff_1_3b.rst`),
+which judged the build of `make signoff` at c2ca6f7 (runs
+`signoff_1_3b_*`). Its bench's stall test was mended at f6511be; every test
+passes seeds 1 to 30 at both periods in both simulators (`make
+bench-seeds`, 1,320 runs).
 
 **Release 1.2 stays commit 7fdfa60** (runs `signoff_1_2` and
 `release_1_2`). A clean clone of 7fdfa60 built again the final DEFs of
@@ -59,43 +82,14 @@ release 1.2, A0 and A1, with the same MD5 sums (run `r12check`,
 commit d578ad7 (`runs/release_1_1.rst`, `runs/release_1_0.rst`). Each
 release's A1 is a respin of its own A0.
 
-Figures of release 1.3 come from the build of `make signoff` at commit
-c2ca6f7, whose layout is that of 6d816c1 (runs `signoff_1_3b_*` and the
-project's checks in it), and from the release runs at commit 9aba410 (runs
-`release_1_3b_*`); those of release 1.2 from commit c80e84b (runs
-`signoff_1_2_a0`, `signoff_1_2_a1`) and, at 1 GHz, from run
-`baseline_1ghz` on release 1.2's layout.
-
-| target (requirements and the targets of release 1.3) | A0 at 1 GHz | A0 at 900 MHz | A1 at 1 GHz | A1 at 900 MHz | release 1.2, A0 (at 900 MHz; at 1 GHz) | run |
-|---|---|---|---|---|---|---|
-| SIGNOFF PASS on the same two layouts | PASS (`release_1_3b_1ghz`; `signoff_1_3b_1ghz`) | PASS (`release_1_3b_a0`; `signoff_1_3b_a0`) | PASS (`release_1_3b_1ghz_a1`; `signoff_1_3b_1ghz_a1`) | PASS (`release_1_3b_a1`; `signoff_1_3b_a1`) | PASS | release_1_3b_* at 9aba410, signoff_1_3b_* at c2ca6f7; release 1.2: release_1_2 at 7fdfa60 |
-| setup at SS, 5% OCV, 33 ps uncertainty (1,000 or 1,111 ps) | +61.4 ps | +172.4 ps | +61.5 ps | +146.8 ps | +94.9 ps; -16.1 ps on 33 endpoints | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b, and baseline_1ghz on its layout |
-| hold at FF at or above 0 in func and scan_shift | +12.6 ps | +12.6 ps | +13.2 ps | +13.2 ps | +7.9 ps | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| clock skew, port skew (at most 5% of the period), clock slew at TT (at most 60 ps) | 40.6, 21.8, 42.8 ps | the same | 41.8, 21.9, 42.8 ps | the same | 29.6, 14.2, 41.2 ps | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b; the rise in `runs/signoff_1_3b.rst` |
-| port budgets by grade (read channel 450 or 500, C1 400 or 445, pass-through 550 and 500 or 610 and 555 ps, ring 8 ns) | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes | `sdc` passes at 900 MHz | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| late changes' setup reserve: the ECO's cost plus 30 ps on A0, the 30 ps guard on A1 (1 GHz) | `rc_soft` 235.0 against 209.0; bit 8 of the read data 275.4 against 176.5 | | `rc_soft` +81.7, `rc_dropout` +73.9, bit 8 +128.9 ps (cost 179.0 and 146.5 ps) | | a fixed 60 ps | `make a1-clock-report` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| IR drop within 3% per rail, block share 2.5% | 1.94% | 1.75% | 1.94% | 1.75% | 1.75% | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| DRC, LVS, routing (M1 to M7, power M8 and M9) | pass | pass | pass | pass | pass | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| LEF outline, pins and pin order equal to release 1.2's | equal (744 pins in order) | the same LEF | equal | the same LEF | | `make lef-compare` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| SLVT at most 32%, only on named instances; leakage by threshold | 0%, none named; leakage at TT: RVT 0.0049, LVT 0.0076, SLVT 0, SRAMs 1.547 mW | the same | the same cells | the same | 1.58% (649, none named); RVT 0.0050, LVT 0.0037, SLVT 0.0192 mW | `make vt-share` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| `cell_area_um2` at most 6,374.5 | 6,133.12 | 6,133.12 | 6,133.12 | 6,133.12 | 6,070.97 | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| `power_mw` at 900 MHz at most 56.40, at 1 GHz by group | 61.261: clock network 3.122, registers 6.361, combinational 3.737, hold buffers 0.618, SRAMs 47.423 | 55.361: 2.817, 5.754, 3.438, 0.556, 42.796 | 61.268 | 55.368 | 55.296 | `make power-groups`, `power-groups-1ghz` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| hold buffers by class | 1,481: port 1,282, SRAM input 0, across leaves 55, within a leaf 0, other 144 | the same | the same cells | the same | 1,413: 1,260, 0, 31, 6, 116 | `make hold-buffers` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| spares at least 2.0% of the final instances, within 25 um, flops on ungated leaves and chains | 912 = 2.22% of 41,010; farthest instance 18.0 um; 101 flops on 58 ungated clock nets | the same | 55 used | 55 used | 912 = 2.22% of 41,125 | `make targets-check` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| A1: each change within 30 spares | | | change A 27, change B 28 | the same | 27; 28 | `make a1-count` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| A1: metal only | | | `frozen` passes, 126 nets excepted by the regenerated list; `nets_rerouted` 131, the ECO's own nets; 12 of 17 masks above M1 change | the same | 127 nets; 131; 12 masks | signoff_1_3b_* at c2ca6f7, `make a1-masks`; release 1.2: signoff_1_2 at c80e84b |
-| A1: equal to the changed RTL, unit test of `STATUS` | | | the equivalence proof passes; `make a1-unit` passes | the same | the same | `make a1-equivalence`, `make a1-unit` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| A1: hold at FF on its changed paths against the 5 ps reserve | | | reserve set +17.8 ps (177 endpoints), rerouted loads +31.6 ps (54), new spare-flop paths +40.4 ps (2); worst change -0.4 ps | the same | +23.2, +30.4, +24.1 ps | `make a1-hold` in signoff_1_3b at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| one trellis step per cycle (goal 990 per 1,000 cycles) | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | signoff_1_3b_* at c2ca6f7; release 1.2: signoff_1_2 at c80e84b |
-| outline about 4:3 | die 232.74 x 174.42 um, as release 1.2 | the same | the same | the same | the same | signoff_1_3b_* at c2ca6f7, `make lef-compare`; release 1.2: signoff_1_2 at c80e84b |
-
 The equivalence checker also proves A0's placed and final netlists equal to
-the RTL. The hold correlation that set the margin is in `runs/recovery.rst`,
-and its measurement on this layout in `runs/signoff_1_3.rst`.
+the RTL. The hold correlations that set release 1.4's margins are in
+`runs/release_1_4.rst` and their measurement on the adopted layout in
+`runs/signoff_1_4.rst`.
 
 Hand-off views: the LEF, Liberty at SS, TT and FF, the SDC of each mode at
 each grade and the pin order of each revision are committed in
-[views/](views/README.rst) from the layout of commit 6d816c1, and each
+[views/](views/README.rst) from the layout of commit 3283026, and each
 configuration's `rebuilt` check compares them with the views of a new
 build. The GDS, SPEF and netlists are products of `make
 views`, 60 to 70 MB each.
@@ -103,7 +97,7 @@ views`, 60 to 70 MB each.
 Verification: the bench's 12 runs pass on A0 at both grades and, with the A1
 patch (`eco/tb.patch`), on A1; coverage is 98.3% of lines and 97.7% of
 branches on A0 at both grades (A1 99.1% and 98.2%); mutants 28 of 30 and 20
-of 20 in all four configurations (runs `signoff_1_3b_*`). The sign-off
+of 20 in all four configurations (runs `signoff_1_4_*`). The sign-off
 command's gate simulation (`gatesim`) runs the 12 runs from three random
 starts and from all ones on two netlists. For A1 these are the synthesized
 patched RTL (`build/turmeric_idr/a1/synth/turmeric_idr.v`) and the netlist
@@ -145,32 +139,43 @@ threshold swaps with no SLVT, the late changes' reserves from the ECO's
 measured cost with A1's own database timed, the LEF and pin order checked
 against release 1.2, the stall test's closing marks with the bench run
 over seeds 1 to 30 at both periods, and the sign-off and release of all
-four configurations.
+four configurations. For release 1.4: the SLVT clock class, the early
+branch of pass-through stage one inside the sign-off window, scan across it
+with a lockup latch, the column taps balanced on routed means, the hold
+margin from the tree's own correlation with the pass-through inputs' own,
+hold buffers by class and interface, SLVT by class, and the whole sign-off
+of all four configurations.
 
 Open:
 
-- Useful skew and the BMU registers beside the ACS slices were tried and not
-  adopted: a column-wide skew delays BMU registers that stand in the ACS
-  column too (-47.1 ps at the tree's stage), and the placement trial left
-  A1's soft values only 7.9 ps above the 30 ps guard (`runs/signoff_1_3.rst`).
-- The hold margin's guard is thin: on this layout the endpoints estimated
-  below 40 ps lost at most 10.2 ps, which with the 3 ps guard asks for
-  13.2 ps against the 13 ps set; those estimated below 20 ps lost at most
-  3.8 ps, and the least hold at FF is +12.6 ps.
-- 1,282 of the 1,481 hold buffers pad the input ports, mostly the 289-bit
-  pass-through, as the input hold budgets of `doc/interface.rst` ask.
-- Clock skew (40.6 ps) and port skew (21.8 ps) are within their bars but
-  above release 1.2's (29.6 and 14.2 ps). The registers below clock gates
-  come later: the tree builder may no longer take SLVT buffers for their
-  branches, since release 1.3 confines SLVT to named critical instances
-  (193 of release 1.2's 223 buffers there were SLVT), and after routing the
-  survivor column's registers come 18.7 ps later than release 1.2's while the
-  taps were balanced on placement estimates. The tree stays as it is
-  (`runs/signoff_1_3b.rst`).
+- Release 1.4's release runs (`signoff run --release` on the four
+  configurations, each with its own output folder) are not yet made.
+- The hold margin rose from 13 to 20.5 ps: this tree's estimates lose up
+  to 16.1 to 17.2 ps against sign-off below 40 ps, on scan links between
+  leaves and a synchronizer stage (`runs/release_1_4.rst`, trials T14 to
+  T16, and `signoff_1_4`), where release 1.3's lost 10.2 ps. The loss sits
+  at few endpoints (the 99th percentile below 40 ps is 7.4 ps), but the
+  margin is common, so the read channel's inputs (145) and the scan links
+  (202, against 55 in release 1.3) take more hold buffers than before.
+- The pass-through inputs' own margin (10 ps) is set from their loss in two
+  trial sign-offs and the whole sign-off (at most 6.9 ps); it is applied to
+  the data pins of `u_pass_north` by name.
+- The early branch leads by 20.3 ps at FF, short of the 21 ps that the plan
+  estimated for one buffer a bit; the window at SS bounds it (37.4 ps from
+  the mean against 40 ps), and the pass-through inputs take one buffer each
+  at their own margin.
+- The taps' corrections (`flow/tap_corrections.tcl`) were measured on
+  trial T16; a layout that moves the taps' routed means needs them written
+  again (`make tap-corrections`), and `make tap-corrections-check` shows
+  the drift of each build (within 1.5 ps on this one).
+- The command's `clock_skew_ns` (47.7 ps) counts the early branch; the
+  balanced tree's skew is 23.9 ps (`make clock-report`).
+- Useful skew and the BMU registers beside the ACS slices were tried in
+  release 1.3 and not adopted (`runs/signoff_1_3.rst`).
 - Verilator and the project's simulator part at 1.111 ns, since neither
   applies that period (1.112 and 1.12 ns); the bench's seed runs give both.
 - A0's reserve on the soft values uses the largest loss of one endpoint,
-  179.0 ps on this layout against 207.5 ps on release 1.2's, so it moves
+  179.0 ps as measured on release 1.3's layout (run `a1_1_3`), so it moves
   with the layout; A1's own report is the check that decides.
 - 12 of the 17 masks above M1 change in A1. V6 and M7 change only because
   touched nets lose their A0 wiring on M7; the router takes up a kept wire
