@@ -299,3 +299,18 @@ the BMU's branch metrics into the ACS path metrics (+61.4 ps), and the
 worst hold paths are the pass-through inputs (+12.4 ps).
 
 .. image:: excerpts/signoff_1_4_1ghz.png
+
+Release runs
+============
+
+``signoff run --release`` ran in the same clone, moved to commit 3c5716b
+(records, README and the figures that ``--record`` wrote; no input of the
+layout changed), on the same build, each with its own output folder::
+
+  signoff run signoff/turmeric_idr.toml -D build=turmeric_idr --release --out build/signoff/release_1_4_a0
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS turmeric_idr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It gave the figures of ``signoff_1_4_a0`` (setup +170.0 ps, hold +12.4 ps,
+power 54.923 mW, cell area 6,024.00 um2), and the goals of release 1.4
+(cell area at most 6,133.12 um2, power at most 55.361 mW) passed.
