@@ -311,6 +311,12 @@ layout changed), on the same build, each with its own output folder::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS turmeric_idr: 30 passed; not applicable: frozen, antenna, levels, faults
 
-It gave the figures of ``signoff_1_4_a0`` (setup +170.0 ps, hold +12.4 ps,
+  signoff run signoff/turmeric_idr_1ghz.toml -D build=turmeric_idr --release --out build/signoff/release_1_4_1ghz
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS turmeric_idr_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The 1 GHz run gave the figures of ``signoff_1_4_1ghz`` (setup +61.4 ps,
+hold +12.4 ps, power 60.772 mW). The first gave the figures of
+``signoff_1_4_a0`` (setup +170.0 ps, hold +12.4 ps,
 power 54.923 mW, cell area 6,024.00 um2), and the goals of release 1.4
 (cell area at most 6,133.12 um2, power at most 55.361 mW) passed.
