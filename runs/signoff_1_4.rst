@@ -320,3 +320,33 @@ hold +12.4 ps, power 60.772 mW). The first gave the figures of
 ``signoff_1_4_a0`` (setup +170.0 ps, hold +12.4 ps,
 power 54.923 mW, cell area 6,024.00 um2), and the goals of release 1.4
 (cell area at most 6,133.12 um2, power at most 55.361 mW) passed.
+
+The clone then moved to commit 1679342, which changes only ``README.md``
+and ``runs/`` from 3c5716b, and the two A1 configurations ran the same way
+on the same build::
+
+  signoff run signoff/turmeric_idr_a1.toml -D build=turmeric_idr --release --out build/signoff/release_1_4_a1
+  PASS  rebuilt      10 of 10 items passed, 7 s
+  PASS  frozen       9 of 9 items passed, 526 s
+          note: layer/M1: frozen.except allows 127 changes
+  PASS  gatesim      24 of 24 items passed, 1165 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS turmeric_idr_a1: 31 passed; not applicable: antenna, levels, faults
+
+  signoff run signoff/turmeric_idr_1ghz_a1.toml -D build=turmeric_idr --release --out build/signoff/release_1_4_1ghz_a1
+  PASS  rebuilt      10 of 10 items passed, 7 s
+  PASS  frozen       9 of 9 items passed, 434 s
+          note: layer/M1: frozen.except allows 127 changes
+  PASS  gatesim      24 of 24 items passed, 1237 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS turmeric_idr_1ghz_a1: 31 passed; not applicable: antenna, levels, faults
+
+They gave the figures of ``signoff_1_4_a1`` (setup +140.6 ps, hold
++11.7 ps, power 54.929 mW, cell area 6,024.00 um2) and
+``signoff_1_4_1ghz_a1`` (setup +61.2 ps, hold +11.7 ps, power 60.78 mW).
+Each gate simulation ran the 12 runs from three random starts and from all
+ones on the synthesized patched RTL and on the netlist written from the
+ECO's final DEF, 48 runs on each, all passing. The four release runs pass,
+so release 1.4 is commit 1679342.

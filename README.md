@@ -19,9 +19,13 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.4 has passed its whole sign-off; of its release runs, A0's at
-900 MHz and 1 GHz have passed and A1's are not yet made.** It recovers the hold buffers and margin that release 1.3's clock
-cost, on release 1.3's layout (`doc/plan.rst`, "Release 1.4: the clock's
+**Release 1.4 is commit 1679342.** Its whole sign-off and its four release
+runs (`signoff run --release`, each with its own output folder) end in
+SIGNOFF PASS: A0 at 900 MHz and 1 GHz at commit 3c5716b (runs
+`release_1_4_a0`, `release_1_4_1ghz`), A1 at both grades at commit 1679342
+(`release_1_4_a1`, `release_1_4_1ghz_a1`), which differs from 3c5716b only
+in `README.md` and `runs/`. It recovers the hold buffers and margin that
+release 1.3's clock cost, on release 1.3's layout (`doc/plan.rst`, "Release 1.4: the clock's
 own cost"; review findings R36 to R40 in `doc/design_review.rst`). The RTL,
 netlist, outline, pins, SRAM placement, power grid, placement, A1 ECO stage
 and every port budget stay. The clock tree is SLVT, a threshold class of
@@ -49,7 +53,7 @@ checks in it, and the A1 runs at 167123e); release 1.3's from runs
 
 | target (requirements and release 1.4's targets) | A0 at 1 GHz | A0 at 900 MHz | A1 at 1 GHz | A1 at 900 MHz | release 1.3, A0 (1 GHz; 900 MHz) | run |
 |---|---|---|---|---|---|---|
-| SIGNOFF PASS | PASS (`signoff_1_4_1ghz`; release run `release_1_4_1ghz`) | PASS (`signoff_1_4_a0`; release run `release_1_4_a0`) | PASS (`signoff_1_4_1ghz_a1`) | PASS (`signoff_1_4_a1`) | PASS | signoff_1_4_* at 3283026; A1 at 167123e; `release_1_4_a0` and `release_1_4_1ghz` at 3c5716b |
+| SIGNOFF PASS | PASS (`signoff_1_4_1ghz`; release run `release_1_4_1ghz`) | PASS (`signoff_1_4_a0`; release run `release_1_4_a0`) | PASS (`signoff_1_4_1ghz_a1`; release run `release_1_4_1ghz_a1`) | PASS (`signoff_1_4_a1`; release run `release_1_4_a1`) | PASS | signoff_1_4_* at 3283026; A1 at 167123e; release runs of A0 at 3c5716b, of A1 at 1679342 |
 | skew of the balanced tree at SS at most 30 ps; the branch and SRAM branches apart; the command's `clock_skew_ns` beside | 23.9 ps over the 6,798 column-tap registers; branch 38.1 ps ahead (SS), 20.3 ps (FF); SRAM branches 86.4 to 106.7 ps ahead (SS); `clock_skew_ns` 47.7 ps | the same layout | `clock_skew_ns` 49.2 ps | the same | 40.6 ps over all registers | `make clock-report` and signoff_1_4_* |
 | port skew within the window (5% of the period) less 10 ps at every corner | 35.5 ps at SS (of 50), 24.4 at TT, 18.7 at FF | 35.5 of 55.55 ps | 35.7 ps at SS (of 50), 24.5 at TT, 18.8 at FF | the same | 21.8 ps | signoff_1_4_* |
 | column taps' routed means within 8 ps; BMU to ACS within 3 ps of 3.9 ps | 4.5 ps; ACS 4.5 ps after BMU | the same | | | 19.5 ps; 3.9 ps | `make clock-report` in signoff_1_4 |
@@ -103,8 +107,8 @@ starts and from all ones on two netlists. For A1 these are the synthesized
 patched RTL (`build/turmeric_idr/a1/synth/turmeric_idr.v`) and the netlist
 that the command writes from the ECO's final DEF
 (`build/turmeric_idr/a1/final/turmeric_idr.def`), and all 48 runs passed on
-each in runs `signoff_1_3b_a1`, `signoff_1_3b_1ghz_a1`, `release_1_3b_a1`
-and `release_1_3b_1ghz_a1` (`doc/eco.rst`, "Simulation of the netlists").
+each in runs `signoff_1_3b_a1`, `signoff_1_3b_1ghz_a1`, `release_1_3b_a1`,
+`release_1_3b_1ghz_a1`, `release_1_4_a1` and `release_1_4_1ghz_a1` (`doc/eco.rst`, "Simulation of the netlists").
 The reference model, the bench package and the ring host are locked; the
 testbench itself changed once since release 1.2, in the stall test's closing
 marks (commit f6511be). Every test of it passes seeds 1 to 30 at 1.0 and
@@ -144,15 +148,10 @@ branch of pass-through stage one inside the sign-off window, scan across it
 with a lockup latch, the column taps balanced on routed means, the hold
 margin from the tree's own correlation with the pass-through inputs' own,
 hold buffers by class and interface, SLVT by class, and the whole sign-off
-of all four configurations.
+and release of all four configurations.
 
 Open:
 
-- Release 1.4's release runs (`signoff run --release`, each with its own
-  output folder): `turmeric_idr` and `turmeric_idr_1ghz` passed at commit
-  3c5716b (runs `release_1_4_a0` and `release_1_4_1ghz`, 30 passed each,
-  `rebuilt`, `goals` and `record` among them); `turmeric_idr_a1` and
-  `turmeric_idr_1ghz_a1` are not yet made.
 - The hold margin rose from 13 to 20.5 ps: this tree's estimates lose up
   to 16.1 to 17.2 ps against sign-off below 40 ps, on scan links between
   leaves and a synchronizer stage (`runs/release_1_4.rst`, trials T14 to
