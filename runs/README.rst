@@ -11,7 +11,9 @@ share a prefix share its record: ``signoff_1_3_*`` stand in
 runs and sign-off) in ``signoff_1_3b.rst``. Release 1.4's trial layouts
 (T1 to T17) and its trial sign-offs ``trial_1_4a`` to ``trial_1_4d`` stand
 in ``release_1_4.rst``, and ``signoff_1_4_*`` and ``frozen_probe`` in
-``signoff_1_4.rst``.
+``signoff_1_4.rst``. Release 1.5's reason (``power_1_4``), its trial
+layouts and its trial sign-offs ``trial_1_5*`` stand in
+``release_1_5.rst``.
 
 The table
 =========

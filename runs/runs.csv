@@ -110,3 +110,4 @@ release_1_4_a0,3c5716b,final,8,40188,34889,7238,6024.0,13981.0,170.0,0,12.4,,0,"
 release_1_4_1ghz,3c5716b,final,8,40188,34889,7238,6024.0,13981.0,61.4,0,12.4,,0,"signoff run --release at 1 GHz on the build of signoff_1_4: SIGNOFF PASS, 30 passed"
 release_1_4_a1,1679342,final,8,40188,35251,7238,6024.0,13981.0,140.6,0,11.7,,0,"signoff run --release, A1 at 900 MHz on the build of signoff_1_4: SIGNOFF PASS, 31 passed; frozen with 127 nets excepted; gatesim 48 runs on each netlist"
 release_1_4_1ghz_a1,1679342,final,8,40188,35251,7238,6024.0,13981.0,61.2,0,11.7,,0,"signoff run --release, A1 at 1 GHz on the build of signoff_1_4: SIGNOFF PASS, 31 passed"
+power_1_4,1679342,final,8,40188,,7238,6024.0,13981.0,,,,,,"signoff --only power at 900 MHz on release 1.4 built again from a clean clone: power_mw 54.923 mW, equal to signoff_1_4_a0; SRAM clock pins 29.029 mW (make power-groups)"

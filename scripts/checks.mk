@@ -202,20 +202,20 @@ hold-buffers-bad: $(HOLD_INPUT)
 	tests/checks/hold_buffers_bad.sh $(FINAL_NETLIST) $(CHECKS_DIR)/hold_buffers_bad $(HOLD_RECORDS)
 
 power-groups: hold-buffers
-	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_OUT) \
+	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_OUT) --config signoff/$(DESIGN).toml \
 	  --hold-buffers $(HOLD_DIR)/hold_buffers.tsv --out $(HOLD_DIR)
 
 # The same at 1 GHz, from the sign-off run of that grade
 power-groups-1ghz: hold-buffers
 	mkdir -p $(HOLD_DIR)/1ghz
-	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff build/signoff/$(DESIGN)_1ghz \
+	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --signoff build/signoff/$(DESIGN)_1ghz --config signoff/$(DESIGN)_1ghz.toml \
 	  --hold-buffers $(HOLD_DIR)/hold_buffers.tsv --out $(HOLD_DIR)/1ghz
 
 .PHONY: power-groups-1ghz
 
 power-groups-bad: hold-buffers
 	tests/checks/power_groups_bad.sh $(FINAL_NETLIST) $(SIGNOFF_OUT) $(HOLD_DIR)/hold_buffers.tsv \
-	  $(CHECKS_DIR)/power_groups_bad
+	  $(CHECKS_DIR)/power_groups_bad signoff/$(DESIGN).toml
 
 hold-correlation: $(HOLD_INPUT)
 	python3 scripts/hold_correlation.py --netlist $(FINAL_NETLIST) --records $(HOLD_RECORDS) \

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Power by group must stop on an instance table that lacks a netlist instance
-# and on a total that differs from the sign-off report, and pass on the good
-# inputs
+# Power by group must stop on an instance table that lacks a netlist instance,
+# on a total that differs from the sign-off report and on an activity table
+# that lacks an SRAM's clock pin, and pass on the good inputs
 set -euo pipefail
 netlist=$1
 signoff=$2
 hold=$3
 work=$4
+config=$5
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -14,12 +15,18 @@ mkdir -p "$work"
 # row: the first hold buffer's row is gone from instances.tsv
 # total: power_mw is 0.05 mW higher in report.json
 first=$(awk -F'\t' 'NR == 2 {print $1}' "$hold")
-for case in good row total; do
+# sramclk: the activity table lacks the first SRAM's clock pin
+for case in good row total sramclk; do
   mkdir -p "$work/$case/power"
-  ln -s "$(realpath "$signoff/activity")" "$work/$case/activity"
   cp "$signoff/report.json" "$work/$case/report.json"
   cp "$signoff/power/instances.tsv" "$work/$case/power/instances.tsv"
 done
+for case in good row total; do
+  ln -s "$(realpath "$signoff/activity")" "$work/$case/activity"
+done
+mkdir -p "$work/sramclk/activity"
+clock_pin=$(grep -m 1 -o '::so::activity(u_[^)]*u_macro\.clk)' "$signoff/activity/activity.tcl" || true)
+grep -vF "$clock_pin" "$signoff/activity/activity.tcl" > "$work/sramclk/activity/activity.tcl" || true
 awk -F'\t' -v name="$first" '$1 != name' "$signoff/power/instances.tsv" > "$work/row/power/instances.tsv"
 python3 - "$work/total/report.json" <<'SCRIPT'
 import json, sys
@@ -33,6 +40,10 @@ if [ -z "$first" ] || cmp -s "$signoff/power/instances.tsv" "$work/row/power/ins
   echo "power_groups_bad: row: the fault was not put in"
   failed=1
 fi
+if [ -z "$clock_pin" ] || cmp -s "$signoff/activity/activity.tcl" "$work/sramclk/activity/activity.tcl"; then
+  echo "power_groups_bad: sramclk: the fault was not put in"
+  failed=1
+fi
 if cmp -s "$signoff/report.json" "$work/total/report.json"; then
   echo "power_groups_bad: total: the fault was not put in"
   failed=1
@@ -41,9 +52,10 @@ fi
 run_case() {
   local case=$1
   python3 scripts/power_groups.py --netlist "$netlist" --signoff "$work/$case" --hold-buffers "$hold" \
-    --out "$work/$case" > "$work/$case.log" 2>&1
+    --config "$config" --out "$work/$case" > "$work/$case.log" 2>&1
 }
-for entry in "row:1 netlist instances are not in instances.tsv ($first)" "total:FAIL total .* against power_mw"; do
+for entry in "row:1 netlist instances are not in instances.tsv ($first)" "total:FAIL total .* against power_mw" \
+    "sramclk:no activity of .*u_macro.clk"; do
   case=${entry%%:*}
   expected=${entry#*:}
   if run_case "$case"; then
