@@ -329,6 +329,18 @@ The BMU asks for one word at a time (track and word). The request is granted in
 the same cycle unless that SRAM is written in the cycle, and the word returns
 exactly two cycles after the grant.
 
+Each SRAM is clocked only in a cycle with an access (a write or a granted
+read) or in scan test: a clock gate in its wrapper takes the access enable
+of the same cycle (release 1.5, "Release 1.5: SRAM clock gating" below).
+After a cycle without an access the macro's read data holds the last word.
+The design uses an SRAM's read data only in the cycle after a read of that
+SRAM; registers that load it in other cycles (the traceback's word and flag
+history) do so only where the load is never used. Assertions on the
+qualifiers check the rule in every bench run: in ``idr_ibuf``,
+``read_pending`` for a track implies a granted read of that track in the
+cycle before; in ``idr_surv``, ``fetch_valid`` for a bank implies a read of
+that bank in the cycle before.
+
 Branch metric unit (u_bmu)
 ==========================
 
@@ -856,7 +868,12 @@ registers. The gates are ICGx3 in the layout: the RTL's ICGx1 drove the
 first wire of its branch at 113 ps of slew after routing, and its registers
 came up to 30 ps late. The tree builder would give the SRAMs a tree apart
 from the registers that feed and read them, so their clock pins are taken
-off ``clk`` and each gets a BUFx12f of its own beside it, on an SRAM branch.
+off ``clk``, and each SRAM's own clock gate (release 1.5) stands beside its
+clock pin on an SRAM branch, sized to ICGx8DC, whose drive and delay into
+the pin's 25 fF match the BUFx12f that stood there until release 1.4. Both
+of the gate's clock pins come off before the trees are built, or the tree
+builder puts a buffer between the gate and its SRAM (trial T1 of release
+1.5, 10 to 14 ps of the SRAMs' lead lost at FF).
 
 Derated, the typical-only SRAM views ask for about 55 ps of hold at their
 inputs, and the paths into them keep over 360 ps of setup at the slow

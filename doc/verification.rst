@@ -66,11 +66,46 @@ show either of them:
   traceback from clearing the weak and zero flags of a deletion step, but
   those flags only reach their own byte, and a byte that holds a deletion is
   always erased by its drift change.
-- ``rtl/idr_surv.sv:306``, the pair release of a decoded job without a valid
+- ``rtl/idr_surv.sv:316`` (306 before release 1.5 added ten lines above
+  it), the pair release of a decoded job without a valid
   end state. Every drift that has a valid state keeps one (a known bit prunes
   only one value of x), all drifts are alive after W + 1 steps, and a decoded
   segment's end drift always lies within the window, so a decoded job always
   has a valid end state.
+
+With release 1.5's RTL (the SRAMs' clock gates) the mutant check drew the
+same 30 and 20 mutants and left the same two survivors (``signoff run
+--only mutants`` on the changed RTL before its commit: 2 of 2 items
+passed); no new survivor came with the change. Coverage passed its 3 items
+in the same way.
+
+SRAM read rule
+==============
+
+Since release 1.5 each SRAM is clocked only in a cycle with an access, so
+after a cycle without one its read data holds the last word where the
+kit's model drove X before. The specification's rule (``doc/plan.rst``,
+"Read side") is that read data is used only in the cycle after a read of
+the same SRAM. The traceback's word and flag history load ``fetch_data`` in
+every cycle, also in idle cycles whose loads are never used, so the
+assertions stand on the qualifiers, not on the capture: in ``idr_ibuf``,
+``read_pending`` for track t implies a granted read of track t in the cycle
+before; in ``idr_surv``, ``fetch_valid`` for bank b implies a read of bank
+b (``trace_issuing`` with ``read_bank`` = b) in the cycle before. They run
+in every run of the bench. The ``idr_surv`` assertion names the terms of
+``bank_read`` rather than the net: in the simulators the past value of that
+net, declared in the generate block, did not follow its drivers and the
+assertion failed on every run (the past of ``trace_issuing`` and
+``read_bank`` was 1 and 1, of ``bank_read`` 0).
+
+``make read-rule-bad`` (``tests/gating/read_rule_bad.sh``, in CI and in
+``make signoff``) runs the workload test on an unchanged copy of the RTL,
+which must pass, and on two copies with one faulty qualifier each, which
+must fail at the assertion that the patch names:
+``read_without_grant`` (``read_pending`` set by a request that the write
+refused) fails at the ``idr_ibuf`` assertion, and ``fetch_other_bank``
+(``fetch_bank`` pointing at the pair's other SRAM) at the ``idr_surv``
+assertion.
 
 Seeds and periods
 =================

@@ -195,18 +195,25 @@ module idr_ibuf
     // Track SRAM
     // The write takes the port; a read of this track waits for a free cycle.
     idr_sram_256x32 u_sram (
-      .clk        (clk),
-      .enable     (stage_write[t] || (rd_request && (rd_track == 3'(t)))),
-      .write      (stage_write[t]),
-      .address    (stage_write[t] ? stage_address : rd_word),
-      .write_data (stage_data),
-      .read_data  (sram_read_data[t])
+      .clk         (clk),
+      .enable      (stage_write[t] || (rd_request && (rd_track == 3'(t)))),
+      .test_enable (scan_en),
+      .write       (stage_write[t]),
+      .address     (stage_write[t] ? stage_address : rd_word),
+      .write_data  (stage_data),
+      .read_data   (sram_read_data[t])
     );
 
     // No beat may overwrite the start word of a held segment. The check starts
     // once the synchronized reset is known, a few cycles after power-up.
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (stage_write[t] && (track_held[t] != '0)) |-> (stage_address != track_oldest[t]));
+
+    // The SRAM's clock is gated by its enable, so its read data holds the
+    // last word after a cycle without an access. Read data is taken only in
+    // the cycle after a granted read of the same track.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      (read_pending && (read_pending_track == 3'(t))) |-> $past(read_granted && (rd_track == 3'(t))));
   end
 
   // Closing segment

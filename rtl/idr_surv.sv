@@ -228,16 +228,26 @@ module idr_surv
     assign bank_read = trace_issuing && read_bank == 2'(b);
 
     idr_sram_256x256 u_sram (
-      .clk        (clk),
-      .enable     (bank_write || bank_read),
-      .write      (bank_write),
-      .address    (bank_write ? fill_word[7:0] : read_word[7:0]),
-      .write_data (write_data),
-      .read_data  (bank_data[b])
+      .clk         (clk),
+      .enable      (bank_write || bank_read),
+      .test_enable (scan_en),
+      .write       (bank_write),
+      .address     (bank_write ? fill_word[7:0] : read_word[7:0]),
+      .write_data  (write_data),
+      .read_data   (bank_data[b])
     );
 
     // Checks start once the synchronized reset is known, a few cycles after power-up.
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bank_write && bank_read));
+
+    // The SRAM's clock is gated by its enable, so its read data holds the
+    // last word after a cycle without an access. A fetched word is valid
+    // only in the cycle after a read of this SRAM. The word and flag history
+    // load fetch_data in every cycle; their idle loads are never used. The
+    // check names bank_read's terms: the simulator's past value of the net
+    // itself did not follow its drivers.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      (fetch_valid && (fetch_bank == 2'(b))) |-> $past(trace_issuing && (read_bank == 2'(b))));
   end
 
   // End of the forward pass

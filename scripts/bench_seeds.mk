@@ -90,3 +90,29 @@ bench-seeds-bad: $(BENCH_SEEDS_DIR)/bad/sim/bench
 	  --binary bad=$(BENCH_SEEDS_DIR)/bad/sim/bench
 	grep -q "hold lost segments after 0 closing marks" $(BENCH_SEEDS_DIR)/bad/logs/bad_stall_1.0_1.log
 	@echo "bench-seeds-bad: test=stall fails on its closing-round bound, as it must"
+
+# SRAM read rule
+# Each SRAM's clock is gated by its access, so its read data holds the last
+# word after a cycle without one. Assertions in idr_ibuf and idr_surv check
+# that read data is taken only in the cycle after a read. read-rule-bad runs
+# the workload test, in the project's simulator, on an unchanged copy of the
+# RTL and on copies with one faulty read qualifier each (tests/gating), which
+# must fail at the assertion that the patch names.
+READ_RULE_RTL ?= rtl
+READ_RULE_DIR ?= $(BUILD)/checks/read_rule
+READ_RULE_TEST := +test=workload +period_ns=1.111
+
+.PHONY: read-rule-run read-rule-bad
+
+read-rule-run:
+	mkdir -p $(READ_RULE_DIR)
+	printf '%s\n' $(abspath $(BENCH_MODELS) $(patsubst rtl/%,$(READ_RULE_RTL)/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	  tb/turmeric_idr_tb.sv) > $(READ_RULE_DIR)/files.f
+	$(call build_bench_binary,$(READ_RULE_DIR)/sim,$(abspath $(READ_RULE_DIR)/files.f),turmeric_idr_tb,)
+	timeout 300 $(READ_RULE_DIR)/sim/bench +verilator+seed+1 $(READ_RULE_TEST) > $(READ_RULE_DIR)/sim.log 2>&1; \
+	  status=$$?; grep -m 1 "^BENCH \|Error" $(READ_RULE_DIR)/sim.log || tail -3 $(READ_RULE_DIR)/sim.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(READ_RULE_DIR)/sim.log && \
+	  ! grep -q "^BENCH FAIL\|Error" $(READ_RULE_DIR)/sim.log
+
+read-rule-bad:
+	tests/gating/read_rule_bad.sh $(BUILD)/checks/read_rule_bad
