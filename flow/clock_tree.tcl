@@ -6,16 +6,26 @@ load_corners place {slow fast} 0
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# SRAM clock pins off clk
-# The tree builder would give the twelve SRAMs a macro tree of their own,
-# clocked well apart from the registers that feed and read them. They are
-# taken off clk here and hung on SRAM branches of the trunk once the trees
-# stand.
+# SRAM clock gates off clk
+# Each SRAM is clocked through a clock gate of its own, enabled by its
+# access (idr_sram_256x32, idr_sram_256x256). The tree builder would give
+# the twelve gates a tree of their own, clocked well apart from the registers
+# that feed and read the SRAMs. The gates are taken off clk here and hung on
+# SRAM branches of the trunk once the trees stand; each keeps its SRAM.
 set srams {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    set gate [[[$inst findITerm clk] getNet] getFirstDriverInst]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "clock_tree: the clock pin of [$inst getName] is driven by no clock gate"
+    }
+    # Both of the gate's clock pins come off, or the tree builder puts a
+    # buffer of its own between the gate and the SRAM.
+    [$gate findITerm CLK] disconnect
     [$inst findITerm clk] disconnect
     lappend srams $inst
+    dict set sram_gates [$inst getName] $gate
   }
 }
 
@@ -233,10 +243,12 @@ estimate_parasitics -placement
 # ICGx1 drove the first wire of its branch at 113 ps of slew after routing,
 # and its registers came up to 30 ps after the rest of their column; with
 # ICGx3 the register arrivals at the slow corner spread over 26 ps, not 47.
+# The SRAMs' gates, taken off clk above, get their own cell further on.
 set gate_cell ICGx3_ASAP7_75t_R
 set gate_nets {}
+set sram_gate_names [lmap gate [dict values $sram_gates] {$gate getName}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gate_names} {
     $inst swapMaster [[ord::get_db] findMaster $gate_cell]
     lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
@@ -498,13 +510,14 @@ estimate_parasitics -placement
 set_dont_touch [concat [lmap inst $trunk_cells {$inst getName}] \
   [lmap inst $trunk_cells {[[$inst findITerm Y] getNet] getName}]]
 
-# SRAM clock buffers
-# Each SRAM gets a buffer of its own beside its clock pin, driven from its
-# SRAM branch. The leaf buffer nearest to the pin, behind no clock gate, is
-# kept as the SRAM's reference for the offset below. An SRAM clock pin loads
-# 25 fF, as much as fifty register clock pins, and a copy of a leaf's cell
-# gave it 84 ps of slew at the slow corner, so the buffer is a BUFx12f.
-set sram_clock_cell BUFx12f_ASAP7_75t_$clock_vt
+# SRAM clock gates
+# Each SRAM's clock gate stands beside its clock pin, driven from its SRAM
+# branch, where release 1.4 had a clock buffer. The leaf buffer nearest to
+# the pin, behind no clock gate, is kept as the SRAM's reference for the
+# offset below. An SRAM clock pin loads 25 fF, as much as fifty register
+# clock pins; a BUFx12f drove it in release 1.4, so the gate takes a size
+# of like drive, in the clock tree's threshold class.
+set sram_gate_cell ICGx8DC_ASAP7_75t_$clock_vt
 proc ungated_leaf_drivers {clock_port} {
   set drivers {}
   foreach net [clock_nets_below [[[ord::get_db_block] findBTerm $clock_port] getNet] 0] {
@@ -523,7 +536,6 @@ proc ungated_leaf_drivers {clock_port} {
 }
 set leaves [ungated_leaf_drivers clk]
 puts "clock_tree: [llength $leaves] ungated leaf buffers on clk"
-set hung 0
 set sram_hangs {}
 foreach sram $srams {
   set pin_box [[$sram findITerm clk] getBBox]
@@ -541,18 +553,16 @@ foreach sram $srams {
   }
   lassign $best leaf_buffer parent_net
   lassign [sram_branch_name $sram] column half
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] "sram_clock_$hung"]
-  [$buffer findITerm A] connect [dict get $sram_branches clock_sram_${column}_$half]
-  set sram_net [odb::dbNet_create $block "sram_clock_net_$hung"]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
-  [$sram findITerm clk] connect $sram_net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "clock_tree: %s on branch clock_sram_%s_%s, beside leaf %s, %.1f um away" [$sram getName] \
-    $column $half [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
-  lappend sram_hangs [list $buffer $sram $leaf_buffer]
-  incr hung
+  set gate [dict get $sram_gates [$sram getName]]
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  [$gate findITerm CLK] connect [dict get $sram_branches clock_sram_${column}_$half]
+  [$sram findITerm clk] connect [[$gate findITerm GCLK] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "clock_tree: %s gated by %s on branch clock_sram_%s_%s, beside leaf %s, %.1f um away" \
+    [$sram getName] [$gate getName] $column $half [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  lappend sram_hangs [list $gate $sram $leaf_buffer]
 }
 global_connect
 

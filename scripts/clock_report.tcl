@@ -189,6 +189,44 @@ if {$sram_count == 0} {
   fail "no SRAM clock pin found"
 }
 
+# SRAM clock gates' enables
+# Each SRAM is clocked through a gate of its own, enabled by its access in
+# the same cycle. The gate's clock pin leads the registers by the SRAM's
+# offset and the gate's delay, so its enable has less of the cycle than a
+# register; its setup at the slow corner must meet the 50 ps of the setup
+# target.
+set enable_target 50.0
+line ""
+line [format "Setup slack at the slow corner on the enables of the SRAMs' clock gates (ps), at least %.0f" \
+  $enable_target]
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [[[$inst findITerm clk] getNet] getFirstDriverInst]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    fail "[$inst getName]: its clock pin is driven by no clock gate"
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -scenes slow -to [get_pins [$gate getName]/ENA]]
+  if {![llength $paths]} {
+    fail "[$gate getName]/ENA: no timed path"
+    continue
+  }
+  set path [lindex $paths 0]
+  set slack [expr {[get_property $path slack]}]
+  line [format "%-44s %-22s %8.1f  from %s" [$gate getName] [[$gate getMaster] getName] $slack \
+    [get_full_name [get_property $path startpoint]]]
+  if {$slack < $enable_target} {
+    fail [format "%s/ENA: setup slack %.1f ps is under %.0f ps" [$gate getName] $slack $enable_target]
+  }
+  incr gate_count
+}
+if {$gate_count == 0} {
+  fail "no SRAM clock gate found"
+}
+
 # Port registers
 # The registers that an interface's inputs reach and its outputs come from,
 # and how far their arrival lies from their clock's mean arrival.

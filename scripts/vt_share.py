@@ -206,6 +206,20 @@ def clock_cells(design):
     return members
 
 
+def sram_clock_gates(design):
+    """Clock gates whose output drives the clock pin of an SRAM."""
+    gates = set()
+    for name in design.instances:
+        cell = design.cell(name)
+        if name in design.physical or not cell.clock_gate:
+            continue
+        output = design.output_net(name)
+        for instance, pin in design.loads.get(output, []) if output else []:
+            if instance is not None and design.is_macro(instance) and pin in design.cell(instance).clock_pins:
+                gates.add(name)
+    return gates
+
+
 def classify(design):
     """Class of every instance: a unit, a class of layout cells, SRAMs or fill,
     with the clock network's names and the cells found on it by connection."""
@@ -239,6 +253,10 @@ def classify(design):
              f"({', '.join(f'{name} {design.instances[name].cell}' for name in misnamed[:5])})")
     connected = clock_cells(design)
     for name in connected:
+        classes[name] = CLOCK
+    # Each SRAM's clock gate stands on the SRAM branch of the clock network,
+    # where a clock buffer stood before release 1.5.
+    for name in sram_clock_gates(design):
         classes[name] = CLOCK
     for name, kind in classes.items():
         if kind is None:
@@ -368,6 +386,7 @@ def main():
         listed, repeats = read_list(options.slvt_list)
         design = read_design(options.netlist, options.platform)
         classes, clock_named, clock_connected = classify(design)
+        sram_gates = sram_clock_gates(design)
     except InputError as error:
         fail(str(error))
 
@@ -399,9 +418,11 @@ def main():
     absent = [name for name in listed if name not in names]
     listed_set = set(listed)
     # A cell with a clock tree name that reaches no clock pin may not be SLVT
-    # unlisted, so that a name alone cannot take SLVT into the data path.
+    # unlisted, so that a name alone cannot take SLVT into the data path. The
+    # SRAMs' clock gates drive an SRAM's clock pin themselves.
     unlisted = sorted(name for name, vt in counted.items()
-                      if vt == "SLVT" and name not in listed_set and name not in clock_connected)
+                      if vt == "SLVT" and name not in listed_set and name not in clock_connected
+                      and name not in sram_gates)
     unused = [name for name in listed if name in counted and counted[name] != "SLVT"]
     uncounted = [name for name in listed if name in names and name not in counted]
 
@@ -415,6 +436,7 @@ def main():
              f"{len(clock_named & clock_connected)} by name and by a clock pin that they reach, "
              f"{len(clock_named - clock_connected)} by name alone{listing(clock_named - clock_connected)}, "
              f"{len(clock_connected - clock_named)} by connection alone{listing(clock_connected - clock_named)}",
+             f"vt_share: {CLOCK}: also {len(sram_gates)} SRAM clock gates, each driving an SRAM's clock pin",
              "",
              f"{'class':<24} {'instances':>9} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT cells':>10}"]
     rows = []
