@@ -42,9 +42,14 @@ proc repair_slew_and_load {} {
 # buffered scan link into u_realign.reg_read_data[24]) and 17.2 ps with a
 # 20.1 ps margin (trial_1_4d, on a bare scan link into
 # u_ibuf.window_low[5]), so the margin is 17.2 ps and a guard of 3.3 ps.
+# Release 1.5's layout, with the SRAMs' clock gates and the taps' corrections
+# measured again, lost at most 19.2 ps below 40 ps (trial T3 of release 1.5,
+# runs/release_1_5.rst, on a scan link into u_realign.track_tag[5][3] from a
+# cell that is not a flop of its leaf), so the margin is that loss and a
+# guard of 3 ps.
 # Release 1.1 repaired to 30 ps and carried 8,413 hold buffers.
 set setup_margin 40
-set hold_margin 20.5
+set hold_margin 22.2
 
 # Hold reserve on the paths that A1 changes
 # A1 reroutes the output nets of these registers whole and rewires the data
@@ -160,6 +165,41 @@ proc pass_input_pins {} {
   return $pins
 }
 
+# Scan links within a leaf
+# A scan link whose two flops hang on the same leaf net loses little of its
+# estimate against sign-off, since both see the same clock wire: at most
+# 6.7 ps over the 5,786 such links estimated below 40 ps, against 16.3 ps on
+# links across leaves (trial T3 of release 1.5, runs/release_1_5.rst). The
+# hold repair treats them as the pass-through inputs, at pass_hold_margin,
+# that loss and a guard of 3.3 ps. A link is the SI pin of a flop whose
+# chain predecessor, through buffers and inverters, is a flop on the same
+# clock net.
+proc leaf_link_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set si [$inst findITerm SI]
+    set clock [$inst findITerm CLK]
+    if {$si eq "NULL" || $clock eq "NULL" || [$si getNet] eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$si getNet] getFirstDriverInst]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set driver [[[$driver findITerm A] getNet] getFirstDriverInst]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_clock [$driver findITerm CLK]
+    if {$driver_clock ne "NULL" && [$driver_clock getNet] eq [$clock getNet]} {
+      lappend pins [sta::db_to_sta_pin $si]
+    }
+  }
+  if {![llength $pins]} {
+    error "leaf_link_pins: no scan link within a leaf"
+  }
+  return $pins
+}
+
 # Repairs with a record of their hold cells
 # Each repair appends the hold cells that it adds to hold_buffers.txt in its
 # stage's folder, one name a line, and the count by class
@@ -214,10 +254,11 @@ proc repair_hold_recorded {stage margin} {
   close $listing
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_hold_reserve}] $reserved
   puts "repair_hold: [llength $reserved] clock pins keep a reserve of $eco_hold_reserve ps"
-  set pass_inputs [pass_input_pins]
-  set_false_path -hold -to $pass_inputs
+  set near_pins [concat [pass_input_pins] [leaf_link_pins]]
+  puts "repair_hold: [llength $near_pins] pass-through inputs and scan links within a leaf at $::pass_hold_margin ps"
+  set_false_path -hold -to $near_pins
   repair_timing -hold -hold_margin $margin
-  unset_path_exceptions -hold -to $pass_inputs
+  unset_path_exceptions -hold -to $near_pins
   repair_timing -hold -hold_margin $::pass_hold_margin
   unset_clock_uncertainty -hold $reserved
   puts "repair_hold: [record_hold_cells $stage $before {}] cells added at $stage with a margin of $margin ps"

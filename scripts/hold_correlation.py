@@ -84,12 +84,39 @@ def endpoint_group(design, recorded, endpoint):
     return kind, "bare"
 
 
+def leaf_links(design, names):
+    """Scan links within a leaf: SI pins of flops whose chain predecessor, through buffers and
+    inverters, is a flop on the same clock net."""
+    links = set()
+    for name in names:
+        if "/" not in name:
+            continue
+        instance, pin = name.rsplit("/", 1)
+        if pin != "SI" or not design.is_register(instance):
+            continue
+        pins = design.instances[instance].pins
+        net = pins.get("SI")
+        for _ in range(64):
+            driver = design.driver.get(net)
+            if driver is None or driver[0] is None:
+                break
+            cell = design.cell(driver[0])
+            if not (cell.is_buffer() or cell.is_inverter()):
+                break
+            net = design.input_net(driver[0])
+        if driver is None or driver[0] is None or not design.is_register(driver[0]):
+            continue
+        if pins.get("CLK") is not None and design.instances[driver[0]].pins.get("CLK") == pins.get("CLK"):
+            links.add(name)
+    return links
+
+
 def percentile(values, fraction):
     ordered = sorted(values)
     return ordered[max(0, math.ceil(fraction * len(ordered)) - 1)]
 
 
-def table(mode, estimate, signoff, groups, guard, near):
+def table(mode, estimate, signoff, groups, guard, near, leaves):
     lines = [f"{mode} at FF: loss = estimate - sign-off slack (ps)",
              f"{'group':<22} {'endpoints':>9} {'mean':>7} {'p99':>7} {'worst':>7} {'least slack':>11}  worst endpoint"]
     worst_all = None
@@ -146,6 +173,17 @@ def table(mode, estimate, signoff, groups, guard, near):
                  f"{sum(losses.values()) / len(losses):.2f} ps, worst {losses[worst]:.1f} ps ({worst}), least slack "
                  f"{min(signoff[name] for name in names):.2f} ps; their margin = that loss + guard = "
                  f"{losses[worst] + guard:.1f} ps")
+    # Scan links within a leaf are repaired to the same margin as the
+    # pass-through inputs (pass_hold_margin), where the repair's margin acts.
+    names = [name for name in leaves if name in signoff and estimate[name] < near]
+    if not names:
+        fail(f"{mode}: no scan link within a leaf estimated below {near:g} ps")
+    losses = {name: estimate[name] - signoff[name] for name in names}
+    worst = max(names, key=losses.get)
+    lines.append(f"scan links within a leaf estimated below {near:g} ps ({len(names)} of {len(leaves)}): mean loss "
+                 f"{sum(losses.values()) / len(losses):.2f} ps, worst {losses[worst]:.1f} ps ({worst}), least slack "
+                 f"{min(signoff[name] for name in names):.2f} ps; their margin = that loss + guard = "
+                 f"{losses[worst] + guard:.1f} ps")
     return lines
 
 
@@ -191,9 +229,10 @@ def main():
                          f"estimate and are left out: {', '.join(left[:4])}{' ...' if len(left) > 4 else ''}")
 
     groups = {name: endpoint_group(design, recorded, name) for name in estimate}
+    leaves = leaf_links(design, estimate)
     for mode in MODES:
         lines.append("")
-        lines.extend(table(mode, estimate, tables[mode], groups, options.guard, options.near))
+        lines.extend(table(mode, estimate, tables[mode], groups, options.guard, options.near, leaves))
     write_report(options.out, "hold_correlation.txt", lines)
 
 
