@@ -93,7 +93,9 @@ mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
 # Whole sign-off: every stage to the GDS and the hand-off views of A0 and
-# A1, the project's own checks on both layouts, then every check of the
+# A1; a stop with a plain message where A1's committed frozen exception list
+# differs from this build's ECO record; the project's own checks on both
+# layouts, then every check of the
 # sign-off command on each revision, one run at a time, and last the checks
 # that read its output. Each step runs to its
 # end whatever the others gave. The command's reports land in
@@ -112,6 +114,10 @@ SIGNOFF_AFTER_CHECKS := hold-buffers hold-buffers-bad power-groups power-groups-
   hold-correlation-bad a1-hold a1-hold-bad vt-share vt-share-bad power-groups-1ghz
 
 signoff: all grade-designs
+	@echo "== a1-frozen-check-bad"; $(MAKE) --no-print-directory a1-frozen-check-bad || \
+	  { echo "FAIL a1-frozen-check-bad: the check of A1's frozen exception list passed a stale list"; exit 1; }
+	@echo "== a1-frozen-check"; $(MAKE) --no-print-directory a1-frozen-check || \
+	  { echo "make signoff stops before the sign-off: A1's committed frozen exception list is stale"; exit 1; }
 	@status=0; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "== $$step"; \

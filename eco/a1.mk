@@ -92,6 +92,21 @@ $(addprefix $(A1_FINAL)/$(DESIGN).,def v spef sdc) $(A1_FINAL)/frozen_except.txt
 a1-frozen-except: $(A1_ODB)
 	tclsh flow/frozen_except.tcl $(A1_FINAL)/frozen_except.txt signoff/revision_a1.toml
 
+# The committed list against the build's ECO record: make signoff runs this
+# first and stops before the sign-off where they differ. The bad input is a
+# copy of the configuration whose list lacks its first net.
+a1-frozen-check: $(A1_ODB)
+	tclsh flow/frozen_except.tcl $(A1_FINAL)/frozen_except.txt signoff/revision_a1.toml check
+
+a1-frozen-check-bad: $(A1_ODB)
+	mkdir -p $(A1_DIR)/frozen_check_bad
+	sed '/^except = \[/s/^except = \["[^"]*", /except = [/' signoff/revision_a1.toml \
+	  > $(A1_DIR)/frozen_check_bad/revision_a1.toml
+	! cmp -s signoff/revision_a1.toml $(A1_DIR)/frozen_check_bad/revision_a1.toml
+	! tclsh flow/frozen_except.tcl $(A1_FINAL)/frozen_except.txt $(A1_DIR)/frozen_check_bad/revision_a1.toml check
+
+.PHONY: a1-frozen-check a1-frozen-check-bad
+
 # The GDS of $(A1_FINAL) comes from the layout stages' rule for a final
 # folder (flow/views.mk).
 

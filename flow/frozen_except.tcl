@@ -2,9 +2,15 @@
 # [frozen] table of the A1 sign-off configuration:
 #   tclsh flow/frozen_except.tcl LIST_FILE SIGNOFF_TOML
 # The lines from the begin marker to the end marker are rewritten; the
-# markers must stand inside the [frozen] table, after its keys.
+# markers must stand inside the [frozen] table, after its keys. With a third
+# argument, check, nothing is written: the script fails where the
+# configuration's list differs from what it would write.
+#   tclsh flow/frozen_except.tcl LIST_FILE SIGNOFF_TOML check
 
-lassign $argv list_file config_file
+lassign $argv list_file config_file mode
+if {$mode ni {"" check}} {
+  error "frozen_except: the third argument may only be 'check', not '$mode'"
+}
 set begin "# Generated list of nets whose V1 cuts the ECO changes"
 set end "# End of the generated list"
 
@@ -43,7 +49,17 @@ append block "# named by the net that held its place in A0, or by its A1 net whe
 append block "# place is new. [llength $names] nets; edit flow/eco.tcl, not this list.\n"
 set quoted [lmap name $names {format {"%s"} [string map {\\ \\\\} $name]}]
 append block "except = \[[join $quoted {, }]\]\n"
-set config "[string range $config 0 $first-1]$block[string range $config $last end]"
+set written "[string range $config 0 $first-1]$block[string range $config $last end]"
+if {$mode eq "check"} {
+  if {$written ne $config} {
+    puts "frozen_except: FAIL the exception list of $config_file differs from the build's ECO record\
+      $list_file ([llength $names] nets): run 'make a1-frozen-except' and commit $config_file before the sign-off"
+    exit 1
+  }
+  puts "frozen_except: PASS $config_file lists the [llength $names] nets of $list_file"
+  exit 0
+}
+set config $written
 
 set handle [open $config_file w]
 puts -nonewline $handle $config
