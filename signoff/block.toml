@@ -80,7 +80,7 @@ sources.VSS = [["M9", 40.160, 39.660], ["M9", 40.160, 89.660], ["M9", 40.160, 13
 figure = "ir_drop_pct"
 max = 2.5
 
-# Release 1.4: cell area no higher than release 1.3's 6,133.12 um2
+# Release 1.5: cell area at most 1% above release 1.4's 6,024.00 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 6133.12
+max = 6084.0

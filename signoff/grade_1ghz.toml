@@ -63,3 +63,9 @@ input_ns = [0.0, 8.0]
 name = "ring_out"
 modes = ["scan_shift"]
 output_ns = [0.0, 8.0]
+
+# Release 1.5: power at 1 GHz at most 36.5 mW, with each SRAM's clock gated
+# by its access (release 1.4: 60.772 mW)
+[[goal]]
+figure = "power_mw"
+max = 36.5

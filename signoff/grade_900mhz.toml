@@ -64,7 +64,8 @@ name = "ring_out"
 modes = ["scan_shift"]
 output_ns = [0.0, 8.0]
 
-# Release 1.4: power at 900 MHz no higher than release 1.3's 55.361 mW
+# Release 1.5: power at 900 MHz at most 33.0 mW, with each SRAM's clock
+# gated by its access (release 1.4: 54.923 mW)
 [[goal]]
 figure = "power_mw"
-max = 55.361
+max = 33.0
