@@ -71,17 +71,24 @@ def endpoint_group(design, recorded, endpoint):
         kind = "other"
     else:
         fail(f"endpoint {endpoint} is neither a pin nor an output port of the netlist")
+    chain, _ = buffer_chain(design, net)
+    return kind, "buffered" if any(name in recorded for name in chain) else "bare"
+
+
+def buffer_chain(design, net):
+    """The buffers and inverters that drive a net, nearest first, and the cell behind them (None at a
+    port or an undriven net)."""
+    chain = []
     for _ in range(64):
         driver = design.driver.get(net)
         if driver is None or driver[0] is None:
-            break
+            return chain, None
         cell = design.cell(driver[0])
         if not (cell.is_buffer() or cell.is_inverter()):
-            break
-        if driver[0] in recorded:
-            return kind, "buffered"
+            return chain, driver[0]
+        chain.append(driver[0])
         net = design.input_net(driver[0])
-    return kind, "bare"
+    return chain, None
 
 
 def leaf_links(design, names):
@@ -95,18 +102,10 @@ def leaf_links(design, names):
         if pin != "SI" or not design.is_register(instance):
             continue
         pins = design.instances[instance].pins
-        net = pins.get("SI")
-        for _ in range(64):
-            driver = design.driver.get(net)
-            if driver is None or driver[0] is None:
-                break
-            cell = design.cell(driver[0])
-            if not (cell.is_buffer() or cell.is_inverter()):
-                break
-            net = design.input_net(driver[0])
-        if driver is None or driver[0] is None or not design.is_register(driver[0]):
+        _, source = buffer_chain(design, pins.get("SI"))
+        if source is None or not design.is_register(source):
             continue
-        if pins.get("CLK") is not None and design.instances[driver[0]].pins.get("CLK") == pins.get("CLK"):
+        if pins.get("CLK") is not None and design.instances[source].pins.get("CLK") == pins.get("CLK"):
             links.add(name)
     return links
 
