@@ -415,3 +415,33 @@ check that shows the fix. Bench runs are named by their plusargs
        hangs on the branch (the tree stage stops otherwise).
      - scan-shift hold at FF at sign-off, ``make scan-flush`` through the
        latch, and the tree stage's checks, in ``runs/release_1_4.rst``
+   * - R41
+     - The clock gate cannot stay inside the two SRAM wrappers alone: they
+       have no ``scan_en`` port, so they gain ``test_enable`` and the SRAM
+       instances in ``idr_ibuf`` and ``idr_surv`` connect it. An assertion
+       that read data is captured only after an access would fail the
+       bench, since the traceback's word and flag history load
+       ``fetch_data`` in every cycle, also in idle cycles whose loads are
+       never used.
+     - medium
+     - The change touches four files. The read rule is checked on the
+       qualifiers: in ``idr_ibuf``, ``read_pending`` implies a grant of
+       ``read_pending_track`` in the cycle before; in ``idr_surv``,
+       ``fetch_valid`` implies a read of ``fetch_bank`` in the cycle before.
+       The unenabled registers stay.
+     - both assertions in every bench run, and ``make read-rule-bad``, where
+       each fails on a faulty qualifier (``doc/verification.rst``, "SRAM
+       read rule")
+   * - R42
+     - The plan gave each survivor SRAM both the writes of every other step
+       and the reads of every cycle, but pair word p lies in the pair's
+       first SRAM for p < 256 and in its second otherwise: at L = 960 and
+       the workload's load, SRAMs 0 and 2 act on about 23.7% of cycles and
+       SRAMs 1 and 3 on 20.7% (22.2% on average, so the savings stand).
+     - low
+     - The plan gives the expected rate per SRAM.
+     - each SRAM's clock-pin edges per cycle beside its access rate
+       (``make power-groups``): 0.1543 for SRAMs 0 and 2 and 0.1350 for 1
+       and 3 over the whole workload run, a ratio of 1.143 against the
+       plan's 1.145 (run ``power_1_4`` and trial T4 in
+       ``runs/release_1_5.rst``)

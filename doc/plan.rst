@@ -1109,6 +1109,65 @@ sign-off measured 5.6 ps on them, asking 8.6 ps. At the
 common margin of 20.5 ps every pass-through bit took two hold buffers (578);
 at its own margin, one (289, trial T17).
 
+Release 1.5: SRAM clock gating
+------------------------------
+
+Release 1.4 drew 54.923 mW at 900 MHz on the workload, and 29.029 mW of it
+was the SRAMs' clock pins (run ``power_1_4``, ``runs/release_1_5.rst``):
+the macro views state 1.345 pJ for each transition of the clock pin, with
+``ce_in`` high or not, while an input SRAM acts on about 3% of the cycles
+at sustained load and a survivor SRAM on about 23.7% (SRAMs 0 and 2) or
+20.7% (1 and 3), since pair word p lies in the pair's first SRAM for
+p < 256 (design review R42). Each SRAM wrapper (``idr_sram_256x32``,
+``idr_sram_256x256``) therefore gates its macro's clock with
+``idr_clock_gate``, enabled by the signal that drives ``ce_in``, in the same
+cycle, with its test enable on ``scan_en`` (a port of the wrapper, which
+``idr_ibuf`` and ``idr_surv`` connect). The gate's latch passes the enable
+while the clock is low, so the macro sees a rising edge at exactly the
+edges at which it acts; ``ce_in`` stays connected. After a cycle without
+an access the macro's read data holds its last word, which the read rule of
+"Read side" allows for (design review R41).
+
+In the layout each gate takes the place of release 1.4's SRAM clock
+buffer, beside its SRAM's clock pin on its column's SRAM branch (see
+"Clocking"), in the clock tree's threshold class. The SRAM pins keep release
+1.4's lead over the registers (86.4 to 106.7 ps at SS then, 85.6 to
+111.0 ps in trial T4), so the SRAM inputs still need no hold buffer. The
+gate's clock pin leads by that and its own delay, so its enable has less of
+the cycle than a register's D pin; ``make clock-report`` gives the enables'
+setup at SS, which must be at least 50 ps at 1 GHz (192.7 ps at least in
+trial T4; the enables are a registered write flag or bank decode and a
+read grant).
+
+Register clock gating was not extended. The plan's candidates are the
+traceback and realigner, idle about half of each segment time, and the BMU
+and ACS, idle about 11%; their registers drew 5.7 mW together with every
+other register in release 1.4 and the clock network 2.9 mW, and the
+requirements' targets of release 1.5 are met without them (trial T4:
+27.632 mW at 900 MHz against 33.0 mW). A candidate is taken only where the
+power report's per-instance figures show at least 0.3 mW saved at 900 MHz
+at no target's cost; none was measured in this release, and this stays
+open. SRAM input pins are not isolated: they draw 0.220 mW in all
+(``power_1_4``), and 0.071 mW in trial T4.
+
+Hold margin of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the SRAMs' gates and the taps' corrections measured again on this
+layout (trial T2), ``make hold-correlation`` on trial T3's sign-off
+(``trial_1_5b``, margin 20.5 ps) gave a worst loss below 40 ps of 19.2 ps,
+on a scan link into ``u_realign.track_tag[5][3]`` whose predecessor is no
+flop of its leaf; the common margin is that and a guard of 3 ps, 22.2 ps.
+Scan links whose two flops hang on one leaf net lost at most 6.7 ps over
+5,786 links estimated below 40 ps, against 16.3 ps on links across leaves,
+since both flops see the same clock wire; the repair takes them with the
+pass-through inputs at ``pass_hold_margin`` (10 ps, which covers 6.7 ps and
+a guard of 3.3 ps). T3 carried 741 hold buffers, 152 of them on links
+within a leaf; T4, with these margins, 644 and none there. On T4's own
+sign-off (``trial_1_5c``) the common class lost 14.1 ps below 40 ps
+(asking 17.1 ps against 22.2 ps), the links within a leaf 7.0 ps (asking
+10.0 ps) and the pass-through inputs 4.6 ps (asking 7.6 ps).
+
 Power
 =====
 

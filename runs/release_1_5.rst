@@ -59,3 +59,169 @@ The SRAMs' clock pins drew 29.029 mW of the 54.923 mW, on every cycle,
 while an SRAM acted on 1.8% to 15.4% of them. This is the reason for the
 RTL change of release 1.5: each SRAM's clock gated by its own access
 enable, in its wrapper.
+
+Trials
+======
+
+Each trial is one run of the layout flow on the RTL of commit 5d84b75,
+about three minutes on 8 threads, read with ``make clock-report`` (the
+flow's extraction, at 1 GHz) and counted with ``make hold-buffers``. Three
+were also timed by the sign-off command with ``--only
+power,slack,clocks,electrical`` at 900 MHz and ``--only power,slack,clocks``
+at 1 GHz (``trial_1_5a`` to ``trial_1_5c``). Release 1.4's layout, built
+again (``power_1_4``), gave a mean register arrival of 253.2 ps at SS and
+SRAM leads of 86.4 to 106.7 ps there. "Skew / taps" is the balanced tree's
+skew and the spread of the column taps' routed means at SS; "branch" the
+early branch's farthest register from the mean over every register at SS;
+"hold (pt)" the hold buffers, with those on pass-through inputs; "setup"
+the worst setup slack at SS at 1 GHz at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 8 12 8 22
+
+   * - trial
+     - change
+     - skew / taps (ps)
+     - branch (ps)
+     - hold (pt)
+     - setup (ps)
+     - outcome
+   * - T1a
+     - each SRAM's gate, ICGx5, beside its clock pin in place of the
+       BUFx12f, the SRAM left on the gate while the trees are built
+     - 
+     - 
+     - 752 at the tree stage
+     - 
+     - the tree builder put a BUFx24 between each gate and its SRAM: the
+       SRAMs led their leaves by 33.2 to 39.6 ps at FF on placement
+       estimates, against 48.2 to 53.4 ps in release 1.4's build
+   * - T1b
+     - the gate sized to ICGx8DC, whose drive into 25 fF matches the
+       BUFx12f's by the Liberty views
+     - 
+     - 
+     - 804 at the tree stage
+     - 
+     - the same buffer: 34.9 to 42.1 ps
+   * - T1c
+     - both of the gate's clock pins off while the trees are built; the
+       SRAM joins its gate after them
+     - 22.8 / 5.2
+     - 36.5
+     - not counted
+     - +78.7
+     - leads 47.3 to 61.5 ps at FF on estimates, 99.1 to 120.6 ps at SS
+       routed; every register 17.9 ps later than in release 1.4 (mean
+       271.1 ps at SS): the input column's tree came out six levels deep
+       (155.0 to 161.2 ps); ``rc_soft`` keeps 170.4 ps against its reserve
+       of 209.0 ps (fail); 27.677 mW at 900 MHz (``trial_1_5a``)
+   * - T2
+     - the SRAMs' gates, whose nets had no sink then, left out of the list
+       of gate nets that the tree builder builds first
+     - 21.6 / 5.7
+     - 33.0
+     - 842 (294)
+     - 
+     - mean 266.2 ps at SS; ``rc_soft`` 169.8 ps (fail); read channel 174
+       and other data paths 101 hold buffers, 72 of them into the survivor
+       column's input stage (``u_surv.stage_bits``, ``stage_flags``) from
+       the ACS column: the taps' corrections of release 1.4's trial T16 no
+       longer fit. The corrections were measured again on this layout
+       (``make tap-corrections``): within 1 to 4 ps of T16's
+   * - T3
+     - T2's tap corrections
+     - 22.8 / 4.8
+     - 37.2
+     - 741 (289)
+     - +75.9
+     - mean 262.2 ps at SS; ``rc_soft`` 231.4 ps (pass); 152 hold buffers
+       on scan links within a leaf; the correlation asks a margin of
+       22.2 ps (``trial_1_5b``)
+   * - T4
+     - common hold margin 22.2 ps; scan links within a leaf repaired with
+       the pass-through inputs at 10 ps
+     - 26.3 / 7.5
+     - 36.9
+     - 644 (289)
+     - +74.3
+     - adopted: every target of the trial sign-offs met
+       (``trial_1_5c``); see below
+
+Trial T4
+========
+
+The adopted layout. Clock report (``make clock-report`` at 1 GHz):
+
+::
+
+  Balanced tree (registers below the column taps) and the early branch (ps)
+  corner   registers      min     mean      max     skew       taps  branch lead   branch off
+  slow          6798    255.5    264.0    281.8     26.3        7.5         36.9         36.9
+  typical       6798    194.7    204.4    217.1     22.3        4.5         26.4         26.7
+  fast          6798    163.0    173.5    184.0     20.9        6.9         21.4         21.9
+
+  SRAM clock pins, offset ahead of the mean register arrival (ps): input SRAMs 85.6 to 90.9 at SS,
+  49.3 to 54.9 at FF; survivor SRAMs 99.3 to 111.0 at SS, 62.3 to 74.8 at FF
+
+  Setup slack at the slow corner on the enables of the SRAMs' clock gates (ps), at least 50
+  u_ibuf.g_track\[0\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      326.8  from u_ibuf.stage_write[0]$_SDFF_PP0_/QN
+  u_ibuf.g_track\[1\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      308.0  from u_ibuf.stage_write[1]$_SDFF_PP0_/QN
+  u_ibuf.g_track\[2\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      325.0  from u_ibuf.stage_write[2]$_SDFF_PP0_/QN
+  u_ibuf.g_track\[3\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      324.4  from u_ibuf.stage_write[3]$_SDFF_PP0_/QN
+  u_ibuf.g_track\[4\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      369.0  from u_ibuf.stage_write[4]$_SDFF_PP0_/QN
+  u_ibuf.g_track\[5\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      378.3  from u_bmu.rd_track[0]$_SDFFE_PP0P_/QN
+  u_ibuf.g_track\[6\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      367.1  from u_bmu.rd_track[1]$_SDFFE_PP0P_/QN
+  u_ibuf.g_track\[7\].u_sram.u_gate.u_icg      ICGx8DC_ASAP7_75t_SL      359.2  from u_ibuf.stage_write[7]$_SDFF_PP0_/QN
+  u_surv.g_bank\[0\].u_sram.u_gate.u_icg       ICGx8DC_ASAP7_75t_SL      240.1  from u_surv.stage_valid$_SDFF_PP0_/QN
+  u_surv.g_bank\[1\].u_sram.u_gate.u_icg       ICGx8DC_ASAP7_75t_SL      237.6  from u_surv.stage_valid$_SDFF_PP0_/QN
+  u_surv.g_bank\[2\].u_sram.u_gate.u_icg       ICGx8DC_ASAP7_75t_SL      192.7  from u_surv.stage_valid$_SDFF_PP0_/QN
+  u_surv.g_bank\[3\].u_sram.u_gate.u_icg       ICGx8DC_ASAP7_75t_SL      260.1  from u_surv.stage_valid$_SDFF_PP0_/QN
+
+  read channel rc_soft                    217.6    179.0    209.0  a1_1_3       rc_soft[21] -> u_ibuf.port_soft[20]$_DFF_P_/D
+
+Hold buffers (``make hold-buffers``): 644 in all; port 454 (read channel
+147, C1 decoder 0, pass-through 289, register ring 0, scan 18), SRAM input
+0, scan links across leaves 107, within a leaf 0, other data paths 83;
+50.8 um2.
+
+Trial sign-offs of T4 (``trial_1_5c``): ``power_mw`` 27.632 mW at
+900 MHz and 30.350 mW at 1 GHz; setup at SS +176.0 ps and +74.3 ps; hold
+at FF +12.75 ps; ``port_skew_ns`` 36.4 ps; ``clock_skew_ns`` 54.5 ps (with
+the early branch); power, slack, clocks and electrical pass. Power by group
+and by SRAM at 900 MHz (``make power-groups``):
+
+::
+
+  group                    cells        mW   share
+  clock network              535     3.020   10.9%
+  registers                 7238     5.727   20.7%
+  combinational logic      31475     3.393   12.3%
+  hold buffers               644     0.102    0.4%
+  SRAMs                       12    15.389   55.7%
+  total                   142059    27.632  100.0%
+
+  instance                             cell               edges/cycle  access clock pin other pins  leakage   added   total
+  u_ibuf.g_track[0].u_sram.u_macro     fakeram7_256x32         0.0197  0.0197     0.048      0.001    0.129   0.500   0.678
+  u_ibuf.g_track[7].u_sram.u_macro     fakeram7_256x32         0.0183  0.0183     0.044      0.001    0.129   0.500   0.674
+  u_surv.g_bank[0].u_sram.u_macro      fakeram7_256x256        0.1543  0.1543     0.373      0.013    0.129   2.000   2.515
+  u_surv.g_bank[1].u_sram.u_macro      fakeram7_256x256        0.1350  0.1350     0.327      0.019    0.129   2.000   2.475
+  SRAMs                                12                                         1.771      0.071    1.547  12.000  15.389
+
+Each SRAM's clock pin now switches on exactly its access rate: the gate
+passes one edge for each cycle with ``ce_in`` high. The SRAMs' clock pins
+fell from 29.029 to 1.771 mW, and the clock network, which now holds the
+twelve gates, rose from 2.890 to 3.020 mW. The figures
+are estimates: they rest on the macro views' stated energies and the
+configuration's added power.
+
+Hold correlation of T4's sign-off (``make hold-correlation``): below 40 ps
+the common class lost 14.1 ps (asking 17.1 ps against 22.2 ps set), the
+scan links within a leaf 7.0 ps over 5,824 links (asking 10.0 ps against
+10 ps) and the pass-through inputs 4.6 ps (asking 7.6 ps).
+
+Not adopted and not tried: a smaller gate to bring the survivor SRAMs'
+lead (99.3 to 111.0 ps at SS) down to release 1.4's (95.7 to 106.7 ps);
+the larger lead costs setup on the paths into those SRAMs alone, and the
+trial sign-offs pass them.

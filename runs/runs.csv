@@ -111,3 +111,6 @@ release_1_4_1ghz,3c5716b,final,8,40188,34889,7238,6024.0,13981.0,61.4,0,12.4,,0,
 release_1_4_a1,1679342,final,8,40188,35251,7238,6024.0,13981.0,140.6,0,11.7,,0,"signoff run --release, A1 at 900 MHz on the build of signoff_1_4: SIGNOFF PASS, 31 passed; frozen with 127 nets excepted; gatesim 48 runs on each netlist"
 release_1_4_1ghz_a1,1679342,final,8,40188,35251,7238,6024.0,13981.0,61.2,0,11.7,,0,"signoff run --release, A1 at 1 GHz on the build of signoff_1_4: SIGNOFF PASS, 31 passed"
 power_1_4,1679342,final,8,40188,,7238,6024.0,13981.0,,,,,,"signoff --only power at 900 MHz on release 1.4 built again from a clean clone: power_mw 54.923 mW, equal to signoff_1_4_a0; SRAM clock pins 29.029 mW (make power-groups)"
+trial_1_5a,5d84b75,final,8,,,,,,78.7,0,12.7,,,"signoff --only power,slack,clocks(,electrical) at 900 MHz and 1 GHz on trial T1c of release 1.5 (SRAM gates with both clock pins off during the tree build): power_mw 27.677 and 30.399 mW; setup +189.7 and +78.7 ps; port skew 34.8 ps; rc_soft reserve short (170.4 against 209.0 ps in the clock report)"
+trial_1_5b,5d84b75,final,8,,,,,,75.9,0,13.1,,,"signoff --only power,slack,clocks(,electrical) on trial T3 (taps' corrections measured on T2): power_mw 27.621 and 30.338 mW; setup +186.9 and +75.9 ps; 741 hold buffers; correlation asks 22.2 ps (19.2 ps lost), links within a leaf 6.7 ps"
+trial_1_5c,a36fd5a,final,8,,,,,,74.3,0,12.75,,,"signoff --only power,slack,clocks(,electrical) on trial T4 (margin 22.2 ps, links within a leaf at 10 ps): power_mw 27.632 and 30.350 mW; setup +176.0 and +74.3 ps; 644 hold buffers (pass-through 289, SRAM input 0); correlation asks 17.1 ps"
