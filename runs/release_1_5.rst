@@ -149,6 +149,93 @@ the worst setup slack at SS at 1 GHz at sign-off.
      - adopted: every target of the trial sign-offs met
        (``trial_1_5c``); see below
 
+A1's guard on the soft values
+=============================
+
+T4 met every A0 target, but A1's own report (``make a1-clock-report``)
+found 24.5 ps of setup at SS at 1 GHz on ``u_ibuf.port_soft[28]`` against
+its guard of 30 ps: change A's AND for bit 28 went into ``spare_93_6``, an
+AO22x1 42 um from the flop, whose wires out and back cost 189 ps; the ECO's
+cost there was 203.5 ps against the 179.0 ps that A0's reserve counts (run
+``a1_1_3`` on release 1.3's layout), and A0 kept 217.6 ps against its
+reserve of 209.0 ps. The port registers stand at x = 11.7 to 12.7 um,
+beside the west input SRAM column, and the extra spare groups for change A
+stand in the middle of the channel at x = 24 to 29 um, so the 24 ANDs found
+about 16 AND-capable spares within 30 um. Trials T5 to T10 sought the
+missing 5.5 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 12 10 22
+
+   * - trial
+     - change
+     - ``rc_soft`` on A0, reserve 209.0 (ps)
+     - ``rc_soft`` on A1, guard 30 (ps)
+     - hold (pt)
+     - outcome
+   * - T5
+     - T4, with the 40 read-channel port registers' data pins repaired with
+       the pass-through inputs at 10 ps (they lost at most 4.4 ps on T4)
+     - 156.3
+     - 20.8
+     - 612 (289)
+     - worse: the repair put half of the padding of
+       ``port_soft[24]`` behind the clamp's OAI21, and the soft value
+       crossed six hold buffers
+   * - T6
+     - T5, with the extra spare groups at the port registers' own mean x
+       after global placement (12.54 um)
+     - 204.6
+     - 108.3
+     - 687 (341)
+     - the ECO's cost fell to 114.4 ps, but A0 fell under its reserve and
+       52 pass-through inputs took a second hold buffer (the branch led by
+       20.8 ps at FF, 39.4 ps from the mean at SS)
+   * - T7
+     - T6 without T5's change, the taps' corrections measured again on T6
+     - 174.8
+     - 80.6
+     - 929 (573)
+     - the branch led by 17.3 ps at FF: every pass-through input took two
+       hold buffers
+   * - T8
+     - T7 with the pass-through inputs at 8 ps (4.6 ps lost on T4 and a
+       3.4 ps guard), the links within a leaf at 10 ps of their own
+     - 175.7
+     - 80.7
+     - 699 (342)
+     - the branch led by 21.5 ps at FF and still 53 pass-through inputs
+       took two buffers
+   * - T9
+     - T4's layout; the ECO gives each bit its spare farthest first
+       (the bit whose nearest free spare is farthest takes it)
+     - 217.6
+     - 24.8
+     - 644 (289)
+     - eight bits still went 38 to 46 um: the channel holds too few spares
+       near the port registers for any order to help
+   * - T10
+     - T4 with only T6's spare groups
+     - 154.8
+     - 32.0
+     - 646 (296)
+     - A1 meets its guard, by 2 ps; A0's soft values lost 63 ps to the
+       spare groups among their port registers and hold buffers, under the
+       reserve both at release 1.3's cost and at the cost measured here
+       (125.6 ps, asking 155.6 ps)
+
+T4 stays the adopted layout. Moving change A's spare groups to the port
+registers is what lowers the ECO's cost (T6, T8, T10), but the groups then
+stand among the read channel's port registers, clamp and hold buffers, and
+A0's soft-value paths lose about as much as A1's change gains; the ECO's
+order of assignment changes nothing (T9). A1's guard on the soft values
+therefore stays open, at 24.5 ps against 30 ps on T4, limited by the few
+spare cells within 30 um of the 24 port registers that change A rewires;
+A1's setup there stays positive, and every other reserve holds
+(``make a1-clock-report``). The taps of T2, the margins of T4 and the
+spare groups of release 1.4 are what the whole sign-off builds.
+
 Trial T4
 ========
 
