@@ -1139,16 +1139,20 @@ setup at SS, which must be at least 50 ps at 1 GHz (192.7 ps at least in
 trial T4; the enables are a registered write flag or bank decode and a
 read grant).
 
-Register clock gating was not extended. The plan's candidates are the
-traceback and realigner, idle about half of each segment time, and the BMU
-and ACS, idle about 11%; their registers drew 5.7 mW together with every
-other register in release 1.4 and the clock network 2.9 mW, and the
-requirements' targets of release 1.5 are met without them (trial T4:
-27.632 mW at 900 MHz against 33.0 mW). A candidate is taken only where the
-power report's per-instance figures show at least 0.3 mW saved at 900 MHz
-at no target's cost; none was measured in this release, and this stays
-open. SRAM input pins are not isolated: they draw 0.220 mW in all
-(``power_1_4``), and 0.071 mW in trial T4.
+Register clock gating was not extended. A candidate is taken only where
+the power report's per-instance figures show at least 0.3 mW saved at
+900 MHz at no target's cost. By the instance power of trial T4 (run
+``trial_1_5c``), with each class's share of the clock network (3.020 mW)
+counted by its registers: the traceback's word, flag history and state
+registers (274, 0.32 mW, 0.43 mW with that share) work about half of each
+segment time, so gating them saves at most about 0.21 mW; the BMU and ACS
+registers (2,219, 1.62 mW, 2.55 mW with that share) idle about 11% of the
+time, at most about 0.28 mW; neither pays. The realigner's ungated
+registers (552: the C1 skid, the ``SLIPS`` and ``ERASED`` counters, the
+track tags and the read data, 0.59 mW, 0.82 mW with that share) might pay;
+no trial measured them, and this stays open. SRAM input pins are not
+isolated: they draw 0.220 mW in all (``power_1_4``), and 0.071 mW in trial
+T4.
 
 Hold margin of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -115,6 +115,29 @@ which the pins cannot time.
 
 ## Open
 
+- Release 1.5's whole sign-off and its four release runs are still to come
+  (`runs/release_1_5.rst` holds its trials).
+- A1's guard on the soft values (release 1.5): on the adopted layout T4,
+  A1's own report (`make a1-clock-report`) finds 24.5 ps of setup at SS at
+  1 GHz on `u_ibuf.port_soft[28]` against its guard of 30 ps, since change
+  A's AND for that bit lands in a spare 42 um from the flop (the ECO's cost
+  there is 203.5 ps against the 179.0 ps that A0's reserve counts; A0 keeps
+  217.6 ps against its reserve of 209.0 ps). Three kinds of attempt missed
+  it (trials T5 to T10): the read channel's inputs at their own hold margin,
+  change A's spare groups at the port registers (A1 then meets its guard at
+  32.0 ps, but A0's soft paths lose as much and fall under their reserve),
+  and the ECO's spares taken farthest first. A1's setup there stays
+  positive.
+- Register clock gating was not extended in release 1.5. By the instance
+  power of trial T4 (run `trial_1_5c`), the traceback's word, flag history
+  and state registers (274, 0.32 mW, 0.43 mW with their share of the clock
+  network by count) work about half of each segment time, so gating them
+  could save at most about 0.21 mW, under the 0.3 mW that a class must save;
+  the BMU and ACS registers (2,219, 1.62 mW, 2.55 mW with their share)
+  idle about 11% of the time, at most about 0.28 mW.
+  The realigner's ungated registers (552: the C1 skid, the SLIPS and ERASED
+  counters, the track tags and the read data, 0.59 mW, 0.82 mW with their
+  share of the clock network) might pay; no trial measured them.
 - The hold margin rose from 13 to 20.5 ps. This tree's estimates lose up to
   16.1 to 17.2 ps against sign-off below 40 ps on scan links between leaves and
   a synchronizer stage, where release 1.3's lost 10.2 ps
