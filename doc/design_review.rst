@@ -445,3 +445,30 @@ check that shows the fix. Bench runs are named by their plusargs
        and 3 over the whole workload run, a ratio of 1.143 against the
        plan's 1.145 (run ``power_1_4`` and trial T4 in
        ``runs/release_1_5.rst``)
+   * - R43
+     - A clean rebuild failed A1's ``frozen`` check in release 1.4's whole
+       sign-off, because the committed exception list still named the
+       previous layout's nets.
+     - medium
+     - ``make signoff`` first compares the committed list with the build's
+       own ECO record and stops with a plain message where they differ
+       (``make a1-frozen-check``).
+     - ``make a1-frozen-check`` failed on release 1.4's list against release
+       1.5's build and passed once the list was written again (128 nets);
+       ``make a1-frozen-check-bad`` fails on a list without its first net;
+       run ``signoff_1_5_a1``
+   * - R44
+     - The taps' corrections were measured on one trial layout of release
+       1.4; a layout that moves the taps needs them measured again.
+     - medium
+     - Release 1.5 measured them again on its trial T2 and built T3 and T4
+       on them; ``make tap-corrections-check`` stays in ``make signoff``.
+     - ``make tap-corrections-check`` in ``signoff_1_5``: within 2.4 ps of
+       the table (``runs/signoff_1_5.rst``)
+   * - R45
+     - The README carried every release's history (18 KB).
+     - low
+     - The README opens with the design, one small layout picture and the
+       current release's targets, then what is closed and open and how to
+       build; every release's statements move to ``doc/releases.rst``.
+     - ``make records-check`` on the new files

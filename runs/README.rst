@@ -13,7 +13,8 @@ runs and sign-off) in ``signoff_1_3b.rst``. Release 1.4's trial layouts
 in ``release_1_4.rst``, and ``signoff_1_4_*`` and ``frozen_probe`` in
 ``signoff_1_4.rst``. Release 1.5's reason (``power_1_4``), its trial
 layouts and its trial sign-offs ``trial_1_5*`` stand in
-``release_1_5.rst``.
+``release_1_5.rst``, and ``signoff_1_5_*`` and ``release_1_5_*`` in
+``signoff_1_5.rst``.
 
 The table
 =========

@@ -115,3 +115,7 @@ trial_1_5a,5d84b75,final,8,,,,,,78.7,0,12.7,,,"signoff --only power,slack,clocks
 trial_1_5b,5d84b75,final,8,,,,,,75.9,0,13.1,,,"signoff --only power,slack,clocks(,electrical) on trial T3 (taps' corrections measured on T2): power_mw 27.621 and 30.338 mW; setup +186.9 and +75.9 ps; 741 hold buffers; correlation asks 22.2 ps (19.2 ps lost), links within a leaf 6.7 ps"
 trial_1_5c,a36fd5a,final,8,,,,,,74.3,0,12.75,,,"signoff --only power,slack,clocks(,electrical) on trial T4 (margin 22.2 ps, links within a leaf at 10 ps): power_mw 27.632 and 30.350 mW; setup +176.0 and +74.3 ps; 644 hold buffers (pass-through 289, SRAM input 0); correlation asks 17.1 ps"
 trial_1_5_a1guard,7d0fda0,final,8,,,,,,24.5,0,,,,"make a1-clock-report on trials T4 to T10 of release 1.5 (runs/release_1_5.rst): A1's rc_soft 24.5 ps on T4 against its guard of 30 ps (ECO cost 203.5 ps); T5 20.8, T6 108.3, T7 80.6, T8 80.7, T9 24.8, T10 32.0 ps, each of T5 to T8 and T10 missing the A0 reserve (209.0 ps) or the pass-through hold count instead; T4 adopted, the guard left open"
+signoff_1_5_a0,1502619,final,8,39892,,7238,6038.48,13981.0,176.0,0,12.75,,0,"make signoff SIGNOFF_FLAGS=--record on a clean clone, turmeric_idr: SIGNOFF PASS, 29 passed; power_mw 27.632 mW; 644 hold buffers; every project check but a1-checks (A1's guard on the soft values, 24.5 ps against 30) passed"
+signoff_1_5_a1,1502619,final,8,39892,,7238,6038.48,13981.0,95.0,0,12.75,,0,"make signoff, turmeric_idr_a1: SIGNOFF PASS, 30 passed; frozen with 128 nets excepted; power_mw 27.637 mW"
+signoff_1_5_1ghz,1502619,final,8,39892,,7238,6038.48,13981.0,74.3,0,12.75,,0,"make signoff, turmeric_idr_1ghz: SIGNOFF PASS, 29 passed; power_mw 30.350 mW"
+signoff_1_5_1ghz_a1,1502619,final,8,39892,,7238,6038.48,13981.0,34.0,0,12.75,,0,"make signoff, turmeric_idr_1ghz_a1: SIGNOFF PASS, 30 passed; power_mw 30.356 mW; worst setup rc_soft[29] to u_ibuf.port_soft[28], under the +50 ps target"

@@ -19,42 +19,43 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.4 is commit 1679342.** It is signed off and released in all four
-configurations (A0 and A1 at 900 MHz and 1 GHz), each with SIGNOFF PASS in
-its whole sign-off run and its release run. Release 1.5, SRAM clock gating
-and power recovery, is in progress on main (`doc/plan.rst`, "Release 1.5:
-SRAM clock gating"; review rows R41 and R42): each SRAM's clock is gated by
-its own access enable (RTL at commit 5d84b75, layout at a36fd5a, records in
-`runs/release_1_5.rst`). Its adopted trial layout T4, timed by the sign-off
-command's power, slack and clock checks (run `trial_1_5c`), draws 27.632 mW
-at 900 MHz and 30.350 mW at 1 GHz, keeps +74.3 ps of setup at SS at 1 GHz
-and +12.75 ps of hold at FF, and carries 644 hold buffers; its whole
-sign-off and release runs are still to come, and until they pass the table
-below stays release 1.4's. The statements of every release are in the
+**Release 1.4 is commit 1679342**, signed off and released in all four
+configurations (A0 and A1 at 900 MHz and 1 GHz). **Release 1.5**, SRAM
+clock gating and power recovery (`doc/plan.rst`, "Release 1.5: SRAM clock
+gating"; review rows R41 and R42), gates each SRAM's clock with its own
+access enable (RTL at commit 5d84b75; layout, trial T4 of
+`runs/release_1_5.rst`, at a36fd5a). `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 1502619 with an empty build folder gave
+**SIGNOFF PASS** in all four configurations (runs `signoff_1_5_a0`,
+`signoff_1_5_a1`, `signoff_1_5_1ghz`, `signoff_1_5_1ghz_a1`;
+`runs/signoff_1_5.rst`), and every project check passed but one, A1's
+guard on the soft values (see Open). Its release runs (`signoff run
+--release`) are recorded in `runs/signoff_1_5.rst` as they end; release
+1.5 is not yet a release. The statements of every release are in the
 [release history](doc/releases.rst).
 
-The figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of commit 3283026 (runs `signoff_1_4_*` and the project's checks in it),
-with the A1 runs at commit 167123e.
+The figures below come from that build (runs `signoff_1_5_*` and the
+project's checks in it); release 1.4's stand in `doc/releases.rst`.
 
-| target | A0 1 GHz | A0 900 MHz | A1 1 GHz | A1 900 MHz | run |
+| target (release 1.5) | A0 1 GHz | A0 900 MHz | A1 1 GHz | A1 900 MHz | run |
 |---|---|---|---|---|---|
-| SIGNOFF PASS | PASS | PASS | PASS | PASS | `signoff_1_4_*`; release runs `release_1_4_*` |
-| balanced tree's skew at SS at most 30 ps | 23.9 ps (`clock_skew_ns` 47.7) | the same | `clock_skew_ns` 49.2 ps | the same | `make clock-report` |
-| port skew within 5% of the period less 10 ps | 35.5 of 50 ps | 35.5 of 55.55 ps | 35.7 of 50 ps | the same | `signoff_1_4_*` |
-| tap means within 8 ps, BMU to ACS within 3 ps of 3.9 | 4.5 ps; ACS 4.5 ps after BMU | the same | | | `make clock-report` |
-| hold buffers at most 700, pass-through 300 | 691 (pass-through 289) | the same | the same cells | the same | `make hold-buffers` |
-| setup at SS, at least +50 ps at 1 GHz | +61.4 ps | +170.0 ps | +61.2 ps | +140.6 ps | `signoff_1_4_*` |
-| hold at FF at or above 0, both modes | +12.4 ps | +12.4 ps | +11.7 ps | +11.7 ps | `signoff_1_4_*` |
-| `cell_area_um2` at most release 1.3's 6,133.12 | 6,024.00 | 6,024.00 | 6,024.00 | 6,024.00 | `signoff_1_4_*` |
-| `power_mw` at 900 MHz at most release 1.3's 55.361 | 60.772 | 54.923 | 60.780 | 54.929 | `signoff_1_4_*` |
-| SLVT at most 32% | 1.12%, clock class only | the same | the same cells | the same | `make vt-share` |
-| IR drop within 3% per rail (block 2.5%) | 1.94% | 1.75% | 1.94% | 1.75% | `signoff_1_4_*` |
-| DRC, LVS, routing M1 to M7, power M8 and M9 | pass | pass | pass | pass | `signoff_1_4_*` |
-| spares at least 2.0%, within 25 um | 912 = 2.27%, farthest 17.98 um | the same | | | `make targets-check` |
+| SIGNOFF PASS | PASS | PASS | PASS | PASS | `signoff_1_5_*` |
+| `power_mw` at most 33.0 mW at 900 MHz, 36.5 mW at 1 GHz (release 1.4: 54.923, 60.772) | 30.350 | 27.632 | 30.356 | 27.637 | `signoff_1_5_*`, `make power-groups` |
+| SRAM clock pins, estimates (release 1.4: 29.029 mW at 900 MHz) | 1.887 mW | 1.771 mW | | | `make power-groups` |
+| setup at SS at least +50 ps at 1 GHz, SRAM gates' enables included | +74.3 ps; enables +192.7 | +176.0 ps | **+34.0 ps (misses)** | +95.0 ps | `signoff_1_5_*`, `make clock-report` |
+| late changes' reserves: A0 the ECO's cost plus 30 ps, A1 a 30 ps guard | `rc_soft` 217.6 against 209.0 | | **`rc_soft` 24.5 ps (misses)**; bit 8 107.5, other bits 45.9 | | `make clock-report`, `a1-clock-report` |
+| hold at FF at or above 0, both modes; margin held | +12.75 ps; asks 17.1 of 22.2 ps | +12.75 ps | +12.75 ps | +12.75 ps | `signoff_1_5_*`, `make hold-correlation` |
+| hold buffers at most 700, pass-through 300, SRAM inputs 0 | 644, 289, 0 | the same | the same cells | the same | `make hold-buffers` |
+| balanced tree's skew at SS at most 30 ps; early branch within 40 ps of the mean | 26.3 ps; 36.9 ps (`clock_skew_ns` 54.5) | the same | | | `make clock-report` |
+| port skew within 5% of the period less 10 ps | 36.4 of 50 ps | 36.4 of 55.55 ps | 36.5 of 50 ps | the same | `signoff_1_5_*` |
+| `cell_area_um2` at most 6,084 (1% above release 1.4's 6,024.00) | 6,038.48 | 6,038.48 | 6,038.48 | 6,038.48 | `signoff_1_5_*` |
+| SLVT at most 32%, by class | 1.20%, clock class only (the SRAM gates in it) | the same | the same cells | the same | `make vt-share` |
+| IR drop within 3% per rail (block 2.5%) | 0.95% | 0.86% | 0.95% | 0.86% | `signoff_1_5_*` |
+| DRC, LVS, routing M1 to M7, power M8 and M9 | pass | pass | pass | pass | `signoff_1_5_*` |
+| spares at least 2.0%, within 25 um | 912 = 2.29%, farthest 17.93 um | the same | | | `make targets-check` |
 | LEF and pin order equal to release 1.2's | equal | the same LEF | equal | the same LEF | `make lef-compare` |
-| A1 changes within 30 spares, metal only, equivalent | | | change A 27, B 28; proof passes | the same | `make a1-count`, `a1-equivalence` |
-| steps per 1,000 cycles, at least 990 | 1,000 | 1,000 | 1,000 | 1,000 | `signoff_1_4_*` |
+| A1 changes within 30 spares, metal only, equivalent | | | change A 27, B 28; `frozen` with 128 nets excepted; proof passes | the same | `make a1-count`, `a1-equivalence` |
+| steps per 1,000 cycles, at least 990 | 1,000 | 1,000 | 1,000 | 1,000 | `signoff_1_5_*` |
 
 ## Closed
 
@@ -75,6 +76,11 @@ with the A1 runs at commit 167123e.
   and the late changes' reserves with A1's own database timed.
 - The hand-off views of both revisions, and the sign-off and release of
   release 1.4.
+- Release 1.5's SRAM clock gating: the RTL change with its read-rule
+  assertions and their bad inputs, the gates on the SRAM branches, power by
+  SRAM with clock-pin edges beside access rates, the taps' corrections and
+  hold margins measured again on its layout, the check that stops `make
+  signoff` on a stale A1 exception list, and its whole sign-off.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -88,21 +94,25 @@ make applies to a copy.
 
 **Hand-off views.** The LEF, Liberty at SS, TT and FF, the SDC of each mode
 at each grade and the pin order of each revision are committed in
-[views/](views/README.rst) from the layout of commit 3283026, and each
-configuration's `rebuilt` check compares them with a new build's. The GDS,
+[views/](views/README.rst) from release 1.5's layout (trial T4), and each
+configuration's `rebuilt` check compares them with a new build's; it
+passed in every run `signoff_1_5_*`. The GDS,
 SPEF and netlists (60 to 70 MB each) come from `make views`.
 
 **Verification.** The bench's 12 runs pass on A0 at both grades and, with
 the A1 patch (`eco/tb.patch`), on A1. Coverage is 98.3% of lines and 97.7%
 of branches on A0 at both grades (A1 99.1% and 98.2%), and mutants 28 of 30
-and 20 of 20 in all four configurations (runs `signoff_1_4_*`). The two
+and 20 of 20 in all four configurations (runs `signoff_1_5_*`). The two
 surviving mutants cannot be shown at any output, and
 [doc/verification.rst](doc/verification.rst) says why. The sign-off
 command's gate simulation (`gatesim`) runs the 12 runs from three random
 starts and from all ones on two netlists. On A1's two (the synthesized
 patched RTL and the netlist written from the ECO's final DEF) all 48 runs
-passed on each in runs `release_1_4_a1` and `release_1_4_1ghz_a1`
-(`doc/eco.rst`, "Simulation of the netlists"). The reference model, the
+passed on each in runs `signoff_1_5_a1` and `signoff_1_5_1ghz_a1`
+(`doc/eco.rst`, "Simulation of the netlists"). Since release 1.5 the
+bench's runs also check the SRAM read rule, and `make read-rule-bad` sees
+each of its two assertions fail on a faulty qualifier
+(`doc/verification.rst`, "SRAM read rule"). The reference model, the
 bench package and the ring host are locked, and the testbench changed once
 since release 1.2, in the stall test's closing marks (commit f6511be).
 Every test passes seeds 1 to 30 at 1.0 and 1.111 ns in the project's
@@ -115,8 +125,7 @@ which the pins cannot time.
 
 ## Open
 
-- Release 1.5's whole sign-off and its four release runs are still to come
-  (`runs/release_1_5.rst` holds its trials).
+- Release 1.5's four release runs (`runs/signoff_1_5.rst`).
 - A1's guard on the soft values (release 1.5): on the adopted layout T4,
   A1's own report (`make a1-clock-report`) finds 24.5 ps of setup at SS at
   1 GHz on `u_ibuf.port_soft[28]` against its guard of 30 ps, since change
@@ -127,7 +136,8 @@ which the pins cannot time.
   change A's spare groups at the port registers (A1 then meets its guard at
   32.0 ps, but A0's soft paths lose as much and fall under their reserve),
   and the ECO's spares taken farthest first. A1's setup there stays
-  positive.
+  positive, but it is also A1's worst path at 1 GHz, +34.0 ps at sign-off
+  against the +50 ps target (`signoff_1_5_1ghz_a1`).
 - Register clock gating was not extended in release 1.5. By the instance
   power of trial T4 (run `trial_1_5c`), the traceback's word, flag history
   and state registers (274, 0.32 mW, 0.43 mW with their share of the clock
@@ -138,33 +148,34 @@ which the pins cannot time.
   The realigner's ungated registers (552: the C1 skid, the SLIPS and ERASED
   counters, the track tags and the read data, 0.59 mW, 0.82 mW with their
   share of the clock network) might pay; no trial measured them.
-- The hold margin rose from 13 to 20.5 ps. This tree's estimates lose up to
-  16.1 to 17.2 ps against sign-off below 40 ps on scan links between leaves and
-  a synchronizer stage, where release 1.3's lost 10.2 ps
-  (`runs/release_1_4.rst`, trials T14 to T16, and `signoff_1_4`). The loss
-  sits at few endpoints (the 99th percentile below 40 ps is 7.4 ps), but
-  the margin is common, so the read channel's inputs (145) and the scan
-  links (202, against 55 in release 1.3) take more hold buffers than before.
-- The pass-through inputs' own margin (10 ps, on the data pins of
-  `u_pass_north` by name) rests on their loss in two trial sign-offs and
-  the whole sign-off (at most 6.9 ps).
-- The early branch leads by 20.3 ps at FF, short of the 21 ps that the plan
-  estimated for one buffer a bit. The window at SS bounds it (37.4 ps from
-  the mean against 40 ps), and each pass-through input takes one buffer at
-  its own margin.
+- The common hold margin is 22.2 ps, from trial T3's worst loss below
+  40 ps (19.2 ps, on one scan link whose predecessor is no flop of its
+  leaf); the sign-off of the adopted layout asked 17.1 ps. Scan links within
+  a leaf (loss at most 7.0 ps, asking 10.0 ps) and the pass-through inputs
+  (4.6 ps) are repaired to 10 ps by name and by structure
+  (`runs/release_1_5.rst`). The pass-through count rests on the early
+  branch's lead at FF (21.4 ps here): in trials T6 to T8, which moved
+  change A's spare groups, 52 to 284 of them took a second hold buffer.
+- The early branch lies 36.9 ps from the mean at SS against the 40 ps that
+  the window leaves, and a trial of this release came to 39.4 ps (T6).
 - The taps' corrections (`flow/tap_corrections.tcl`) were measured on trial
-  T16. A layout that moves the taps' routed means needs them written again
-  (`make tap-corrections`), and `make tap-corrections-check` shows each
-  build's drift (within 1.5 ps on this one).
-- The command's `clock_skew_ns` (47.7 ps) counts the early branch. The
-  balanced tree's skew is 23.9 ps (`make clock-report`).
+  T2 of release 1.5; `make tap-corrections-check` shows this build within
+  2.4 ps of them. A layout that moves the taps needs them written again.
+- The command's `clock_skew_ns` (54.5 ps) counts the early branch. The
+  balanced tree's skew is 26.3 ps (`make clock-report`).
+- The SRAM gates' lead: the survivor SRAMs' clock pins lead the registers by
+  99.3 to 111.0 ps at SS, 4 ps more than in release 1.4; the input SRAMs'
+  85.6 to 90.9 ps are release 1.4's.
 - Useful skew and BMU registers beside the ACS slices were tried in release
   1.3 and not adopted (`runs/signoff_1_3.rst`).
 - Verilator and the project's simulator part at 1.111 ns, since neither
   applies that period (1.112 and 1.12 ns). The bench's seed runs give both.
-- A0's reserve on the soft values uses one endpoint's largest loss, 179.0 ps
-  on release 1.3's layout (run `a1_1_3`), so it moves with the layout. A1's
-  own report is the check that decides.
+- A0's reserves use the ECO's costs measured on release 1.3's layout (run
+  `a1_1_3`): 179.0 ps on the soft values, 146.5 ps on bit 8 of the read
+  data and 62.5 ps on the other bits. On release 1.5's layout the ECO took
+  203.5, 220.1 and 146.9 ps there, so the costs move with the layout. A1's
+  own report is the check that decides; it passes bit 8 (107.5 ps) and the
+  other bits (45.9 ps) and misses the soft values (above).
 - 12 of the 17 masks above M1 change in A1. V6 and M7 change only because
   touched nets lose their A0 wiring on M7, since the router takes up a kept
   wire when it adds a branch and the ECO reroutes every touched net whole.
