@@ -6,6 +6,36 @@ A release of Turmeric-IDR is one commit, and each release's A1 is a respin
 of its own A0. The newest release comes first. The README gives the current
 release's targets and what is closed and open.
 
+Release 1.5 (commit 141fba3)
+============================
+
+Release 1.5 gates each SRAM's clock with its own access enable (the
+specification, section "Release 1.5: SRAM clock gating", and findings R41
+to R45 of the design review). The RTL changed in four files (commit
+5d84b75): the two SRAM wrappers gain a clock gate behind
+``idr_clock_gate`` and a ``test_enable`` port that ``idr_ibuf`` and
+``idr_surv`` connect to ``scan_en``; assertions on the read qualifiers
+check that read data is taken only in the cycle after a read. The reason
+is release 1.4's power by SRAM (run ``power_1_4``): the SRAMs' clock pins
+drew 29.029 of 54.923 mW at 900 MHz. In the layout each gate, sized to
+ICGx8DC in the clock class, stands beside its SRAM's clock pin in place of
+release 1.4's SRAM clock buffer. The taps' corrections were measured again
+(trial T2), the common hold margin is 22.2 ps, and scan links within a leaf
+join the pass-through inputs at 10 ps. The trials are in
+``runs/release_1_5.rst``, the whole sign-off and the release runs in
+``runs/signoff_1_5.rst``.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 1502619
+gave SIGNOFF PASS in all four configurations (runs ``signoff_1_5_*``), and
+``signoff run --release`` on that build at commit 141fba3, which differs
+from 1502619 only in ``README.md``, ``doc/plan.rst`` and ``runs/``, gave
+SIGNOFF PASS in all four (runs ``release_1_5_a0``, ``release_1_5_1ghz``,
+``release_1_5_a1``, ``release_1_5_1ghz_a1``). Power fell to 27.632 mW at
+900 MHz and 30.350 mW at 1 GHz, with 644 hold buffers and a cell area of
+6,038.48 um2. Open at the release: A1's guard on the soft values, 24.5 ps
+against 30 ps, and A1's setup at 1 GHz, +34.0 ps against +50 ps, on the
+same path; register clock gating was not extended.
+
 Release 1.4 (commit 1679342)
 ============================
 

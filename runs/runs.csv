@@ -119,3 +119,7 @@ signoff_1_5_a0,1502619,final,8,39892,,7238,6038.48,13981.0,176.0,0,12.75,,0,"mak
 signoff_1_5_a1,1502619,final,8,39892,,7238,6038.48,13981.0,95.0,0,12.75,,0,"make signoff, turmeric_idr_a1: SIGNOFF PASS, 30 passed; frozen with 128 nets excepted; power_mw 27.637 mW"
 signoff_1_5_1ghz,1502619,final,8,39892,,7238,6038.48,13981.0,74.3,0,12.75,,0,"make signoff, turmeric_idr_1ghz: SIGNOFF PASS, 29 passed; power_mw 30.350 mW"
 signoff_1_5_1ghz_a1,1502619,final,8,39892,,7238,6038.48,13981.0,34.0,0,12.75,,0,"make signoff, turmeric_idr_1ghz_a1: SIGNOFF PASS, 30 passed; power_mw 30.356 mW; worst setup rc_soft[29] to u_ibuf.port_soft[28], under the +50 ps target"
+release_1_5_a0,141fba3,final,8,39892,,7238,6038.48,13981.0,176.0,0,12.75,,0,"signoff run --release, turmeric_idr, on the build of signoff_1_5: SIGNOFF PASS, 30 passed"
+release_1_5_1ghz,141fba3,final,8,39892,,7238,6038.48,13981.0,74.3,0,12.75,,0,"signoff run --release, turmeric_idr_1ghz, on the build of signoff_1_5: SIGNOFF PASS, 30 passed"
+release_1_5_a1,141fba3,final,8,39892,,7238,6038.48,13981.0,95.0,0,12.75,,0,"signoff run --release, turmeric_idr_a1, on the build of signoff_1_5: SIGNOFF PASS, 31 passed"
+release_1_5_1ghz_a1,141fba3,final,8,39892,,7238,6038.48,13981.0,34.0,0,12.75,,0,"signoff run --release, turmeric_idr_1ghz_a1, on the build of signoff_1_5: SIGNOFF PASS, 31 passed"

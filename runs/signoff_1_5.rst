@@ -238,3 +238,38 @@ by ``make run-record``) hold the worst paths of each run, and
 ``signoff_1_5_a0.png`` the routed layout.
 
 .. image:: excerpts/signoff_1_5_a0.png
+
+Release runs
+============
+
+``signoff run --release`` on the same build, each with its own ``--out``,
+at commit 141fba3, which differs from 1502619 only in ``README.md``,
+``doc/plan.rst`` and ``runs/`` (the figures that ``--record`` wrote):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+   * - ``turmeric_idr``
+     - ``release_1_5_a0``
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, levels,
+       faults
+   * - ``turmeric_idr_1ghz``
+     - ``release_1_5_1ghz``
+     - SIGNOFF PASS, 30 passed
+   * - ``turmeric_idr_a1``
+     - ``release_1_5_a1``
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, levels, faults;
+       ``frozen`` 9 of 9 items with 128 nets excepted, ``gatesim`` 24 of 24
+       items (the 12 runs on the synthesized patched RTL and on the netlist
+       from the ECO's final DEF, each from three random starts and from all
+       ones)
+   * - ``turmeric_idr_1ghz_a1``
+     - ``release_1_5_1ghz_a1``
+     - SIGNOFF PASS, 31 passed
+
+In all four, ``record`` found every figure within its bound of
+``runs/signoff.csv``, ``rebuilt`` the committed views equal to the build's,
+``goals`` passed, and ``signoff/pending`` was empty.

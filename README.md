@@ -19,19 +19,21 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-**Release 1.4 is commit 1679342**, signed off and released in all four
-configurations (A0 and A1 at 900 MHz and 1 GHz). **Release 1.5**, SRAM
-clock gating and power recovery (`doc/plan.rst`, "Release 1.5: SRAM clock
-gating"; review rows R41 and R42), gates each SRAM's clock with its own
-access enable (RTL at commit 5d84b75; layout, trial T4 of
-`runs/release_1_5.rst`, at a36fd5a). `make signoff SIGNOFF_FLAGS=--record`
+**Release 1.5 is commit 141fba3.** It gates each SRAM's clock with its
+own access enable (`doc/plan.rst`, "Release 1.5: SRAM clock gating";
+review rows R41 to R45): RTL at commit 5d84b75, layout (trial T4 of
+`runs/release_1_5.rst`) at a36fd5a. `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of commit 1502619 with an empty build folder gave
-**SIGNOFF PASS** in all four configurations (runs `signoff_1_5_a0`,
-`signoff_1_5_a1`, `signoff_1_5_1ghz`, `signoff_1_5_1ghz_a1`;
-`runs/signoff_1_5.rst`), and every project check passed but one, A1's
-guard on the soft values (see Open). Its release runs (`signoff run
---release`) are recorded in `runs/signoff_1_5.rst` as they end; release
-1.5 is not yet a release. The statements of every release are in the
+**SIGNOFF PASS** in all four configurations, A0 and A1 at 900 MHz and
+1 GHz (runs `signoff_1_5_a0`, `signoff_1_5_a1`, `signoff_1_5_1ghz`,
+`signoff_1_5_1ghz_a1`), and every project check passed but one, A1's guard
+on the soft values (see Open). `signoff run --release` on that build at
+commit 141fba3, which differs from 1502619 only in `README.md`,
+`doc/plan.rst` and `runs/`, gave **SIGNOFF PASS** in all four (runs
+`release_1_5_a0`, `release_1_5_1ghz`, `release_1_5_a1`,
+`release_1_5_1ghz_a1`) with `signoff/pending` empty
+(`runs/signoff_1_5.rst`). Two targets stay open, on one path of A1. Release
+1.4 stays commit 1679342; the statements of every release are in the
 [release history](doc/releases.rst).
 
 The figures below come from that build (runs `signoff_1_5_*` and the
@@ -39,7 +41,7 @@ project's checks in it); release 1.4's stand in `doc/releases.rst`.
 
 | target (release 1.5) | A0 1 GHz | A0 900 MHz | A1 1 GHz | A1 900 MHz | run |
 |---|---|---|---|---|---|
-| SIGNOFF PASS | PASS | PASS | PASS | PASS | `signoff_1_5_*` |
+| SIGNOFF PASS | PASS | PASS | PASS | PASS | `signoff_1_5_*`; release runs `release_1_5_*` |
 | `power_mw` at most 33.0 mW at 900 MHz, 36.5 mW at 1 GHz (release 1.4: 54.923, 60.772) | 30.350 | 27.632 | 30.356 | 27.637 | `signoff_1_5_*`, `make power-groups` |
 | SRAM clock pins, estimates (release 1.4: 29.029 mW at 900 MHz) | 1.887 mW | 1.771 mW | | | `make power-groups` |
 | setup at SS at least +50 ps at 1 GHz, SRAM gates' enables included | +74.3 ps; enables +192.7 | +176.0 ps | **+34.0 ps (misses)** | +95.0 ps | `signoff_1_5_*`, `make clock-report` |
@@ -80,7 +82,8 @@ project's checks in it); release 1.4's stand in `doc/releases.rst`.
   assertions and their bad inputs, the gates on the SRAM branches, power by
   SRAM with clock-pin edges beside access rates, the taps' corrections and
   hold margins measured again on its layout, the check that stops `make
-  signoff` on a stale A1 exception list, and its whole sign-off.
+  signoff` on a stale A1 exception list, and its whole sign-off and
+  release.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -125,7 +128,6 @@ which the pins cannot time.
 
 ## Open
 
-- Release 1.5's four release runs (`runs/signoff_1_5.rst`).
 - A1's guard on the soft values (release 1.5): on the adopted layout T4,
   A1's own report (`make a1-clock-report`) finds 24.5 ps of setup at SS at
   1 GHz on `u_ibuf.port_soft[28]` against its guard of 30 ps, since change
