@@ -115,6 +115,15 @@ def percentile(values, fraction):
     return ordered[max(0, math.ceil(fraction * len(ordered)) - 1)]
 
 
+def class_line(label, names, estimate, signoff, guard):
+    """Loss of a class of endpoints repaired to a margin of its own, and the margin that it asks."""
+    losses = {name: estimate[name] - signoff[name] for name in names}
+    worst = max(names, key=losses.get)
+    return (f"{label}: mean loss {sum(losses.values()) / len(losses):.2f} ps, worst {losses[worst]:.1f} ps "
+            f"({worst}), least slack {min(signoff[name] for name in names):.2f} ps; their margin = that loss + "
+            f"guard = {losses[worst] + guard:.1f} ps")
+
+
 def table(mode, estimate, signoff, groups, guard, near, leaves):
     lines = [f"{mode} at FF: loss = estimate - sign-off slack (ps)",
              f"{'group':<22} {'endpoints':>9} {'mean':>7} {'p99':>7} {'worst':>7} {'least slack':>11}  worst endpoint"]
@@ -162,27 +171,18 @@ def table(mode, estimate, signoff, groups, guard, near, leaves):
     lines.append(f"worst loss of the endpoints estimated below {near:g} ps, where the repair's margin acts, "
                  f"{worst_near:.1f} ps; margin = that loss + guard = {worst_near + guard:.1f} ps")
     # The data pins of pass-through stage one take the pt_* ports alone and
-    # are repaired to a margin of their own (pass_hold_margin).
+    # are repaired to a margin of their own (pass_hold_margin); so are the
+    # scan links within a leaf, where the repair's margin acts.
     names = [name for name in estimate if PASS_INPUT.fullmatch(name)]
     if len(names) != PASS_BITS:
         fail(f"{mode}: {len(names)} data pins of pass-through stage one, not {PASS_BITS}")
-    losses = {name: estimate[name] - signoff[name] for name in names}
-    worst = max(names, key=losses.get)
-    lines.append(f"pass-through inputs ({len(names)} data pins of u_pass_north): mean loss "
-                 f"{sum(losses.values()) / len(losses):.2f} ps, worst {losses[worst]:.1f} ps ({worst}), least slack "
-                 f"{min(signoff[name] for name in names):.2f} ps; their margin = that loss + guard = "
-                 f"{losses[worst] + guard:.1f} ps")
-    # Scan links within a leaf are repaired to the same margin as the
-    # pass-through inputs (pass_hold_margin), where the repair's margin acts.
+    lines.append(class_line(f"pass-through inputs ({len(names)} data pins of u_pass_north)", names, estimate,
+                            signoff, guard))
     names = [name for name in leaves if name in signoff and estimate[name] < near]
     if not names:
         fail(f"{mode}: no scan link within a leaf estimated below {near:g} ps")
-    losses = {name: estimate[name] - signoff[name] for name in names}
-    worst = max(names, key=losses.get)
-    lines.append(f"scan links within a leaf estimated below {near:g} ps ({len(names)} of {len(leaves)}): mean loss "
-                 f"{sum(losses.values()) / len(losses):.2f} ps, worst {losses[worst]:.1f} ps ({worst}), least slack "
-                 f"{min(signoff[name] for name in names):.2f} ps; their margin = that loss + guard = "
-                 f"{losses[worst] + guard:.1f} ps")
+    lines.append(class_line(f"scan links within a leaf estimated below {near:g} ps ({len(names)} of {len(leaves)})",
+                            names, estimate, signoff, guard))
     return lines
 
 

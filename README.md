@@ -208,7 +208,7 @@ counts as signed off, and `make signoff` is the project's sign-off. CI runs
 
 | command | what it does |
 |---|---|
-| `make ci` | records check, lock, design, bench, coverage, mutants, the flow through placement with its checks, equivalence, early sign-off, floorplan and pin-order checks |
+| `make ci` | records check, lock, design, bench, read rule, coverage, mutants, the flow through placement with its checks, equivalence, early sign-off, floorplan and pin-order checks |
 | `make bench`, `coverage`, `mutants` | the sign-off command's lock, design and bench checks, its coverage, and its mutants, each alone |
 | `make synth` | synthesis |
 | `make all` | synthesis, every layout stage to the GDS, the A1 ECO, the hand-off views of both revisions, equivalence and early sign-off |
@@ -217,6 +217,8 @@ counts as signed off, and `make signoff` is the project's sign-off. CI runs
 | `make records-check` | fails on a tool's name outside `tools/`, an absolute path of the build machine, or a kit path in `runs/`, `doc/` or this README; `records-check-bad` shows it failing on copies of a small tree with one fault each |
 | `make equivalence-final` | A0's final netlist (clock tree, hold buffers, fill) against the RTL, proved in run `a1_equivalence` |
 | `make checks` | scan flush, four-state run after reset and layout targets, each with its bad input |
+| `make read-rule-bad` | the bench's workload run on the RTL and on two copies with a faulty SRAM read qualifier, which must fail at the read-rule assertions (in CI and `make signoff`) |
+| `make a1-frozen-check`, `a1-frozen-check-bad` | A1's committed `frozen` exception list against the build's ECO record; `make signoff` runs both first and stops on a stale list |
 | `make a1` | the A1 ECO on A0's final database, routing only its own nets, to A1's database, DEF, netlist, SPEF and GDS; `a1-count`, `a1-layers`, `a1-masks`, `a1-except-probe`, `a1-equivalence`, `a1-unit` and `a1-checks` check it; `a1-frozen-except` writes its exception list into the A1 configuration |
 | `make a1-clock-report`, `lef-compare` | the late changes' setup reserves on A0 and A1's own database; the LEF and pin order of both revisions against release 1.2's |
 | `make hold-buffers`, `power-groups`, `power-groups-1ghz`, `hold-correlation`, `a1-hold`, `vt-share` | from a whole sign-off run's output: hold buffers of the final netlist by class, power by group at each grade, the repair's hold estimate against extracted slack at FF, A1's hold at FF on its changed paths, threshold shares by unit with leakage by class |
