@@ -150,8 +150,10 @@ register ring relies on ``clk`` being at least four times faster than
 ``ring_clk``; otherwise a served frame can leave with status 10. Both clocks
 must run while their reset is asserted. ``rst_n`` must stay low for at least 4
 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either
-reset can be applied alone: a core reset leaves the ring working (frames to the
-block come back with status 10), and a ring reset leaves decoding running.
+reset can be applied alone. A core reset leaves the ring working (frames to the
+block come back with status 10). A ring reset leaves decoding running, and it
+needs an idle ``ring_in`` around it, as ``doc/plan.rst`` states under Clocks
+and resets.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` at 1. There are 16
 chains; chain 15 holds the ``ring_clk`` flops.
@@ -161,8 +163,8 @@ Bring-up
 
 After power-up the known-bit values are undefined, because they have no reset.
 Software writes the known-bit table and ``CONFIG`` over the ring after the core
-reset and before the read channel starts. Both may be changed later only
-while no segment is in the block.
+reset and before the read channel starts. Later writes must keep to the rule
+in the register map of ``doc/interface.rst``.
 
 Read channel
 ============
@@ -176,13 +178,16 @@ driven by a BUFx4 cell of the kit.
 C1 stalls
 =========
 
-The longest stall of ``c1_ready`` that loses no input is about 2.2 us (2,000
-``clk`` cycles) in the worst alignment of the eight tracks. In that alignment
-all tracks close a segment at once, so the last of the eight waits up to
-8 x 969 cycles (8.6 us) for its forward pass, and its track's writer reaches
-that segment's first word 10.8 us after the segment closed (135 further words
-at 100 Mb/s). A stall also stops the forward passes once both survivor pairs
-are full, so the stall adds to that wait. Longer stalls overrun tracks. Every
+The longest stall of ``c1_ready`` that loses no input is 1,950 ``clk``
+cycles (2.2 us at 900 MHz) in the worst alignment of the eight tracks. In that
+alignment all tracks close a segment at once, so the last of the eight waits
+up to 8 x 969 = 7,752 cycles (8.6 us) for its forward pass, and its track's
+writer reaches that segment's first word 10.8 us (9,720 cycles) after the
+segment closed (135 further words at 100 Mb/s). A stall also stops the forward
+passes once both survivor pairs are full, so it adds to that wait. The room
+for a stall is therefore 9,720 - 7,752 = 1,968 cycles, which the figure above
+rounds down to 1,950. A longer stall can overrun a track. At 1 GHz the 10.8 us
+are 10,800 cycles, so the same 1,950 cycles leave more room there. Every
 overrun or lost segment reaches C1 as an erased segment with its own tag, and
 ``ERASED[t]`` counts it; nothing is lost silently. A lost count rides on the
 track's next descriptor, so the erased segments of a loss reach C1 only
@@ -198,7 +203,7 @@ clock edge at 900 MHz, and at 400 and 500 ps at 1 GHz, with a 6 fF load: about 3
 Power
 =====
 
-The block has one supply pair, VDD and VSS, on an M8/M9 mesh. The static drop
-limit of 3% per rail applies to the block alone, fed at bumps on M9 on a 50 um
-pitch for each rail; a chip-level grid must leave the block its share of the
-drop.
+The block has one supply pair, VDD and VSS, on an M8/M9 mesh, fed at bumps on
+M9 on a 50 um pitch for each rail. Of the static drop limit of 3% per rail, the
+block takes 2.5%, and the chip-level grid must keep its own drop within the
+other 0.5%.

@@ -405,9 +405,12 @@ after that beat returns it.
 ``WEAK_CONF`` 2, ``WEAK_COUNT`` 3, ``INS_PENALTY`` 6, ``DEL_PENALTY`` 6.
 ``SEG_BLOCKS`` must lie between 4 and 15 and be greater than ``SYNC_BLOCKS``.
 ``CONFIG`` and the known-bit table may be written only while no segment is in
-the block (after a core reset, before traffic, or once ``QUEUE`` is 0 and the
-last segment has left); other writes take effect at a segment boundary that is
-not specified.
+the block, for example after a core reset or once ``QUEUE`` is 0 and the last
+segment has left. A segment is in the block from its closing mark until its
+last beat has left, so a segment that is still open at a write is handled
+wholly under the values at its close. A write at another time is not allowed,
+and the segments then in the block may come out under any mix of the old and
+new values and with any number of beats.
 
 Where requests meet
 ===================

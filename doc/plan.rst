@@ -82,9 +82,11 @@ A beat is one ``rc_valid`` cycle. It carries eight received bits of one track
 ``rc_mark_pos`` of the beat: the bits before it close the current segment of
 that track and the bits from it on open the next one. Bits of a track that
 arrive before its first mark after a core reset belong to no segment and are
-discarded; the track's first write is the beat that holds the mark. Beats of one track may come back to back; the read channel sends at
-most 16 back-to-back beats of one track (one beat per cycle), and on average at
-most one beat every 9 cycles over all tracks (800 Mb/s against 900 MHz).
+discarded; the track's first write is the beat that holds the mark.
+
+Beats of one track may come back to back, up to 16 in a row (one beat per
+cycle). Each track averages at most 100 Mb/s (one beat per 80 ns), and all
+tracks together at most one beat every 9 cycles (800 Mb/s against 900 MHz).
 
 Segments
 --------
@@ -254,7 +256,8 @@ Slip counts
 
 Each track has a 16-bit slip counter that counts the drift-changing steps of its
 decoded segments, saturating at 65535. Each track also has a 16-bit count of the
-segments sent as erasures, saturating alike.
+segments sent as erasures, saturating alike. A segment is counted no later than
+the ``clk`` edge at which its last beat leaves.
 
 Input buffer (u_ibuf)
 =====================
@@ -521,6 +524,9 @@ no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
      - returns the frame engine and the ring side of the handshake to idle and
        holds ``ring_out`` low from the third ``ring_clk`` edge after it falls.
        The core side sees the request fall and returns to idle; decoding goes on.
+       Every frame in the node is lost. ``ring_in`` must be 0 from the fall
+       until the third ``ring_clk`` edge after the rise, which is the first
+       that takes a start bit, and no frame may be cut by the reset.
 
 A ``clk`` cycle in which the synchronized core reset is asserted is "in reset";
 the first cycle after it is the first in which a beat on ``rc_*`` is taken. The

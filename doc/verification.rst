@@ -126,8 +126,9 @@ pass (``runs/signoff_1_3b.rst``).
 Not covered by the bench: ``SLIPS`` and ``ERASED`` saturating at 65535,
 ``LOST_SATURATED`` being set, the collisions that need an exact cycle (a
 counter clear meeting an increment, a status clear meeting an event, a core
-reset in the middle of a ring access), and ``CONFIG`` writes while segments
-are in the block, which the specification forbids.
+reset in the middle of a ring access), and writes of ``CONFIG`` or the
+known-bit table while a segment is open or in the block (the register map in
+``doc/interface.rst`` gives the rule for them).
 
 Revision A1
 ===========
