@@ -69,8 +69,9 @@ set_false_path -hold -from $request_fields -to [get_clocks clk]
 # Held response fields
 set response_fields [get_cells {u_ring.u_registers.response_refused* u_ring.u_registers.response_data*}]
 # The response is loaded with the acknowledge and held until the request
-# falls. The ring side reads it only after the synchronized acknowledge, at
-# least one ring_clk period later.
+# falls, and a core reset clears it only while no request is up. The ring side
+# reads it only after the synchronized acknowledge, at least one ring_clk
+# period later.
 set_max_delay $crossing_bound -ignore_clock_latency -from $response_fields -to [get_clocks ring_clk]
 # No hold relation exists between the two clocks.
 set_false_path -hold -from $response_fields -to [get_clocks ring_clk]

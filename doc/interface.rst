@@ -278,9 +278,14 @@ unchanged.
 A served access crosses to ``clk`` by a four-phase request and acknowledge with
 the address, data and write flag held. It completes within 14 ``ring_clk``
 cycles after the last frame bit, with ``clk`` at least four times faster than
-``ring_clk``. If the core is in reset when the request would be made, or enters
-reset before acknowledging, the frame leaves with status 10 and, for a read,
-data 0, and no register changes.
+``ring_clk``. The core side performs the access in one register bus cycle, and
+the access is performed when that cycle ends at a ``clk`` edge outside core
+reset. The frame then leaves with status 01 and, for a read, the value read in
+that cycle. Otherwise no register changes, and the frame leaves with status 10
+and, for a read, data 0. This holds whenever a core reset comes. An access that
+reaches the core in reset, or whose bus cycle meets the reset's first cycle, is
+refused, and one whose bus cycle came before the reset is served even when its
+frame leaves after the reset.
 
 Register map
 ============
@@ -434,8 +439,9 @@ Where requests meet
    * - a ring write to ``STATUS`` with bit 8 at 0 while ``EDGE`` is set (A1)
      - ``EDGE`` stays set
    * - a core reset while ``EDGE`` is set (A1)
-     - ``EDGE`` is 0 from the reset on, and the first access served after it
-       reads 0
+     - ``EDGE`` is 0 from the reset on, and every access whose register bus
+       cycle comes after the reset reads 0. A read whose bus cycle came before
+       the reset returns 1, even when its frame leaves after the reset
    * - a ring reset while ``EDGE`` is set (A1)
      - ``EDGE`` keeps its value, and the first frame after the ring reset reads 1
    * - ``rc_dropout`` with ``rc_mark`` in one beat (A1)
@@ -448,7 +454,9 @@ Where requests meet
    * - a mark that closes a segment while the queue is full
      - no push; the track's lost count goes up
    * - a ring access and a core reset
-     - the access is not performed and the frame says status 10
+     - the frame says status 01 when the access's bus cycle came before the
+       reset, and the access was performed; otherwise it says status 10 and no
+       register changed (see `Register ring`_)
    * - a ring reset during a served access
      - the frame is lost with the reset; the core side finishes the register
        access if it had started and returns to idle

@@ -307,8 +307,10 @@ completion order over all tracks.
 Overrun and lost segments
 -------------------------
 
-A segment is held in the SRAM from its push until the decoder releases it. Each
-track counts its held segments and keeps the start word of the oldest. A write
+A segment that will be decoded is held in the SRAM from its push until the
+decoder releases it. One that will not (out of window, or with a saturated
+length) is never read, so it is not held. Each track counts its held segments
+and keeps the start word of the oldest. A write
 of a beat into that word, while the track holds a segment, would destroy data
 that was not read. The beat is then dropped, the open segment is marked overrun,
 and writing stays stopped until the next mark of that track that finds room.
@@ -321,9 +323,14 @@ mark of its track. A segment that is lost while also out of window counts as one
 segment; we accept this because it needs a full queue and a missed mark at
 once.
 
-The release of a segment gives the word of its end address, which is the start
-of the next segment. After an overrun the next held segment may start later, so
-the protection is then one segment early, which can only stop a writer early.
+A release moves the track's protection to the start word of its next held
+segment. Every held segment that the BMU has not yet taken stands, in push
+order, in the BMU's waiting descriptor or in the queue, so the input buffer
+takes the word from the first descriptor of that track there that will be
+decoded. Segments in between that were lost or will not be decoded are passed
+over, so the protection is exact. When the track has no such descriptor it
+holds nothing after the release, unless a segment of it is pushed in the same
+cycle, which then becomes the oldest.
 
 Read side
 ---------
@@ -361,9 +368,9 @@ with the end drift. The known-bit lookup runs ahead of the window.
 A segment out of window (or with a saturated length) creates a job for the
 survivor unit without a forward pass. A segment in window is decoded, and its
 lost count travels with its job so that the realigner sends the lost segments
-first. The BMU releases every segment in the
-input buffer once it has read the last word that the segment needs (or at once
-when it is not decoded).
+first. The BMU releases a decoded segment in the input buffer once it has read
+the last word that the segment needs. A segment that is not decoded was never
+held, so it takes no release.
 
 The BMU fetches the next descriptor and its first words during the last steps of
 the current segment, so consecutive segments are at most 9 cycles apart. In
@@ -488,6 +495,16 @@ request while ``ring_rst_n``, synchronized into ``clk``, is low: until the ring
 side has been reset, its request flop holds a power-up value, and a core that
 leaves reset first would otherwise take it for an access.
 
+A core reset never cuts the handshake short, because the frame engine waits
+for the answer to every request that it raises. The core side answers a
+request that meets the reset before its bus cycle, or whose bus cycle meets
+the reset's first cycle, as refused, and a bus cycle that meets the reset
+writes no register (the known-bit values, which have no reset, check it
+themselves). A request whose bus cycle is done is answered as usual. The
+acknowledge and response stay until the request falls, and the reset clears
+them only while no request is up. So an access is performed exactly when its
+frame leaves with status 01.
+
 Pass-through stages
 ===================
 
@@ -517,8 +534,9 @@ no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
        dropped; sets the
        configuration to its defaults and clears status and counters. ``c1_valid``
        is low and ``rc_valid`` is ignored from the third ``clk`` edge after
-       ``rst_n`` falls until two edges after it rises. Ring frames addressed to
-       the block are answered with status "core in reset".
+       ``rst_n`` falls until two edges after it rises. Ring accesses that meet
+       the reset before their register bus cycle are answered with status
+       "core in reset".
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - returns the frame engine and the ring side of the handshake to idle and
@@ -526,7 +544,9 @@ no ASAP7 scan flop has an asynchronous one. Both clocks must run during reset.
        The core side sees the request fall and returns to idle; decoding goes on.
        Every frame in the node is lost. ``ring_in`` must be 0 from the fall
        until the third ``ring_clk`` edge after the rise, which is the first
-       that takes a start bit, and no frame may be cut by the reset.
+       that takes a start bit, and no frame may be cut by the reset. Where the
+       rise comes within a flop's setup time of an edge, count from the next
+       edge, since the synchronizer may take the rise one edge late.
 
 A ``clk`` cycle in which the synchronized core reset is asserted is "in reset";
 the first cycle after it is the first in which a beat on ``rc_*`` is taken. The

@@ -27,7 +27,9 @@ Runs
    * - ``test=window``
      - end drifts W, W+1, -(W+1), +-25, a saturated segment, rounding of
        out-of-window segments, a missed mark, tags past 256, ``STATUS``
-       write-1-to-clear
+       write-1-to-clear; last, a missed mark under load (eight tracks at
+       100 Mb/s, track 7's merged segment behind seven decoded ones), which
+       must cost that track two erased segments and nothing more
    * - ``test=stall``
      - 20 us and 30 us C1 stalls that overrun every track and fill the queue;
        after the second, each track that still holds lost segments sends
@@ -40,7 +42,11 @@ Runs
        the weak-count threshold, ``rc_dropout`` without effect
    * - ``test=resets``
      - a core reset and a ring reset, each alone in mid-traffic, with an
-       access in the first cycle after each
+       access in the first cycle after each; last, a core reset swept across
+       ring writes of ``KNOWN_VAL`` and reads of ``ID``, from two ``ring_clk``
+       cycles before a frame's last bit to five after it, with pulses of 4 to
+       20 cycles: a served write must have changed the register, a refused one
+       must not, and a served read must carry the register's value
    * - ``test=registers``
      - every register, reserved bits, hop forwarding, counters cleared by
        writes
@@ -185,8 +191,9 @@ a core reset: dropout beats after ``weak`` and ``EDGE`` after ``resets``.
        ``ring_clk`` cycles before to 4 after the end of a ``STATUS`` read
        frame; the first beat after the first reset is a dropout beat that
        holds a mark
-     - the read is refused or, once served, reads 0, and both happen; the
-       next read reads 0
+     - the read is refused or served, and both happen; a served read's bit 8
+       is left open, since its bus cycle may come before the reset; the next
+       read reads 0
 
 A path stays at the drift of the received bits only where known bits pin it,
 because free bits cost nothing at any drift (`Limits of the trellis` in the

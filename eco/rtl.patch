@@ -9,7 +9,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
  
    input  logic [3:0]             cfg_seg_blocks,
  
-@@ -70,6 +71,20 @@
+@@ -72,6 +73,20 @@
      end
    end
  
@@ -30,7 +30,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
    // Port register
    logic        port_valid;
    logic [2:0]  port_track;
-@@ -87,7 +102,7 @@
+@@ -89,7 +104,7 @@
  
    always_ff @(posedge clk) begin
      port_track <= rc_track;
@@ -59,7 +59,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
  
 --- a/rtl/idr_ring_registers.sv
 +++ b/rtl/idr_ring_registers.sv
-@@ -41,6 +41,7 @@
+@@ -43,6 +43,7 @@
    input  logic        event_no_path,
    input  logic        event_lost_saturated,
    input  logic        event_length_saturated,
@@ -67,15 +67,15 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
    input  logic [4:0]  queue_count
  );
  
-@@ -51,6 +52,7 @@
+@@ -53,6 +54,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5449_0000 | 32'(DRIFT_MAX);
    localparam int STATUS_BITS = 6;
 +  localparam int EDGE_BIT = 8;
  
-   typedef enum logic [2:0] {
-     CORE_BLOCKED,
-@@ -65,6 +67,8 @@
+   typedef enum logic [1:0] {
+     CORE_IDLE,
+@@ -66,6 +68,8 @@
    logic [STATUS_BITS-1:0] status;
    logic [STATUS_BITS-1:0] status_events;
    logic [STATUS_BITS-1:0] status_clear;
@@ -84,7 +84,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
    logic [4:0]             queue_fill;
    logic [31:0]            config_value;
    logic [31:0]            own_read_value;
-@@ -166,12 +170,25 @@
+@@ -171,12 +175,25 @@
      end
    end
  
@@ -123,7 +123,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
  );
  
    localparam int WORD_INDEX_BITS = STEP_BITS - 1;
-@@ -478,6 +479,13 @@
+@@ -488,6 +489,13 @@
      end
    end
  
@@ -139,7 +139,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
    assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid |-> pair_busy[fill_pair] && !pair_done[fill_pair]);
 --- a/rtl/turmeric_idr.sv
 +++ b/rtl/turmeric_idr.sv
-@@ -114,6 +114,7 @@
+@@ -116,6 +116,7 @@
    logic [1:0]             trace_weak;
    logic [1:0]             trace_zero;
    logic                   trace_last;
@@ -147,7 +147,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
  
    // Register bus and configuration
    logic        reg_valid;
-@@ -167,6 +168,7 @@
+@@ -169,6 +170,7 @@
      .rc_soft                (rc_soft),
      .rc_mark                (rc_mark),
      .rc_mark_pos            (rc_mark_pos),
@@ -155,7 +155,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
      .cfg_seg_blocks         (cfg_seg_blocks),
      .desc_valid             (desc_valid),
      .desc_ready             (desc_ready),
-@@ -306,7 +308,8 @@
+@@ -312,7 +314,8 @@
      .trace_slip        (trace_slip),
      .trace_weak        (trace_weak),
      .trace_zero        (trace_zero),
@@ -165,7 +165,7 @@ Revision A1 RTL: change A (dropout beats stored with confidence 0) and change B 
    );
  
    // Realigner
-@@ -375,6 +378,7 @@
+@@ -381,6 +384,7 @@
      .event_no_path          (event_no_path),
      .event_lost_saturated   (event_lost_saturated),
      .event_length_saturated (event_length_saturated),

@@ -108,64 +108,6 @@ Revision A1 testbench: the model set to A1, dropout beats and EDGE checked, the 
        has_mark = 0;
        mark_pos = 0;
        record_index = -1;
---- a/tb/idr_ring_host.sv
-+++ b/tb/idr_ring_host.sv
-@@ -21,12 +21,14 @@
-     bit [1:0] return_status;
-     bit [31:0] return_data;
-     bit [31:0] return_mask;
-+    bit may_refuse;
-     longint start_cycle;
-   } frame_t;
- 
-   frame_t waiting[$];
-   frame_t flight[$];
-   bit [31:0] result_data[int];
-+  bit [1:0] result_status[int];
-   int next_id = 0;
- 
-   // Ring clock count, advanced at every falling edge
-@@ -70,12 +72,21 @@
-                             LATENCY));
-     if (hop != frame.return_hop || write != frame.write || address != frame.address)
-       bench_error($sformatf("%s came back with hop %0d, write %0d, address 0x%02h", name, hop, write, address));
-+    result_status[frame.id] = status;
-+    result_data[frame.id] = data;
-+
-+    // A frame that meets the end of a core reset may also come back refused
-+    if (frame.may_refuse && status == 2'b10) begin
-+      if (!write && data != 0)
-+        bench_error($sformatf("%s came back refused with data 0x%08h", name, data));
-+      return;
-+    end
-+
-     if (status != frame.return_status)
-       bench_error($sformatf("%s came back with status %02b, expected %02b", name, status, frame.return_status));
-     if ((data & frame.return_mask) != (frame.return_data & frame.return_mask))
-       bench_error($sformatf("%s came back with data 0x%08h, expected 0x%08h under mask 0x%08h", name, data,
-                             frame.return_data, frame.return_mask));
--    result_data[frame.id] = data;
-   endfunction
- 
-   always @(negedge ring_clk) begin
-@@ -134,7 +145,8 @@
-   // Queue a frame; the return is checked when it comes back
-   task automatic send(input bit [1:0] hop, input bit write, input bit [7:0] address, input bit [31:0] data,
-                       input bit [1:0] status, input bit [1:0] return_hop, input bit [1:0] return_status,
--                      input bit [31:0] return_data, input bit [31:0] return_mask, output int id);
-+                      input bit [31:0] return_data, input bit [31:0] return_mask, output int id,
-+                      input bit may_refuse = 0);
-     frame_t frame;
-     frame.id = next_id++;
-     frame.hop = hop;
-@@ -146,6 +158,7 @@
-     frame.return_status = return_status;
-     frame.return_data = return_data;
-     frame.return_mask = return_mask;
-+    frame.may_refuse = may_refuse;
-     frame.start_cycle = 0;
-     waiting.push_back(frame);
-     id = frame.id;
 --- a/tb/turmeric_idr_tb.sv
 +++ b/tb/turmeric_idr_tb.sv
 @@ -101,9 +101,24 @@
@@ -384,24 +326,22 @@ Revision A1 testbench: the model set to A1, dropout beats and EDGE checked, the 
      end
      update_templates();
      bench_note($sformatf("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns));
-@@ -887,8 +985,14 @@
+@@ -887,9 +985,13 @@
        "window": run_window();
        "stall": run_stall();
        "pressure": run_pressure();
 -      "weak": run_weak();
--      "resets": run_resets();
 +      "weak": begin
 +        run_weak();
 +        run_dropout();
 +      end
-+      "resets": begin
-+        run_resets();
+       "resets": begin
+         run_resets();
 +        run_edge();
-+      end
+         access_reset_sweep();
+       end
        "registers": run_registers();
-       "known": run_known();
-       "mix": run_mix();
-@@ -1104,9 +1208,9 @@
+@@ -1107,9 +1209,9 @@
  
      // Sticky status bits clear by writing 1
      reg_write(ADDRESS_STATUS, 32'h0000_0000);
@@ -413,7 +353,7 @@ Revision A1 testbench: the model set to A1, dropout beats and EDGE checked, the 
      reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
      reg_expect(ADDRESS_STATUS, 32'h0000_0000);
      ring_wait();
-@@ -1227,7 +1331,7 @@
+@@ -1330,7 +1432,7 @@
  
    // Zero-confidence values at every byte alignment, a byte whose one weak
    // bit has confidence 0, and other thresholds and penalties. rc_dropout
@@ -422,7 +362,7 @@ Revision A1 testbench: the model set to A1, dropout beats and EDGE checked, the 
    task automatic run_weak();
      bit [31:0] configs[3] = '{CONFIG_DEFAULT, 32'h0093_241C, 32'h00F0_8735};
  
-@@ -1680,4 +1784,348 @@
+@@ -1842,4 +1944,350 @@
      end
    endtask
  
@@ -727,10 +667,12 @@ Revision A1 testbench: the model set to A1, dropout beats and EDGE checked, the 
 +
 +    // Core resets alone in mid-traffic with EDGE set. The STATUS read ends a
 +    // few ring_clk cycles before or after the reset, so it is refused or
-+    // served, and once served it must find EDGE clear.
++    // served. A served read gives EDGE as it was at its access, which may come
++    // before the reset, so bit 8 is left to the STATUS check that follows,
++    // which must find EDGE clear.
 +    foreach (offsets[i]) begin
 +      edge_set();
-+      ring.send(0, 0, ADDRESS_STATUS, 0, 2'b00, 0, 2'b01, 0, 32'hFFFF_FFFF, id, 1);
++      ring.send(0, 0, ADDRESS_STATUS, 0, 2'b00, 0, 2'b01, 0, 32'hFFFF_FEFF, id, 1);
 +      while (ring.flight.size() == 0)
 +        tick(1);
 +      tick((46 + offsets[i]) * ring_cycle - 40);

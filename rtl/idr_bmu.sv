@@ -33,10 +33,12 @@ module idr_bmu
   input  logic                            rd_data_valid,
   input  logic [31:0]                     rd_data,
 
-  // release
+  // release, and the descriptor waiting here when it will be decoded
   output logic                            release_valid,
   output logic [2:0]                      release_track,
-  output logic [7:0]                      release_word,
+  output logic                            waiting_held,
+  output logic [2:0]                      waiting_track,
+  output logic [7:0]                      waiting_word,
 
   // jobs
   output logic                            job_valid,
@@ -98,7 +100,6 @@ module idr_bmu
   logic [2:0]                 tail_words;
   logic [WORD_COUNT_BITS-1:0] word_count;
   logic [WORD_COUNT_BITS-1:0] release_index;
-  logic [7:0]                 end_word;
   logic [STEP_BITS-1:0]       segment_last_step;
   logic [DRIFT_BITS-1:0]      segment_end_drift;
 
@@ -151,9 +152,14 @@ module idr_bmu
     word_count = WORD_COUNT_BITS'({pending_seg_blocks, tail_words}) + 1'b1;
     release_index = WORD_COUNT_BITS'(((LENGTH_BITS + 1)'(pending_length) + (LENGTH_BITS + 1)'(first_pos)
                                       + (LENGTH_BITS + 1)'(W - 1)) >> 3);
-    end_word = 8'((start_address + pending_length[10:0]) >> 3);
     segment_last_step = {pending_seg_blocks - 4'd1, 6'h3f};
     segment_end_drift = pending_length[DRIFT_BITS-1:0];
+  end
+
+  always_comb begin
+    waiting_held = pending_valid && pending_decode;
+    waiting_track = pending_track;
+    waiting_word = pending_word;
   end
 
   always_comb begin
@@ -173,7 +179,6 @@ module idr_bmu
   logic [WORD_COUNT_BITS-1:0] words_remaining;
   logic [WORD_COUNT_BITS-1:0] release_countdown;
   logic                       release_pending;
-  logic [7:0]                 reader_release_word;
   logic                       granted;
   logic                       granted_last;
   logic [WORD_COUNT_BITS-1:0] words_after;
@@ -224,7 +229,6 @@ module idr_bmu
     if (take) begin
       rd_word <= first_word;
       release_countdown <= release_index;
-      reader_release_word <= end_word;
     end else if (granted) begin
       rd_word <= rd_word + 1'b1;
       if (release_countdown != '0) begin
@@ -234,22 +238,18 @@ module idr_bmu
   end
 
   // Release
+  // Only a decoded segment is held in the input buffer, so only its reader
+  // releases one.
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= release_now || (take && !pending_decode);
+      release_valid <= release_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      release_track <= pending_track;
-      release_word <= end_word;
-    end else begin
-      release_track <= rd_track;
-      release_word <= reader_release_word;
-    end
+    release_track <= rd_track;
   end
 
   // Prefetch FIFO
@@ -450,8 +450,9 @@ module idr_bmu
   );
 
   // Configuration copies
-  // CONFIG changes only while no segment is in the block, so these local
-  // copies may lag by a cycle; they keep the metric fan-out off the ring.
+  // CONFIG changes only while no segment is between its closing mark and its
+  // last beat, so these local copies may lag by a cycle; they keep the metric
+  // fan-out off the ring.
   logic [2:0] weak_conf;
   logic [3:0] ins_penalty;
   logic [3:0] del_penalty;

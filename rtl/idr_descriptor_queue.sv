@@ -12,7 +12,11 @@ module idr_descriptor_queue
   output logic             valid,
   output logic [WIDTH-1:0] head,
   output logic             full,
-  output logic [4:0]       count
+  output logic [4:0]       count,
+
+  // every entry, for a search from the head
+  output logic [WIDTH-1:0] stored [QUEUE_DEPTH],
+  output logic [3:0]       head_index
 );
 
   logic [WIDTH-1:0] entries [QUEUE_DEPTH];
@@ -23,6 +27,8 @@ module idr_descriptor_queue
     valid = (count != '0);
     full = (count == 5'(QUEUE_DEPTH));
     head = entries[read_index];
+    stored = entries;
+    head_index = read_index;
   end
 
   always_ff @(posedge clk) begin

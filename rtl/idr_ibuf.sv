@@ -40,10 +40,12 @@ module idr_ibuf
   output logic                   rd_data_valid,
   output logic [31:0]            rd_data,
 
-  // release
+  // release, and the descriptor waiting in the BMU when it will be decoded
   input  logic                   release_valid,
   input  logic [2:0]             release_track,
-  input  logic [7:0]             release_word,
+  input  logic                   waiting_held,
+  input  logic [2:0]             waiting_track,
+  input  logic [7:0]             waiting_word,
 
   // status
   output logic                   event_out_of_window,
@@ -111,7 +113,24 @@ module idr_ibuf
   logic [LENGTH_BITS-1:0] window_low;
   logic [LENGTH_BITS-1:0] window_high;
   logic                   out_of_window;
+  logic                   close_decode;
   logic [LOST_BITS-1:0]   close_lost;
+
+  // Next held segment of a released track
+  logic [DESC_WIDTH-1:0]  queue_stored [QUEUE_DEPTH];
+  logic [3:0]             queue_head;
+  logic [QUEUE_DEPTH-1:0] entry_match;
+  logic [7:0]             entry_word [QUEUE_DEPTH];
+  logic                   match_after_head;
+  logic                   match_before_head;
+  logic [3:0]             after_head_index;
+  logic [3:0]             before_head_index;
+  logic [3:0]             match_index;
+  logic [3:0]             match_distance;
+  logic                   match_queued;
+  logic                   match_waiting;
+  logic                   release_found;
+  logic [7:0]             release_word;
 
   // Per-track signals
   logic [7:0]             track_beat;
@@ -151,9 +170,10 @@ module idr_ibuf
       .beat               (track_beat[t]),
       .mark               (port_mark),
       .mark_pos           (port_mark_pos),
-      .close_pending      (close_valid && !close_overrun && (close_track == 3'(t))),
+      .close_pending      (close_valid && !close_overrun && close_decode && (close_track == 3'(t))),
       .close_pending_word (close_word),
       .push               (push && (close_track == 3'(t))),
+      .hold               (push && close_decode && (close_track == 3'(t))),
       .push_word          (close_word),
       .lose               (lose && (close_track == 3'(t))),
       .release_segment    (release_valid && (release_track == 3'(t))),
@@ -235,8 +255,8 @@ module idr_ibuf
   end
 
   // Window bounds
-  // CONFIG changes only while no segment is in the block, so bounds one cycle
-  // late are exact.
+  // CONFIG changes only while no segment is between its closing mark and its
+  // last beat, so bounds one cycle late are exact at every close.
   always_ff @(posedge clk) begin
     window_low <= LENGTH_BITS'({cfg_seg_blocks, 6'd0}) - LENGTH_BITS'(DRIFT_MAX);
     window_high <= LENGTH_BITS'({cfg_seg_blocks, 6'd0}) + LENGTH_BITS'(DRIFT_MAX);
@@ -248,6 +268,7 @@ module idr_ibuf
     length_saturated = (length_sum >= (LENGTH_BITS + 1)'(COUNT_MAX));
     length = length_saturated ? COUNT_MAX : length_sum[LENGTH_BITS-1:0];
     out_of_window = (length < window_low) || (length > window_high);
+    close_decode = !out_of_window && !length_saturated;
   end
 
   // Push or lose
@@ -267,9 +288,51 @@ module idr_ibuf
     .pop       (desc_valid && desc_ready),
     .valid     (desc_valid),
     .head      ({desc_track, desc_word, desc_offset, desc_length, desc_out_of_window, desc_saturated, desc_lost}),
-    .full      (queue_full),
-    .count     (queue_count)
+    .full       (queue_full),
+    .count      (queue_count),
+    .stored     (queue_stored),
+    .head_index (queue_head)
   );
+
+  // Next held segment of a released track
+  // A release moves the track's protection to the start word of its next held
+  // segment. Every held segment that the BMU has not taken is in its waiting
+  // register or in the queue, in push order, so the first one of the track
+  // there is the next. When there is none the track holds nothing after the
+  // release, or only a segment pushed in the same cycle.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_word[i] = queue_stored[i][DESC_WIDTH-4 -: 8];
+      entry_match[i] = (queue_stored[i][DESC_WIDTH-1 -: 3] == release_track)
+                       && !queue_stored[i][LOST_BITS+1] && !queue_stored[i][LOST_BITS];
+    end
+
+    match_after_head = 1'b0;
+    match_before_head = 1'b0;
+    after_head_index = '0;
+    before_head_index = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (entry_match[i] && (4'(i) >= queue_head)) begin
+        match_after_head = 1'b1;
+        after_head_index = 4'(i);
+      end
+      if (entry_match[i] && (4'(i) < queue_head)) begin
+        match_before_head = 1'b1;
+        before_head_index = 4'(i);
+      end
+    end
+    match_index = match_after_head ? after_head_index : before_head_index;
+    match_distance = match_index - queue_head;
+    match_queued = (match_after_head || match_before_head) && (5'(match_distance) < queue_count);
+
+    match_waiting = waiting_held && (waiting_track == release_track);
+    release_found = match_waiting || match_queued;
+    release_word = match_waiting ? waiting_word : entry_word[match_index];
+  end
+
+  // A track that still holds an older segment after a release must find it
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (release_valid && (track_held[release_track] > 5'd1)) |-> release_found);
 
   // Status events
   always_ff @(posedge clk) begin

@@ -55,7 +55,8 @@ module idr_known_table
     logic                 first_hit;
 
     assign write_position = table_access && reg_write && (reg_address[4:0] == 5'(2 * f));
-    assign write_value = table_access && reg_write && (reg_address[4:0] == 5'(2 * f + 1));
+    // The values have no reset, so a bus cycle that meets one must not write them
+    assign write_value = table_access && reg_write && !reset && (reg_address[4:0] == 5'(2 * f + 1));
 
     // Field registers
     idr_clock_gate u_position_gate (

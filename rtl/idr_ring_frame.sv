@@ -3,8 +3,9 @@
 // cycles after it entered. When the last bit of a frame reaches the first stage the
 // whole frame is in the line and is decoded; a frame with hop 0 and status 00 raises a
 // four-phase request to the core side, and the answer is written into the data and
-// status fields as the frame leaves the line. The hop field of every frame leaves
-// decremented, stopping at 0.
+// status fields as the frame leaves the line. The core side answers every request,
+// across a core reset too, so a raised request always waits for that answer. The hop
+// field of every frame leaves decremented, stopping at 0.
 module idr_ring_frame
   import idr_pkg::*;
 (
@@ -172,10 +173,6 @@ module idr_ring_frame
             request <= 1'b0;
             frame_outcome <= response_refused ? OUTCOME_REFUSED : OUTCOME_SERVED;
             read_data <= response_refused ? '0 : response_data;
-          end else if (core_in_reset) begin
-            handshake_state <= HANDSHAKE_RELEASE;
-            request <= 1'b0;
-            frame_outcome <= OUTCOME_REFUSED;
           end
         end
 

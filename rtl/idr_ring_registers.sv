@@ -1,8 +1,10 @@
 // Register ring node, core side
 // A synchronized request from the frame engine becomes one cycle on the register bus,
 // and the read data of all units, ORed, is held with the acknowledge until the request
-// falls. After a core reset a request that is already high is answered as refused, so
-// an access that was in flight across the reset changes no register.
+// falls. A core reset never cuts an exchange short: a request that has not reached the
+// bus, or whose bus cycle meets the reset, is answered as refused, and an answer once
+// given stays until the request falls. So an access is performed exactly when the frame
+// leaves served.
 module idr_ring_registers
   import idr_pkg::*;
 (
@@ -52,8 +54,7 @@ module idr_ring_registers
   localparam logic [31:0] ID_VALUE = 32'h5449_0000 | 32'(DRIFT_MAX);
   localparam int STATUS_BITS = 6;
 
-  typedef enum logic [2:0] {
-    CORE_BLOCKED,
+  typedef enum logic [1:0] {
     CORE_IDLE,
     CORE_ACCESS,
     CORE_COLLECT,
@@ -72,9 +73,11 @@ module idr_ring_registers
   logic                   own_write;
 
   // Handshake and bus master
+  // The reset clears the handshake only while no request is up, so that the
+  // frame engine, which waits for every answer, never takes a cleared one.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      core_state <= CORE_BLOCKED;
+    if (reset && !request) begin
+      core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
       response_refused <= 1'b0;
       response_data <= '0;
@@ -84,19 +87,13 @@ module idr_ring_registers
       reg_write_data <= '0;
     end else begin
       case (core_state)
-        CORE_BLOCKED: begin
-          if (request) begin
+        CORE_IDLE: begin
+          if (request && reset) begin
             core_state <= CORE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
             response_refused <= 1'b1;
             response_data <= '0;
-          end else begin
-            core_state <= CORE_IDLE;
-          end
-        end
-
-        CORE_IDLE: begin
-          if (request) begin
+          end else if (request) begin
             core_state <= CORE_ACCESS;
             reg_valid <= 1'b1;
             reg_write <= request_write;
@@ -105,9 +102,17 @@ module idr_ring_registers
           end
         end
 
+        // A bus cycle that meets the reset changes no register
         CORE_ACCESS: begin
-          core_state <= CORE_COLLECT;
           reg_valid <= 1'b0;
+          if (reset) begin
+            core_state <= CORE_ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+            response_refused <= 1'b1;
+            response_data <= '0;
+          end else begin
+            core_state <= CORE_COLLECT;
+          end
         end
 
         CORE_COLLECT: begin

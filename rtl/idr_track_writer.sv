@@ -4,7 +4,8 @@
 // dropped. A beat is dropped when it would land on the start word of the
 // oldest segment still held for the decoder; the open segment is then overrun
 // and writing stays stopped until a mark finds room again. A mark closes the
-// open segment (reported to the queue stage) and opens the next one.
+// open segment (reported to the queue stage) and opens the next one. Only a
+// segment that will be decoded is held, since no other is ever read.
 module idr_track_writer
   import idr_pkg::*;
 (
@@ -20,10 +21,11 @@ module idr_track_writer
   input  logic                   close_pending,
   input  logic [7:0]             close_pending_word,
   input  logic                   push,
+  input  logic                   hold,
   input  logic [7:0]             push_word,
   input  logic                   lose,
 
-  // decoder release
+  // decoder release, with the start word of the next held segment
   input  logic                   release_segment,
   input  logic [7:0]             release_word,
 
@@ -130,8 +132,8 @@ module idr_track_writer
       held_count <= '0;
       oldest_word <= '0;
     end else begin
-      held_count <= held_count + 5'(push) - 5'(release_segment);
-      if (push && ((held_count == '0) || ((held_count == 5'd1) && release_segment))) begin
+      held_count <= held_count + 5'(hold) - 5'(release_segment);
+      if (hold && ((held_count == '0) || ((held_count == 5'd1) && release_segment))) begin
         oldest_word <= push_word;
       end else if (release_segment) begin
         oldest_word <= release_word;
@@ -153,6 +155,6 @@ module idr_track_writer
   // A release always matches a held segment, and holds stay below the counter range.
   // Checks start once the synchronized reset is known, a few cycles after power-up.
   assert property (@(posedge clk) disable iff (reset !== 1'b0) release_segment |-> (held_count != '0));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (held_count != '1));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) hold |-> push && (held_count != '1));
 
 endmodule

@@ -64,7 +64,9 @@ module turmeric_idr
   logic [31:0]            rd_data;
   logic                   release_valid;
   logic [2:0]             release_track;
-  logic [7:0]             release_word;
+  logic                   waiting_held;
+  logic [2:0]             waiting_track;
+  logic [7:0]             waiting_word;
 
   // Survivor jobs
   logic                   job_valid;
@@ -185,7 +187,9 @@ module turmeric_idr
     .rd_data                (rd_data),
     .release_valid          (release_valid),
     .release_track          (release_track),
-    .release_word           (release_word),
+    .waiting_held           (waiting_held),
+    .waiting_track          (waiting_track),
+    .waiting_word           (waiting_word),
     .event_out_of_window    (event_out_of_window),
     .event_overrun          (event_overrun),
     .event_queue_full       (event_queue_full),
@@ -216,7 +220,9 @@ module turmeric_idr
     .rd_data            (rd_data),
     .release_valid      (release_valid),
     .release_track      (release_track),
-    .release_word       (release_word),
+    .waiting_held       (waiting_held),
+    .waiting_track      (waiting_track),
+    .waiting_word       (waiting_word),
     .job_valid          (job_valid),
     .job_ready          (job_ready),
     .job_decode         (job_decode),

@@ -53,7 +53,7 @@ reason = "address, data and write flag, loaded with the request and held until t
 scheme = "qualified"
 from = ["u_ring.u_registers.response_refused*", "u_ring.u_registers.response_data*"]
 modes = ["func"]
-reason = "response, loaded with the acknowledge and held until the request falls; the ring side loads it only on the synchronized acknowledge"
+reason = "response, loaded with the acknowledge and held until the request falls, since a core reset clears it only while no request is up; the ring side loads it only on the synchronized acknowledge"
 
 # Lockup latches of the scan chains
 [[allow]]

@@ -21,12 +21,14 @@ module idr_ring_host (
     bit [1:0] return_status;
     bit [31:0] return_data;
     bit [31:0] return_mask;
+    bit may_refuse;
     longint start_cycle;
   } frame_t;
 
   frame_t waiting[$];
   frame_t flight[$];
   bit [31:0] result_data[int];
+  bit [1:0] result_status[int];
   int next_id = 0;
 
   // Ring clock count, advanced at every falling edge
@@ -70,12 +72,21 @@ module idr_ring_host (
                             LATENCY));
     if (hop != frame.return_hop || write != frame.write || address != frame.address)
       bench_error($sformatf("%s came back with hop %0d, write %0d, address 0x%02h", name, hop, write, address));
+    result_status[frame.id] = status;
+    result_data[frame.id] = data;
+
+    // A frame that meets the end of a core reset may also come back refused
+    if (frame.may_refuse && status == 2'b10) begin
+      if (!write && data != 0)
+        bench_error($sformatf("%s came back refused with data 0x%08h", name, data));
+      return;
+    end
+
     if (status != frame.return_status)
       bench_error($sformatf("%s came back with status %02b, expected %02b", name, status, frame.return_status));
     if ((data & frame.return_mask) != (frame.return_data & frame.return_mask))
       bench_error($sformatf("%s came back with data 0x%08h, expected 0x%08h under mask 0x%08h", name, data,
                             frame.return_data, frame.return_mask));
-    result_data[frame.id] = data;
   endfunction
 
   always @(negedge ring_clk) begin
@@ -134,7 +145,8 @@ module idr_ring_host (
   // Queue a frame; the return is checked when it comes back
   task automatic send(input bit [1:0] hop, input bit write, input bit [7:0] address, input bit [31:0] data,
                       input bit [1:0] status, input bit [1:0] return_hop, input bit [1:0] return_status,
-                      input bit [31:0] return_data, input bit [31:0] return_mask, output int id);
+                      input bit [31:0] return_data, input bit [31:0] return_mask, output int id,
+                      input bit may_refuse = 0);
     frame_t frame;
     frame.id = next_id++;
     frame.hop = hop;
@@ -146,6 +158,7 @@ module idr_ring_host (
     frame.return_status = return_status;
     frame.return_data = return_data;
     frame.return_mask = return_mask;
+    frame.may_refuse = may_refuse;
     frame.start_cycle = 0;
     waiting.push_back(frame);
     id = frame.id;

@@ -888,7 +888,10 @@ module turmeric_idr_tb;
       "stall": run_stall();
       "pressure": run_pressure();
       "weak": run_weak();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        access_reset_sweep();
+      end
       "registers": run_registers();
       "known": run_known();
       "mix": run_mix();
@@ -1110,6 +1113,41 @@ module turmeric_idr_tb;
     reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDRESS_STATUS, 32'h0000_0000);
     ring_wait();
+
+    missed_under_load();
+  endtask
+
+  // Eight tracks at 100 Mb/s with their marks close together, and a mark
+  // missed on track 7, which closes last in its round, so that seven decoded
+  // segments wait ahead of its merged segment. The merged segment stands for
+  // two erased segments, and nothing else of the track may be lost.
+  task automatic missed_under_load();
+    segment_plan_t plan;
+
+    core_reset(8, 0);
+    watchdog_cycles = cycle + 120000;
+    ready_permille = 1000;
+    overrun_guard = 0;
+    load_table_default();
+    ring_wait();
+
+    for (int t = 0; t < TRACKS; t++) begin
+      for (int i = 0; i < 5; i++) begin
+        plan = plan_normal(random.range(-2, 2));
+        plan.missing_mark = t == 7 && i == 2;
+        plans[t].push_back(plan);
+      end
+      limit_to_plans(t);
+      start_track(t, 72, t == 7 ? 40 + random.below(16) : random.below(16), 9 * t);
+    end
+    traffic_enable = 1;
+    wait_tracks_done(100000);
+    stop_traffic();
+    wait_output(30000);
+    if (model.erased[7] != 2)
+      bench_error($sformatf("window: the model sent %0d erased segments of track 7, not 2", model.erased[7]));
+    check_counters();
+    check_status();
   endtask
 
   // c1_ready low for 20 us and then for 30 us with every track running. Four
@@ -1412,6 +1450,65 @@ module turmeric_idr_tb;
     wait_output(30000);
     check_counters();
     check_status();
+  endtask
+
+  // A core reset swept across ring accesses, from two ring_clk cycles before
+  // the frame's last bit to five after it, with pulses of 4 to 20 cycles. A
+  // write leaves with status 01 and is done, or with 10 and changes nothing;
+  // a read leaves with 01 and the register's value, or with 10 and data 0,
+  // which the ring host checks. KNOWN_VAL has no reset, so it shows whether a
+  // write was done.
+  task automatic access_reset_sweep();
+    int id;
+    bit [31:0] data;
+    bit [1:0] status;
+    bit [31:0] value;
+    bit [31:0] known_value[16];
+    bit [31:0] new_value;
+    int field;
+    int step = 0;
+    int served = 0;
+    int refused = 0;
+
+    watchdog_cycles = cycle + 600000;
+    for (int f = 0; f < 16; f++) begin
+      known_value[f] = random.word();
+      reg_write(ADDRESS_KNOWN + 2 * f + 1, known_value[f]);
+    end
+    ring_wait();
+    for (int delay = 0; delay <= 126; delay += 2) begin
+      for (int write = 1; write >= 0; write--) begin
+        field = step % 16;
+        new_value = random.word();
+        ring.send(0, write, write ? 8'(ADDRESS_KNOWN + 2 * field + 1) : 8'(ADDRESS_ID), new_value, 2'b00, 0, 2'b01,
+                  write ? new_value : ID_VALUE, 32'hFFFF_FFFF, id, 1);
+        while (ring.waiting.size() > 0)
+          @(negedge ring_clk);
+        repeat (43) @(negedge ring_clk);
+        @(cycle_done);
+        tick(delay);
+        core_reset(4 + (step * 7) % 17, 0);
+        ring.wait_result(id, data);
+        status = ring.result_status[id];
+        ring.result_status.delete(id);
+        if (status == 2'b01)
+          served++;
+        else
+          refused++;
+        if (write) begin
+          tick(4);
+          reg_read(ADDRESS_KNOWN + 2 * field + 1, value);
+          if (value != (status == 2'b01 ? new_value : known_value[field]))
+            bench_error($sformatf("resets: a write of KNOWN_VAL[%0d] left with status %02b, and the register holds %08h (old %08h, new %08h); rst_n fell %0d clk cycles after the frame's last bit",
+                                  field, status, value, known_value[field], new_value, delay - 36));
+          known_value[field] = value;
+        end
+        step++;
+      end
+    end
+    bench_note($sformatf("resets: %0d accesses met by a core reset were served and %0d refused", served, refused));
+    if (served == 0 || refused == 0)
+      bench_error("resets: the core reset sweep did not meet both outcomes");
   endtask
 
   // Every register through the ring, reserved bits and frames for other blocks
