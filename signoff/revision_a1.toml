@@ -25,8 +25,8 @@ reason = "requirements, metal-only respin: every instance, the clock tree, and M
 # writes in the ECO stage: each net that the ECO touched (a pin added or
 # taken off) and whose V1 cuts differ from A0's, place by place; a cut is
 # named by the net that held its place in A0, or by its A1 net where the
-# place is new. 128 nets; edit flow/eco.tcl, not this list.
-except = ["_01947_", "_03318_", "_03319_", "_03320_", "_03321_", "_03322_", "_03323_", "_03324_", "_03325_", "_04479_", "_04480_", "_04481_", "_04508_", "_04509_", "_04510_", "_06584_", "_06585_", "_06587_", "_06588_", "_06668_", "_06669_", "_06671_", "_06672_", "_06679_", "_06935_", "_06936_", "_06946_", "_27307_", "_32976_", "_32978_", "_32980_", "_32982_", "_32986_", "_32988_", "_32989_", "a1_dropout_n0", "a1_dropout_n1", "a1_dropout_n2", "a1_dropout_soft_0", "a1_dropout_soft_1", "a1_dropout_soft_10", "a1_dropout_soft_12", "a1_dropout_soft_13", "a1_dropout_soft_14", "a1_dropout_soft_16", "a1_dropout_soft_17", "a1_dropout_soft_18", "a1_dropout_soft_2", "a1_dropout_soft_20", "a1_dropout_soft_21", "a1_dropout_soft_22", "a1_dropout_soft_24", "a1_dropout_soft_25", "a1_dropout_soft_26", "a1_dropout_soft_28", "a1_dropout_soft_29", "a1_dropout_soft_30", "a1_dropout_soft_4", "a1_dropout_soft_5", "a1_dropout_soft_6", "a1_dropout_soft_8", "a1_dropout_soft_9", "a1_edge_event", "a1_edge_event_buffered", "a1_edge_high_30", "a1_edge_high_31", "a1_edge_kept", "a1_edge_low_2", "a1_edge_low_3", "a1_edge_next", "a1_edge_no_even", "a1_edge_no_high", "a1_edge_no_low", "a1_edge_no_odd", "a1_edge_not_high", "a1_edge_not_low", "a1_edge_not_next", "a1_edge_read", "a1_edge_read_data", "a1_edge_read_term", "a1_edge_status_access", "a1_edge_valid_a1", "a1_edge_write_8", "a1_edge_zero_02", "a1_edge_zero_34", "a1_edge_zero_56", "a1_edge_zero_7", "a1_edge_zero_high", "a1_edge_zero_low", "net2920", "net2927", "net2928", "net2930", "net2932", "net2933", "net2937", "net2940", "net2941", "net2942", "net2946", "net2947", "net2950", "net4046", "rc_dropout_buffered", "scan_11_418", "spare_15_low", "spare_16_low", "spare_17_low", "spare_19_low", "spare_1_low", "spare_20_low", "spare_21_low", "spare_23_low", "spare_24_low", "spare_25_low", "spare_30_low", "spare_31_low", "spare_38_low", "spare_45_low", "spare_86_low", "spare_87_low", "spare_88_low", "spare_89_low", "spare_90_low", "spare_91_low", "spare_92_low", "spare_93_low", "spare_9_low"]
+# place is new. 126 nets; edit flow/eco.tcl, not this list.
+except = ["_01947_", "_03223_", "_03224_", "_03225_", "_03226_", "_03227_", "_03228_", "_03229_", "_04151_", "_04152_", "_04153_", "_04154_", "_04181_", "_04182_", "_04183_", "_04184_", "_06567_", "_06568_", "_06570_", "_06571_", "_06651_", "_06652_", "_06655_", "_06662_", "_06918_", "_06919_", "_06929_", "_28279_", "_31662_", "_31664_", "_31666_", "_31668_", "_31672_", "_31674_", "_31675_", "a1_dropout_n0", "a1_dropout_n1", "a1_dropout_n2", "a1_dropout_soft_0", "a1_dropout_soft_1", "a1_dropout_soft_10", "a1_dropout_soft_12", "a1_dropout_soft_13", "a1_dropout_soft_14", "a1_dropout_soft_16", "a1_dropout_soft_17", "a1_dropout_soft_18", "a1_dropout_soft_2", "a1_dropout_soft_20", "a1_dropout_soft_21", "a1_dropout_soft_22", "a1_dropout_soft_24", "a1_dropout_soft_25", "a1_dropout_soft_26", "a1_dropout_soft_28", "a1_dropout_soft_29", "a1_dropout_soft_30", "a1_dropout_soft_4", "a1_dropout_soft_5", "a1_dropout_soft_6", "a1_dropout_soft_8", "a1_dropout_soft_9", "a1_edge_event", "a1_edge_event_buffered", "a1_edge_high_30", "a1_edge_high_31", "a1_edge_kept", "a1_edge_low_2", "a1_edge_low_3", "a1_edge_next", "a1_edge_no_even", "a1_edge_no_high", "a1_edge_no_low", "a1_edge_no_odd", "a1_edge_not_high", "a1_edge_not_low", "a1_edge_not_next", "a1_edge_read", "a1_edge_read_data", "a1_edge_read_term", "a1_edge_status_access", "a1_edge_valid_a1", "a1_edge_write_8", "a1_edge_zero_02", "a1_edge_zero_34", "a1_edge_zero_56", "a1_edge_zero_7", "a1_edge_zero_high", "a1_edge_zero_low", "net3332", "net3335", "net3343", "net3348", "net3349", "net3352", "net4196", "net4200", "net4861", "net4864", "net4868", "net4869", "net4872", "net4873", "rc_dropout_buffered", "scan_7_9", "spare_15_low", "spare_17_low", "spare_18_low", "spare_19_low", "spare_20_low", "spare_21_low", "spare_23_low", "spare_24_low", "spare_25_low", "spare_30_low", "spare_38_low", "spare_45_low", "spare_87_low", "spare_88_low", "spare_89_low", "spare_90_low", "spare_91_low", "spare_92_low", "spare_93_low", "spare_94_low", "spare_9_low"]
 # End of the generated list
 
 # Views in the repository
