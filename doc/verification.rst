@@ -289,11 +289,14 @@ and the event inputs cycle by cycle and pulses an event on every ``STATUS``
 bit in each cycle from five before to five after the bus cycle of 13 kinds
 of access, clears of each bit and reads and writes of other addresses among
 them. Bits 5:0 pass a boundary register first, so for them the colliding
-event is the one a cycle before the clear's bus cycle. With the bench of commit 00be992 it passes
-4,303 checks, and ``make a1-unit-bad`` sees it fail on each of 14 fault
-patches in ``tests/unit/``, the two above among them. The ring reset is not
-part of that module and stays with the testbench. The testbench has not yet
-run on A1's netlists.
+event is the one a cycle before the clear's bus cycle. It also starts a core
+reset in each cycle from a ``STATUS`` read's request to its acknowledge, and
+the read must be served with the bits as they were exactly when its bus cycle
+ended before the reset, and refused with data 0 otherwise. It passes 4,314
+checks, and ``make a1-unit-bad`` sees it fail on each of 16 fault patches in
+``tests/unit/``, the two above among them, and two that break the handshake
+across a core reset. The ring reset is not part of that module and stays with
+the testbench.
 
 Own checks
 ==========

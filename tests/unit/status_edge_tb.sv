@@ -350,26 +350,41 @@ module status_edge_tb;
   endtask
 
   // Core reset
-  // A reset while bits are set clears them. An access whose request is held
-  // across the reset, or raised in the first cycle after it, is either
-  // refused or served and reads 0, and the next read reads 0. The reset
-  // starts in the request, bus or collect cycle, before the acknowledge.
+  // A reset while bits are set clears them. An access is performed exactly
+  // when its bus cycle ends at an edge outside the reset: it is then served
+  // with the bits as they were, and otherwise refused with data 0. The next
+  // read reads 0. The reset starts in the request, bus, collect or
+  // acknowledge cycle.
+  longint reset_cycle;
+  int reset_served = 0;
+  int reset_refused = 0;
+
   task automatic reset_during_access(int delay);
     logic [31:0] read_data;
     bit refused;
+    bit performed;
+    int bus_cycles_before;
     string when;
 
     set_bits(STATUS_BITS);
     when = $sformatf("STATUS read with the core reset %0d cycles after its request", delay);
+    bus_cycles_before = bus_cycles;
     fork
       access(0, ADDRESS_STATUS, 32'd0, read_data, refused);
       begin
         wait_cycles(delay);
+        reset_cycle = cycle;
         core_reset();
       end
     join
-    check(read_data === 0, "reset",
-          $sformatf("%s: %s with data 0x%08h", when, refused ? "refused" : "served", read_data));
+    performed = bus_cycles > bus_cycles_before && bus_cycle < reset_cycle;
+    if (performed)
+      reset_served++;
+    else
+      reset_refused++;
+    check(refused === !performed && read_data === (performed ? STATUS_BITS : 32'd0), "reset",
+          $sformatf("%s: %s with data 0x%08h, but its bus cycle %s", when, refused ? "refused" : "served", read_data,
+                    performed ? "came before the reset" : "met the reset or did not happen"));
     expect_status(0, "reset", $sformatf("next read after the %s", when));
   endtask
 
@@ -398,9 +413,11 @@ module status_edge_tb;
 
     plain_cases();
     event_cases();
-    for (int delay = 0; delay <= 2; delay++) begin
+    for (int delay = 0; delay <= 4; delay++) begin
       reset_during_access(delay);
     end
+    check(reset_served > 0 && reset_refused > 0, "reset",
+          $sformatf("the reset's offsets gave %0d performed and %0d refused accesses, not both", reset_served, reset_refused));
     access_after_reset();
 
     if (failures == 0) begin
