@@ -102,6 +102,7 @@ mutants:
 # build/signoff/$(DESIGN)/ and build/signoff/$(DESIGN)_a1/, and its misses
 # stand in signoff/pending.
 SIGNOFF_OWN_CHECKS := floorplan-check floorplan-check-bad place-check equivalence-final checks read-rule-bad \
+  release-unit release-unit-bad \
   a1-count a1-count-bad a1-layers a1-layers-bad a1-masks a1-masks-bad a1-except-probe a1-equivalence \
   a1-unit a1-unit-bad a1-checks a1-reserve-bad lef-compare lef-compare-bad
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_1ghz $(DESIGN)_1ghz_a1
@@ -153,7 +154,7 @@ place-check: $(FLOW_DEF)
 	grep "^place_checks:" $(BUILD)/place_check/run.log
 
 # Continuous integration
-CI_STEPS := records-check records-check-bad bench read-rule-bad bench-seeds-bad coverage mutants $(FLOW_CI_TARGETS) place-check equivalence early $(FLOW_CHECK_TARGETS)
+CI_STEPS := records-check records-check-bad bench read-rule-bad release-unit release-unit-bad bench-seeds-bad coverage mutants $(FLOW_CI_TARGETS) place-check equivalence early $(FLOW_CHECK_TARGETS)
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -294,7 +294,7 @@ reset in each cycle from a ``STATUS`` read's request to its acknowledge, and
 the read must be served with the bits as they were exactly when its bus cycle
 ended before the reset, and refused with data 0 otherwise. It passes 4,314
 checks, and ``make a1-unit-bad`` sees it fail on each of 16 fault patches in
-``tests/unit/``, the two above among them, and two that break the handshake
+``tests/unit/status_edge/``, the two above among them, and two that break the handshake
 across a core reset. The ring reset is not part of that module and stays with
 the testbench.
 
@@ -313,3 +313,27 @@ with a bad input that must fail:
   chains) on the final layout.
 - ``floorplan-check``: utilization, outline, SRAM orientation and halos, pin
   edges, regions, layers and chains on the placed layout.
+
+Release of held segments
+========================
+
+The testbench's runs rarely reach the input buffer's search for a track's
+next held segment. In seed 1 of ``window``, ``stall``, ``pressure``,
+``workload`` and ``mix`` no release passed over a segment that is not
+decoded, and none found the next held segment in the BMU's waiting
+register. A unit test of ``idr_ibuf`` alone (``tests/unit/release_tb.sv``,
+``make release-unit``) covers both. It writes seven rounds of segments on
+four tracks at ``SEG_BLOCKS`` = 4, with a segment out of window between two
+decoded ones on tracks 0 and 1 and other tracks' segments between them in
+the queue, and it plays the BMU, taking descriptors in order and releasing
+each decoded one, in every other round with the next descriptor waiting in
+the BMU's register. After every release the track must hold exactly its
+later decoded segments and protect the start word of the first. Over 94
+segments the queue wraps several times, 14 releases pass over a segment
+that is not decoded and 3 find the next one in the waiting register, and
+the test fails unless both cases occur. ``make release-unit-bad`` sees it
+fail on each of four fault patches in ``tests/unit/release/``: a search that
+takes an undecoded segment, one that ignores the waiting register, one that
+searches the head entry last, and an undecoded segment held. Saturated
+lengths are left to the testbench's ``window`` run. Both targets run in CI
+and in ``make signoff``.
