@@ -14,7 +14,9 @@ in ``release_1_4.rst``, and ``signoff_1_4_*`` and ``frozen_probe`` in
 ``signoff_1_4.rst``. Release 1.5's reason (``power_1_4``), its trial
 layouts and its trial sign-offs ``trial_1_5*`` stand in
 ``release_1_5.rst``, and ``signoff_1_5_*`` and ``release_1_5_*`` in
-``signoff_1_5.rst``.
+``signoff_1_5.rst``. The repair of the ring handshake across a core reset
+and of the input buffer's release (``repair_*``, ``bench_seeds_repair`` and
+``signoff_repair_*``) stands in ``repair.rst``.
 
 The table
 =========

@@ -123,3 +123,13 @@ release_1_5_a0,141fba3,final,8,39892,,7238,6038.48,13981.0,176.0,0,12.75,,0,"sig
 release_1_5_1ghz,141fba3,final,8,39892,,7238,6038.48,13981.0,74.3,0,12.75,,0,"signoff run --release, turmeric_idr_1ghz, on the build of signoff_1_5: SIGNOFF PASS, 30 passed"
 release_1_5_a1,141fba3,final,8,39892,,7238,6038.48,13981.0,95.0,0,12.75,,0,"signoff run --release, turmeric_idr_a1, on the build of signoff_1_5: SIGNOFF PASS, 31 passed"
 release_1_5_1ghz_a1,141fba3,final,8,39892,,7238,6038.48,13981.0,34.0,0,12.75,,0,"signoff run --release, turmeric_idr_1ghz_a1, on the build of signoff_1_5: SIGNOFF PASS, 31 passed"
+repair_bench_before,b3ff59a,,8,,,,,,,,,,,"test=window and test=resets of the new bench (b3ff59a's tb/) on the RTL of 9827d63, seed 1 at 1.111 and 1.0 ns in the simulator: all four runs fail; window sends track 7's segment after the missed mark erased (overrun), resets finds a KNOWN_VAL write that left with status 10 and was performed"
+repair_bench,b3ff59a,,8,,,,,,,,,,,"signoff --only lock,design,bench on A0 and A1 at 900 MHz: 16 of 16 each; coverage 3 of 3 (98.7% of lines, 98.5% of branches); mutants 2 of 2 with the same two survivors"
+repair_synthesis,b3ff59a,synthesis,8,35090,,7119,,,1,0,,,,"make synth: 35,090 cells (34,913 at 9827d63), area +21.8 um2; estimate of the layout meets 1111 ps by 1 ps (3 ps at 9827d63); latest path close_count to a track writer's write pointer"
+bench_seeds_repair,b3ff59a,,8,,,,,,,,,,,"make bench-seeds: every test, seeds 1 to 30 at 1.0 and 1.111 ns in the simulator and Verilator: 1,320 of 1,320 runs pass"
+repair_layout,546c049,final,8,40546,,7221,,,59.6,0,12.7,,0,"make all from an empty build on the RTL of b3ff59a (dev build): make checks 11 of 11, make a1-checks 5 of 5; balanced-tree skew 20.3 ps, early branch 38.3 ps off the mean; A0 rc_soft 238.0 against 209.0 ps, A1's guard on the soft values 66.5 ps; slacks from the final stage's own report at 1 GHz"
+signoff_repair_a0,546c049,final,8,40546,,7221,6078.66,13981.0,180.7,0,8.71,,0,"make signoff SIGNOFF_FLAGS=--record on a clean clone, turmeric_idr: SIGNOFF PASS, 29 passed; power_mw 27.539 mW; project checks all pass but a1-unit and a1-unit-bad (the STATUS unit test's old reset rule, mended in f52c559)"
+signoff_repair_a1,546c049,final,8,40546,,7221,6078.66,13981.0,136.2,0,8.06,,0,"make signoff, turmeric_idr_a1: SIGNOFF PASS, 30 passed; frozen with 126 nets excepted; power_mw 27.545 mW"
+signoff_repair_1ghz,546c049,final,8,40546,,7221,6078.66,13981.0,69.7,0,8.71,,0,"make signoff, turmeric_idr_1ghz: SIGNOFF PASS, 29 passed; power_mw 30.248 mW"
+signoff_repair_1ghz_a1,546c049,final,8,40546,,7221,6078.66,13981.0,69.7,0,8.06,,0,"make signoff, turmeric_idr_1ghz_a1: SIGNOFF PASS, 30 passed; power_mw 30.254 mW; setup above the +50 ps target"
+repair_units,d9e3eb0,,8,,,,,,,,,,,"make a1-unit a1-unit-bad release-unit release-unit-bad on the build of signoff_repair_* at d9e3eb0: STATUS unit test PASS (4,314 checks), 16 of 16 fault patches fail as named; release unit test PASS (260 checks over 94 segments), 4 of 4 fault patches fail as named"
