@@ -189,6 +189,10 @@ the release unit test. On the same build at d9e3eb0 (run
   release_bad: 4 of 4 fault patches fail on the check that they name
 
 The sign-off command's own runs read nothing that these commits changed.
+``signoff run signoff/turmeric_idr.toml`` on the same build at commit
+f090431, which adds ``runs/signoff.csv`` as ``--record`` wrote it, gave
+SIGNOFF PASS, 30 passed, with ``record`` 19 of 19 items (run
+``signoff_repair_check``).
 
 Before and after
 ================
@@ -322,7 +326,8 @@ Not run or not checked
 
 - No release run (``signoff run --release``) was made of this state.
 - The whole sign-off ran at 546c049; the two unit tests' fixes and the new
-  release unit test ran on its build at d9e3eb0, not within a whole run.
+  release unit test ran on its build at d9e3eb0, and the sign-off command
+  ran again at f090431 on A0 at 900 MHz only, not within a whole run.
 - The bench's runs reach neither the release's pass over an undecoded
   segment nor its waiting-register path; only the unit test does, on the
   RTL alone.

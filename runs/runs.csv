@@ -133,3 +133,4 @@ signoff_repair_a1,546c049,final,8,40546,,7221,6078.66,13981.0,136.2,0,8.06,,0,"m
 signoff_repair_1ghz,546c049,final,8,40546,,7221,6078.66,13981.0,69.7,0,8.71,,0,"make signoff, turmeric_idr_1ghz: SIGNOFF PASS, 29 passed; power_mw 30.248 mW"
 signoff_repair_1ghz_a1,546c049,final,8,40546,,7221,6078.66,13981.0,69.7,0,8.06,,0,"make signoff, turmeric_idr_1ghz_a1: SIGNOFF PASS, 30 passed; power_mw 30.254 mW; setup above the +50 ps target"
 repair_units,d9e3eb0,,8,,,,,,,,,,,"make a1-unit a1-unit-bad release-unit release-unit-bad on the build of signoff_repair_* at d9e3eb0: STATUS unit test PASS (4,314 checks), 16 of 16 fault patches fail as named; release unit test PASS (260 checks over 94 segments), 4 of 4 fault patches fail as named"
+signoff_repair_check,f090431,final,8,40546,,7221,6078.66,13981.0,180.7,0,8.71,,0,"signoff run, turmeric_idr, on the build of signoff_repair_* with the recorded figures committed: SIGNOFF PASS, 30 passed, record 19 of 19"

@@ -36,7 +36,10 @@ and A1 at 900 MHz and 1 GHz (runs `signoff_repair_a0`,
 still held the old rule for a read that meets a core reset. Commit f52c559
 brought the test to the new rule, commit d9e3eb0 added a unit test of the
 input buffer's release, and on the same build at d9e3eb0 `make a1-unit`,
-`a1-unit-bad`, `release-unit` and `release-unit-bad` passed. Every target
+`a1-unit-bad`, `release-unit` and `release-unit-bad` passed. `signoff run`
+of `turmeric_idr` on that build at commit f090431, which adds the figures
+that `--record` wrote, gave SIGNOFF PASS with 30 passed, `record` among
+them (run `signoff_repair_check`). Every target
 of the table below is met but one hold margin: the scan links within a
 leaf asked 10.2 ps against the 10.0 ps set (see Open). No release run was
 made of this state.
