@@ -116,7 +116,7 @@ The block is one level, so flat timing across a hierarchy does not apply.
 and 34,919 instances after synthesis. Release 1.5 changed it once, in four
 files, to gate each SRAM's clock by its access (commit 5d84b75; 34,913
 instances after synthesis). The repair of the ring handshake and of the
-input buffer's release changed it again, in seven files (commit b3ff59a;
+input buffer's release changed it again, in eight files (commit b3ff59a;
 35,090 instances after synthesis). The outline was then reshaped to 4:3
 at the same core area (runs `outline_t1` to `outline_t6`) and is fixed in
 `flow/settings.tcl`. A1 changes the RTL only through `eco/rtl.patch`, which
